@@ -1,0 +1,166 @@
+LEVEL ?= srr_tile
+BUILD ?= build/$(LEVEL)
+SETTINGS ?= flow/$(LEVEL).settings.tcl
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+
+# libraries, the first threshold gives the flops and clock buffers
+VTS = R L SL
+lib_name = $(LIB_DIR)/asap7sc7p5t_$(1)_$(2)VT_$(3)_nldm_$(4)
+corner_libs = $(foreach vt,$(VTS), \
+	$(call lib_name,INVBUF,$(vt),$(1),220122.lib.gz) \
+	$(call lib_name,SIMPLE,$(vt),$(1),211120.lib.gz) \
+	$(call lib_name,AO,$(vt),$(1),211120.lib.gz) \
+	$(call lib_name,OA,$(vt),$(1),211120.lib.gz) \
+	$(call lib_name,SEQ,$(vt),$(1),220123.lib))
+SLOW_LIBS = $(call corner_libs,SS)
+FAST_LIBS = $(call corner_libs,FF)
+TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS = $(foreach vt,$(VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# sources and constraints by level
+RTL_srr_tile = rtl/srr_pkg.sv $(filter-out rtl/srr_pkg.sv,$(sort $(wildcard rtl/srr_tile*.sv))) \
+	rtl/srr_clock_gate.sv rtl/srr_sync.sv rtl/srr_reset_sync.sv
+RTL_srr_top = rtl/srr_pkg.sv rtl/srr_top_pkg.sv \
+	$(filter-out rtl/srr_pkg.sv rtl/srr_top_pkg.sv $(wildcard rtl/srr_tile*.sv),$(sort $(wildcard rtl/*.sv)))
+RTL ?= $(RTL_$(LEVEL))
+SDC ?= constraints/$(LEVEL).sdc
+FUNC_SDC ?= constraints/$(LEVEL)_func.sdc
+NETLIST ?= $(BUILD)/1_synth.v
+
+# macros by level; the top takes the tile's own views
+MACRO_LEFS_srr_top = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef build/srr_tile/srr_tile.lef
+MACRO_SLOW_LIBS_srr_top = $(LIB_DIR)/fakeregfile_128x64.lib build/srr_tile/srr_tile.slow.lib
+MACRO_FAST_LIBS_srr_top = $(LIB_DIR)/fakeregfile_128x64.lib build/srr_tile/srr_tile.fast.lib
+MACRO_LEFS ?= $(MACRO_LEFS_$(LEVEL))
+MACRO_SLOW_LIBS ?= $(MACRO_SLOW_LIBS_$(LEVEL))
+MACRO_FAST_LIBS ?= $(MACRO_FAST_LIBS_$(LEVEL))
+
+export LEVEL BUILD SETTINGS PLATFORM_DIR SLOW_LIBS FAST_LIBS TECH_LEF CELL_LEFS RTL SDC FUNC_SDC NETLIST \
+	MACRO_LEFS MACRO_SLOW_LIBS MACRO_FAST_LIBS
+export TMPDIR = /tmp
+
+comma := ,
+space := $(subst ,, )
+
+include tools/tools.mk
+export SYNTH_THREADS ROUTER_THREADS
+
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan pdn scan_swap place scan_stitch detail timing views picture \
+	equivalence equivalence-placed ci flow-checks clean FORCE
+
+all: timing views picture
+
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+pdn: $(BUILD)/3_pdn.odb
+scan_swap: $(BUILD)/4_scan_swap.odb
+place: $(BUILD)/5_place.odb
+scan_stitch: $(BUILD)/6_scan_stitch.odb
+detail: $(BUILD)/7_detail.odb
+timing: $(BUILD)/reports/8_timing.rpt
+views: $(BUILD)/$(LEVEL).lef $(BUILD)/$(LEVEL).slow.lib $(BUILD)/$(LEVEL).fast.lib
+picture: $(BUILD)/$(LEVEL).png
+
+# a stage runs again only when the content of its inputs changes: each stamp holds their sums
+# and is rewritten only when these differ, so its date moves with the content
+define stamp
+	@mkdir -p $(BUILD)/reports
+	@md5sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# a level may bring its own script for a stage, as flow/LEVEL.STAGE.tcl
+stage = $(firstword $(wildcard flow/$(LEVEL).$(1).tcl) flow/$(1).tcl)
+
+LAYOUT_INPUTS = flow/setup.tcl $(SETTINGS) $(SDC) $(MACRO_SLOW_LIBS) tools/tools.mk
+
+$(BUILD)/1_synth.md5: $(RTL) $(SDC) $(MACRO_SLOW_LIBS) tools/synth.tcl tools/tools.mk FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(BUILD)/1_synth.v: $(BUILD)/1_synth.md5
+	$(call synthesis,$(BUILD)/1_synth.log)
+
+$(BUILD)/2_floorplan.md5: $(NETLIST) $(MACRO_LEFS) $(call stage,floorplan) $(LAYOUT_INPUTS) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/2_floorplan.md5
+	$(call router,$(call stage,floorplan),$(BUILD)/2_floorplan.log)
+
+$(BUILD)/3_pdn.md5: $(BUILD)/2_floorplan.odb $(call stage,pdn) $(LAYOUT_INPUTS) FORCE
+	$(call stamp,$(BUILD)/2_floorplan.def $(filter-out FORCE $(BUILD)/2_floorplan.odb,$^))
+
+$(BUILD)/3_pdn.odb: $(BUILD)/3_pdn.md5
+	$(call router,$(call stage,pdn),$(BUILD)/3_pdn.log)
+
+$(BUILD)/4_scan_swap.md5: $(BUILD)/3_pdn.odb $(call stage,scan_swap) $(LAYOUT_INPUTS) FORCE
+	$(call stamp,$(BUILD)/3_pdn.def $(filter-out FORCE $(BUILD)/3_pdn.odb,$^))
+
+$(BUILD)/4_scan_swap.odb: $(BUILD)/4_scan_swap.md5
+	$(call router,$(call stage,scan_swap),$(BUILD)/4_scan_swap.log)
+
+$(BUILD)/5_place.md5: $(BUILD)/4_scan_swap.odb $(call stage,place) $(LAYOUT_INPUTS) FORCE
+	$(call stamp,$(BUILD)/4_scan_swap.def $(filter-out FORCE $(BUILD)/4_scan_swap.odb,$^))
+
+$(BUILD)/5_place.odb: $(BUILD)/5_place.md5
+	$(call router,$(call stage,place),$(BUILD)/5_place.log)
+
+$(BUILD)/6_scan_stitch.md5: $(BUILD)/5_place.odb $(call stage,scan_stitch) $(LAYOUT_INPUTS) FORCE
+	$(call stamp,$(BUILD)/5_place.def $(filter-out FORCE $(BUILD)/5_place.odb,$^))
+
+$(BUILD)/6_scan_stitch.odb: $(BUILD)/6_scan_stitch.md5
+	$(call router,$(call stage,scan_stitch),$(BUILD)/6_scan_stitch.log)
+
+$(BUILD)/7_detail.md5: $(BUILD)/6_scan_stitch.odb $(call stage,detail) $(LAYOUT_INPUTS) FORCE
+	$(call stamp,$(BUILD)/6_scan_stitch.def $(filter-out FORCE $(BUILD)/6_scan_stitch.odb,$^))
+
+$(BUILD)/7_detail.odb: $(BUILD)/7_detail.md5
+	$(call router,$(call stage,detail),$(BUILD)/7_detail.log)
+
+$(BUILD)/8_timing.md5: $(BUILD)/7_detail.odb $(call stage,timing) $(FUNC_SDC) $(LAYOUT_INPUTS) FORCE
+	$(call stamp,$(BUILD)/7_detail.def $(filter-out FORCE $(BUILD)/7_detail.odb,$^))
+
+$(BUILD)/reports/8_timing.rpt: $(BUILD)/8_timing.md5
+	$(call router,$(call stage,timing),$(BUILD)/8_timing.log)
+
+# hand-off views of the placed level, one session a corner
+$(BUILD)/views.md5: $(BUILD)/7_detail.odb $(call stage,views) $(LAYOUT_INPUTS) FORCE
+	$(call stamp,$(BUILD)/7_detail.def $(filter-out FORCE $(BUILD)/7_detail.odb,$^))
+
+$(BUILD)/$(LEVEL).slow.lib: $(BUILD)/views.md5
+	CORNER=slow $(call router,$(call stage,views),$(BUILD)/views.slow.log)
+
+$(BUILD)/$(LEVEL).fast.lib: $(BUILD)/views.md5 $(BUILD)/$(LEVEL).slow.lib
+	CORNER=fast $(call router,$(call stage,views),$(BUILD)/views.fast.log)
+
+$(BUILD)/$(LEVEL).lef: $(BUILD)/$(LEVEL).slow.lib
+
+$(BUILD)/$(LEVEL).png: $(BUILD)/7_detail.odb $(call stage,picture) tools/tools.mk
+	$(call viewer,$(call stage,picture),$(BUILD)/picture.log)
+
+# equivalence with the RTL, of the synthesized netlist and of the last placed one
+equivalence: $(BUILD)/1_synth.v $(BUILD)/7_detail.odb
+	@$(call equivalence,$(BUILD)/1_synth.v,$(BUILD)/equivalence/1_synth)
+	@$(call equivalence,$(BUILD)/7_detail.v,$(BUILD)/equivalence/7_detail)
+
+equivalence-placed: $(BUILD)/5_place.odb
+	@$(call equivalence,$(BUILD)/5_place.v,$(BUILD)/equivalence/5_place)
+
+# the checks of the flow, each against the bad input that makes it fail
+flow-checks:
+	tests/cases/run_cases.sh
+
+ci:
+	$(MAKE) place equivalence-placed LEVEL=srr_tile
+	tests/cases/run_cases.sh
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:
+
+# targets of a level's own, as flow/LEVEL.mk
+-include flow/$(LEVEL).mk

@@ -1,0 +1,57 @@
+{
+  "top": "srr_tile",
+  "files": [
+    "rtl/srr_pkg.sv",
+    "rtl/srr_clock_gate.sv",
+    "rtl/srr_tile_input_buffer.sv",
+    "rtl/srr_tile_test.sv",
+    "rtl/srr_tile_recirc_buffer.sv",
+    "rtl/srr_tile_loop.sv",
+    "rtl/srr_tile_dispatch.sv",
+    "rtl/srr_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.888,
+      "target_ns": 0.888
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "srr_tile_tb",
+    "files": [
+      "model/srr_model_pkg.sv",
+      "tb/srr_tile_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 10,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/srr_model_pkg.sv",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/srr_tile.settings.tcl",
+    "sdc": [
+      "constraints/srr_tile.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_footprints_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
