@@ -35,3 +35,11 @@ equivalence = \
 		"budget_wall_s: 1200" \
 		> $(2)/job.yaml && \
 	cd $$(realpath $(2)) && eqcheck --config job.yaml > check.log 2>&1
+
+# layout stream with the cells' own layouts: $(call streamer,SCRIPT,LOG)
+streamer = klayout -zz -r $(1) > $(2) 2>&1
+
+SIM_THREADS ?= 4
+
+# four-state netlist simulation with the cells' models, timing off: $(call simulator,FILELIST,TOP,LOG)
+simulator = poppy sim -nospecify --threads $(SIM_THREADS) -f $(1) --top $(2) > $(3) 2>&1
