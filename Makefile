@@ -16,9 +16,14 @@ corner_libs = $(foreach vt,$(VTS), \
 	$(call lib_name,OA,$(vt),$(1),211120.lib.gz) \
 	$(call lib_name,SEQ,$(vt),$(1),220123.lib))
 SLOW_LIBS = $(call corner_libs,SS)
+TYPICAL_LIBS = $(call corner_libs,TT)
 FAST_LIBS = $(call corner_libs,FF)
 TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS = $(foreach vt,$(VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS = $(foreach vt,$(VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# from the clock tree on, setup is repaired at the slow corner and hold at the fast one together
+TREE_CORNERS = slow fast
 
 # sources and constraints by level
 RTL_srr_tile = rtl/srr_pkg.sv $(filter-out rtl/srr_pkg.sv,$(sort $(wildcard rtl/srr_tile*.sv))) \
@@ -33,26 +38,32 @@ NETLIST ?= $(BUILD)/1_synth.v
 # macros by level; the top takes the tile's own views
 MACRO_LEFS_srr_top = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef build/srr_tile/srr_tile.lef
 MACRO_SLOW_LIBS_srr_top = $(LIB_DIR)/fakeregfile_128x64.lib build/srr_tile/srr_tile.slow.lib
+MACRO_TYPICAL_LIBS_srr_top = $(LIB_DIR)/fakeregfile_128x64.lib build/srr_tile/srr_tile.typical.lib
 MACRO_FAST_LIBS_srr_top = $(LIB_DIR)/fakeregfile_128x64.lib build/srr_tile/srr_tile.fast.lib
 MACRO_LEFS ?= $(MACRO_LEFS_$(LEVEL))
 MACRO_SLOW_LIBS ?= $(MACRO_SLOW_LIBS_$(LEVEL))
+MACRO_TYPICAL_LIBS ?= $(MACRO_TYPICAL_LIBS_$(LEVEL))
 MACRO_FAST_LIBS ?= $(MACRO_FAST_LIBS_$(LEVEL))
 
-export LEVEL BUILD SETTINGS PLATFORM_DIR SLOW_LIBS FAST_LIBS TECH_LEF CELL_LEFS RTL SDC FUNC_SDC NETLIST \
-	MACRO_LEFS MACRO_SLOW_LIBS MACRO_FAST_LIBS
+export LEVEL BUILD SETTINGS PLATFORM_DIR SLOW_LIBS TYPICAL_LIBS FAST_LIBS TECH_LEF CELL_LEFS CELL_GDS RTL SDC \
+	FUNC_SDC NETLIST MACRO_LEFS MACRO_SLOW_LIBS MACRO_TYPICAL_LIBS MACRO_FAST_LIBS
 export TMPDIR = /tmp
 
 comma := ,
 space := $(subst ,, )
 
 include tools/tools.mk
+include flow/checks.mk
 export SYNTH_THREADS ROUTER_THREADS
 
-.DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn scan_swap place scan_stitch detail timing views picture \
-	equivalence equivalence-placed ci flow-checks clean FORCE
+# the stages from the clock tree on run on 8 threads
+$(BUILD)/9_cts.odb $(BUILD)/10_route.odb $(BUILD)/11_eco.odb $(BUILD)/final/$(LEVEL).odb: private ROUTER_THREADS = 8
 
-all: timing views picture
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan pdn scan_swap place scan_stitch detail timing cts route eco final gds views \
+	picture routed_picture equivalence equivalence-placed ci flow-checks clean FORCE
+
+all: timing gds views picture routed_picture
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -62,8 +73,14 @@ place: $(BUILD)/5_place.odb
 scan_stitch: $(BUILD)/6_scan_stitch.odb
 detail: $(BUILD)/7_detail.odb
 timing: $(BUILD)/reports/8_timing.rpt
-views: $(BUILD)/$(LEVEL).lef $(BUILD)/$(LEVEL).slow.lib $(BUILD)/$(LEVEL).fast.lib
+cts: $(BUILD)/9_cts.odb
+route: $(BUILD)/10_route.odb
+eco: $(BUILD)/11_eco.odb
+final: $(BUILD)/final/$(LEVEL).odb
+gds: $(BUILD)/final/$(LEVEL).gds
+views: $(BUILD)/$(LEVEL).lef $(BUILD)/$(LEVEL).slow.lib $(BUILD)/$(LEVEL).typical.lib $(BUILD)/$(LEVEL).fast.lib
 picture: $(BUILD)/$(LEVEL).png
+routed_picture: $(BUILD)/$(LEVEL)_routed.png
 
 # a stage runs again only when the content of its inputs changes: each stamp holds their sums
 # and is rewritten only when these differ, so its date moves with the content
@@ -126,20 +143,60 @@ $(BUILD)/8_timing.md5: $(BUILD)/7_detail.odb $(call stage,timing) $(FUNC_SDC) $(
 $(BUILD)/reports/8_timing.rpt: $(BUILD)/8_timing.md5
 	$(call router,$(call stage,timing),$(BUILD)/8_timing.log)
 
-# hand-off views of the placed level, one session a corner
-$(BUILD)/views.md5: $(BUILD)/7_detail.odb $(call stage,views) $(LAYOUT_INPUTS) FORCE
+$(BUILD)/9_cts.md5: $(BUILD)/7_detail.odb $(call stage,cts) $(LAYOUT_INPUTS) FORCE
 	$(call stamp,$(BUILD)/7_detail.def $(filter-out FORCE $(BUILD)/7_detail.odb,$^))
+
+$(BUILD)/9_cts.odb: $(BUILD)/9_cts.md5
+	CORNER="$(TREE_CORNERS)" $(call router,$(call stage,cts),$(BUILD)/9_cts.log)
+
+$(BUILD)/10_route.md5: $(BUILD)/9_cts.odb $(call stage,route) $(LAYOUT_INPUTS) FORCE
+	$(call stamp,$(BUILD)/9_cts.def $(filter-out FORCE $(BUILD)/9_cts.odb,$^))
+
+$(BUILD)/10_route.odb: $(BUILD)/10_route.md5
+	CORNER="$(TREE_CORNERS)" $(call router,$(call stage,route),$(BUILD)/10_route.log)
+
+$(BUILD)/11_eco.md5: $(BUILD)/10_route.odb $(call stage,eco) $(LAYOUT_INPUTS) FORCE
+	$(call stamp,$(BUILD)/10_route.def $(filter-out FORCE $(BUILD)/10_route.odb,$^))
+
+$(BUILD)/11_eco.odb: $(BUILD)/11_eco.md5
+	CORNER="$(TREE_CORNERS)" $(call router,$(call stage,eco),$(BUILD)/11_eco.log)
+
+# fill, and the final database, DEF, netlist and constraints
+$(BUILD)/12_final.md5: $(BUILD)/11_eco.odb $(call stage,final) $(FUNC_SDC) $(LAYOUT_INPUTS) FORCE
+	$(call stamp,$(BUILD)/11_eco.def $(filter-out FORCE $(BUILD)/11_eco.odb,$^))
+
+$(BUILD)/final/$(LEVEL).odb: $(BUILD)/12_final.md5
+	$(call router,$(call stage,final),$(BUILD)/12_final.log)
+
+$(BUILD)/final/$(LEVEL).def $(BUILD)/final/$(LEVEL).v $(BUILD)/$(LEVEL).sdc: $(BUILD)/final/$(LEVEL).odb
+
+# the layout with the cells streamed in
+$(BUILD)/final/$(LEVEL).gds: $(BUILD)/final/$(LEVEL).def flow/gds.py tools/tools.mk
+	$(call streamer,flow/gds.py,$(BUILD)/13_gds.log)
+
+# hand-off views of the routed level, one session a corner
+$(BUILD)/views.md5: $(BUILD)/final/$(LEVEL).odb $(call stage,views) $(LAYOUT_INPUTS) FORCE
+	$(call stamp,$(BUILD)/final/$(LEVEL).def $(filter-out FORCE $(BUILD)/final/$(LEVEL).odb,$^))
 
 $(BUILD)/$(LEVEL).slow.lib: $(BUILD)/views.md5
 	CORNER=slow $(call router,$(call stage,views),$(BUILD)/views.slow.log)
 
-$(BUILD)/$(LEVEL).fast.lib: $(BUILD)/views.md5 $(BUILD)/$(LEVEL).slow.lib
+$(BUILD)/$(LEVEL).typical.lib: $(BUILD)/views.md5
+	CORNER=typical $(call router,$(call stage,views),$(BUILD)/views.typical.log)
+
+$(BUILD)/$(LEVEL).fast.lib: $(BUILD)/views.md5
 	CORNER=fast $(call router,$(call stage,views),$(BUILD)/views.fast.log)
 
-$(BUILD)/$(LEVEL).lef: $(BUILD)/$(LEVEL).slow.lib
+$(BUILD)/$(LEVEL).lef $(BUILD)/$(LEVEL).v: $(BUILD)/$(LEVEL).slow.lib
 
 $(BUILD)/$(LEVEL).png: $(BUILD)/7_detail.odb $(call stage,picture) tools/tools.mk
-	$(call viewer,$(call stage,picture),$(BUILD)/picture.log)
+	PICTURE_DEF=$(BUILD)/7_detail.def PICTURE=$@ PICTURE_RESOLUTION=0.02 \
+		$(call viewer,$(call stage,picture),$(BUILD)/picture.log)
+
+# about 1000 pixels across the tile
+$(BUILD)/$(LEVEL)_routed.png: $(BUILD)/final/$(LEVEL).def $(call stage,picture) tools/tools.mk
+	PICTURE_DEF=$(BUILD)/final/$(LEVEL).def PICTURE=$@ PICTURE_RESOLUTION=0.126 \
+		$(call viewer,$(call stage,picture),$(BUILD)/picture_routed.log)
 
 # equivalence with the RTL, of the synthesized netlist and of the last placed one
 equivalence: $(BUILD)/1_synth.v $(BUILD)/7_detail.odb

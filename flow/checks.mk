@@ -1,0 +1,111 @@
+CHECKS ?= build/checks
+CHECK_STAGE ?= placed
+CHECK_OUT = $(CHECKS)/$(LEVEL)
+
+# inputs by stage: the placed level, or the routed one under final/
+DESIGN_placed = $(BUILD)/7_detail.odb
+DESIGN_routed = $(BUILD)/final/$(LEVEL).def
+NETLIST_placed = $(BUILD)/7_detail.v
+NETLIST_routed = $(BUILD)/final/$(LEVEL).v
+CHECK_DESIGN ?= $(DESIGN_$(CHECK_STAGE))
+CHECK_NETLIST ?= $(NETLIST_$(CHECK_STAGE))
+CHECK_CHAINS ?= $(BUILD)/scan_chains.txt
+TILE_BUILD ?= build/srr_tile
+TILE_NETLIST ?= $(TILE_BUILD)/$(if $(filter routed,$(CHECK_STAGE)),final/srr_tile.v,7_detail.v)
+TILE_CHAINS ?= $(TILE_BUILD)/scan_chains.txt
+CELL_MODELS ?= $(PLATFORM_DIR)/verilog/stdcell
+SRAM_MODEL ?= model/fakeregfile_128x64.sv
+
+# a check passes only when it exits 0 and its report ends in PASS; a check that stops early fails
+# $(call verdict,NAME,REPORT,LOG,STATUS)
+verdict = \
+	if [ -f $(2) ]; then cat $(2); fi; \
+	if [ $(4) -eq 0 ] && [ -f $(2) ] && tail -n 1 $(2) | grep -q ': PASS'; then exit 0; fi; \
+	if ! { [ -f $(2) ] && tail -n 1 $(2) | grep -q ': FAIL'; }; then \
+		tail -n 5 $(3); echo "$(1): FAIL (the check did not finish, see $(3))"; fi; \
+	exit 1
+
+# the simulator's call stands in tools/tools.mk; without it the simulations fail
+ifndef simulator
+simulator = echo "no simulator call in tools/tools.mk" > $(3); false
+endif
+
+.PHONY: check-floorplan check-slvt check-scan-flush check-reset-state check-flat-timing checks checks-cases
+
+# floorplan and scan targets, on the placed or the routed level
+check-floorplan:
+	@mkdir -p $(CHECK_OUT)
+	@rm -f $(CHECK_OUT)/floorplan.$(CHECK_STAGE).rpt
+	@CHECK_DESIGN=$(CHECK_DESIGN) CHECK_STAGE=$(CHECK_STAGE) CHECK_CHAINS=$(CHECK_CHAINS) \
+		CHECK_REPORT=$(CHECK_OUT)/floorplan.$(CHECK_STAGE).rpt \
+		$(call router,scripts/check_floorplan.tcl,$(CHECK_OUT)/floorplan.$(CHECK_STAGE).log); \
+		status=$$?; \
+		$(call verdict,floorplan check $(LEVEL) $(CHECK_STAGE),$(CHECK_OUT)/floorplan.$(CHECK_STAGE).rpt,$(CHECK_OUT)/floorplan.$(CHECK_STAGE).log,$$status)
+
+# SLVT share of the level's cells
+check-slvt:
+	@mkdir -p $(CHECK_OUT)
+	@python3 scripts/check_slvt.py $(CHECK_NETLIST) --level $(LEVEL) > $(CHECK_OUT)/slvt.rpt 2>&1; \
+		status=$$?; \
+		$(call verdict,SLVT share $(LEVEL),$(CHECK_OUT)/slvt.rpt,$(CHECK_OUT)/slvt.rpt,$$status)
+
+# netlist simulations; the top's netlist runs with the tile's netlist and the SRAM model
+BENCH_INPUTS_srr_top = --tile-netlist $(TILE_NETLIST) --sram-model $(SRAM_MODEL)
+CHAIN_INPUTS_srr_top = --tile-chains $(TILE_CHAINS)
+
+# $(call netlist_bench,KIND,BENCH,NAME,EXTRA)
+define netlist_bench
+	@rm -rf $(CHECK_OUT)/$(1) && mkdir -p $(CHECK_OUT)/$(1)
+	@python3 scripts/netlist_bench.py $(1) --level $(LEVEL) --netlist $(CHECK_NETLIST) $(BENCH_INPUTS_$(LEVEL)) $(4) \
+		--models $(CELL_MODELS) --out $(CHECK_OUT)/$(1) --report $(CHECK_OUT)/$(1)/$(1).rpt \
+		> $(CHECK_OUT)/$(1)/bench.log 2>&1 && \
+		$(call simulator,$(CHECK_OUT)/$(1)/$(1).f,$(2),$(CHECK_OUT)/$(1)/simulation.log); \
+		status=$$?; \
+		cat $(CHECK_OUT)/$(1)/bench.log; \
+		$(call verdict,$(3),$(CHECK_OUT)/$(1)/$(1).rpt,$(CHECK_OUT)/$(1)/simulation.log,$$status)
+endef
+
+# scan flush through every chain of the level's netlist
+check-scan-flush:
+	$(call netlist_bench,flush,scan_flush_bench,scan flush $(LEVEL),--chains $(CHECK_CHAINS) $(CHAIN_INPUTS_$(LEVEL)))
+
+# no control output unknown after reset, in four states
+check-reset-state:
+	$(call netlist_bench,reset,reset_state_bench,reset state $(LEVEL),)
+
+# flat timing of the top with each tile's netlist and parasitics, one session a corner
+SIGNOFF_OUT ?= build/signoff
+FLAT_TOP_NETLIST ?= $(SIGNOFF_OUT)/srr_top/layout/final.v
+FLAT_TILE_NETLIST ?= $(SIGNOFF_OUT)/srr_tile/layout/final.v
+FLAT_SPEF_slow = SS.spef
+FLAT_SPEF_fast = FF.spef
+FLAT_SDC ?= constraints/srr_top_func.sdc
+FLAT_OUT = $(CHECKS)/flat_timing
+
+check-flat-timing:
+	@mkdir -p $(FLAT_OUT)
+	@failed=0; \
+	for corner in slow fast; do \
+		rm -f $(FLAT_OUT)/$$corner.rpt $(FLAT_OUT)/$$corner.rpt.paths; \
+		FLAT_CORNER=$$corner FLAT_REPORT=$(FLAT_OUT)/$$corner.rpt FLAT_SDC=$(FLAT_SDC) \
+			FLAT_MACRO_LIBS=$(LIB_DIR)/fakeregfile_128x64.lib \
+			FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) \
+			FLAT_TOP_SPEF=$(SIGNOFF_OUT)/srr_top/parasitics/$$(case $$corner in slow) echo $(FLAT_SPEF_slow);; *) echo $(FLAT_SPEF_fast);; esac) \
+			FLAT_TILE_SPEF=$(SIGNOFF_OUT)/srr_tile/parasitics/$$(case $$corner in slow) echo $(FLAT_SPEF_slow);; *) echo $(FLAT_SPEF_fast);; esac) \
+			$(call router,scripts/flat_timing.tcl,$(FLAT_OUT)/$$corner.log); \
+		status=$$?; \
+		( $(call verdict,flat timing $$corner,$(FLAT_OUT)/$$corner.rpt,$(FLAT_OUT)/$$corner.log,$$status) ) || failed=1; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "flat timing srr_top: PASS"; else echo "flat timing srr_top: FAIL"; exit 1; fi
+
+checks: check-floorplan check-slvt check-scan-flush check-reset-state
+
+# a bad design for a case of the checks, made by the case's script from a level's database
+check-case-design:
+	@mkdir -p $(CHECKS)/cases
+	@CASE_SOURCE=$(CASE_SOURCE) CASE_CHAINS=$(CASE_CHAINS) CASE_DESIGN=$(CHECKS)/cases/$(notdir $(basename $(CASE))).odb \
+		$(call router,$(CASE),$(CHECKS)/cases/$(notdir $(basename $(CASE))).edit.log)
+
+# the checks, each against the bad inputs that make it fail
+checks-cases:
+	tests/cases/run_check_cases.sh
