@@ -1,0 +1,39 @@
+# top level: its own floorplan, grid and placement, the framework's stages for the rest
+ifeq ($(LEVEL),srr_top)
+
+TILE_VIEWS = build/srr_tile/srr_tile.lef build/srr_tile/srr_tile.slow.lib build/srr_tile/srr_tile.fast.lib
+
+# the tile is hardened first, and the top reads its abstract and timing views
+$(TILE_VIEWS) &: FORCE
+	$(MAKE) views LEVEL=srr_tile BUILD=build/srr_tile SETTINGS=flow/srr_tile.settings.tcl \
+		RTL="$(RTL_srr_tile)" BLACKBOXES= SDC=constraints/srr_tile.sdc FUNC_SDC=constraints/srr_tile_func.sdc \
+		NETLIST=build/srr_tile/1_synth.v MACRO_LEFS= MACRO_SLOW_LIBS= MACRO_FAST_LIBS=
+
+# the mode and layout constraints share one file of clocks and interfaces
+$(BUILD)/1_synth.md5 $(BUILD)/2_floorplan.md5 $(BUILD)/3_pdn.md5 $(BUILD)/4_scan_swap.md5 $(BUILD)/5_place.md5 \
+	$(BUILD)/6_scan_stitch.md5 $(BUILD)/7_detail.md5 $(BUILD)/8_timing.md5 $(BUILD)/views.md5: constraints/srr_top_base.sdc
+
+$(BUILD)/2_floorplan.md5: flow/srr_top.floorplan.tcl
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/2_floorplan.md5
+	$(call router,flow/srr_top.floorplan.tcl,$(BUILD)/2_floorplan.log)
+
+$(BUILD)/3_pdn.md5: flow/srr_top.pdn.tcl
+
+$(BUILD)/3_pdn.odb: $(BUILD)/3_pdn.md5
+	$(call router,flow/srr_top.pdn.tcl,$(BUILD)/3_pdn.log)
+
+$(BUILD)/5_place.md5: flow/srr_top.place.tcl
+
+$(BUILD)/5_place.odb: $(BUILD)/5_place.md5
+	$(call router,flow/srr_top.place.tcl,$(BUILD)/5_place.log)
+
+# supply feed points for sign-off, on the M9 straps under each bump pad
+power-sources: $(BUILD)/power_sources.toml
+
+$(BUILD)/power_sources.toml: $(BUILD)/3_pdn.odb flow/srr_top.sources.tcl $(SETTINGS)
+	$(call router,flow/srr_top.sources.tcl,$(BUILD)/power_sources.log)
+
+.PHONY: power-sources
+
+endif

@@ -1,0 +1,118 @@
+# floorplan
+# Eight tiles stand in one row along the south side, over a strip of rows for the dispatch port
+# buffers. The band over them holds a queue slot above each tile and the ingress, register block
+# and test logic at the centre. Its height is the SRAM's plus rows for the slot's read registers
+# under the SRAMs and rows for the queue buses over them.
+set floorplan_site asap7sc7p5t
+
+# The margin is a whole multiple of 0.432 um, the common step of the sites and the M5 tracks, and
+# the tile pitch is rounded up to whole M5 tracks, so the tiles land exactly where the script puts
+# them and their pins on track. The channel is the least one.
+set floorplan_margin 1.296
+set tile_cell srr_tile
+set tile_count 8
+set tile_channel 4.32
+set dispatch_rows 8
+set sram_cell fakeregfile_128x64
+set slot_rows_under_sram 16
+set bus_rows_over_sram 32
+
+# The two SRAMs of a slot stand side by side about the tile's centre line, the west one mirrored,
+# so that both pin edges face the write and read registers in the gap between them.
+set sram_gap 21.6
+set sram_west u_lo
+set sram_east u_hi
+
+# No rows within 2.16 um of a macro beside it, so that the channels between tiles stay empty and
+# the SRAMs' pin edges keep room for their wires.
+set macro_halo {2.16 0.54}
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# pins
+# Rasterizer, register, test and clock ports sit at the north centre with clk in the middle.
+# Dispatch ports and the tiles' scan ports sit straight under or over their tile pins. The
+# top's own core chain ports start at the centre and move over their chains at placement.
+set pin_layer M5
+set pin_pitch 0.144
+set pin_clock clk
+set pins_centre_west {
+  rast0_valid {rast0_data 0 127} rast0_ready rast1_valid {rast1_data 0 127} rast1_ready
+  {scan_in 0 7} {scan_out 0 7} scan_en test_mode tck tap_tms tap_tdi tap_tdo trst_n rst_n
+}
+set pins_centre_east {
+  pclk presetn apb_psel apb_penable apb_pwrite {apb_paddr 0 11} {apb_pwdata 0 31} {apb_prdata 0 31}
+  apb_pready apb_pslverr rast2_valid {rast2_data 0 127} rast2_ready rast3_valid {rast3_data 0 127} rast3_ready
+}
+
+# power grid
+# Rails and the M5 and M6 straps repeat the tile's own pattern in the band. M7 straps cross the
+# whole core and drop onto the tiles' M6 pins, M5 straps over each SRAM reach its M4 stripes, and
+# M8 and M9 meshes carry the supply from the bumps.
+set supply_connections {VDD {^VDD$} power VSS {^VSS$} ground}
+set rail_width 0.018
+set rail_pitch 0.54
+set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set strap_m5_sram {width 0.12 spacing 0.264 pitch 1.536 offset 0.3}
+set strap_m7 {width 0.544 spacing 4.856 pitch 10.8 offset 1.35}
+set strap_m8 {width 1.6 spacing 4.65 pitch 12.5 offset 2.0}
+set strap_m9_width 1.6
+
+# Vias above M6 need wider cut pitches than the grid generator's default to keep the via spacing
+# rules of the kit.
+set cut_pitch_m6_m7 0.078
+set cut_pitch_m8_m9 0.114
+
+# Bumps on a 50 um grid from 25 um off the lower left corner, VDD and VSS alternating along rows
+# and columns, each pad 25 um across. The M9 straps come in pairs every quarter bump pitch, so
+# every pad covers two straps of its own net.
+set bump_pitch 50.0
+set bump_offset 25.0
+set bump_pad 25.0
+set bump_first VDD
+
+# scan
+# The reset synchronizers and the test access port stay out of the chains: the synchronizers'
+# flops have an asynchronous clear, and the TAP runs on the test clock that controls the chains.
+set scan_enable scan_en
+set scan_map {
+  {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} {SDFHx\1_ASAP7_75t_\2}
+  {^DFFLQNx([123])_ASAP7_75t_(R|L|SL)$} {SDFLx\1_ASAP7_75t_\2}
+}
+set scan_exclude {u_core_reset_sync.* u_pclk_reset_sync.* u_tck_reset_sync.* u_tap.*}
+set scan_chains {clk {0 1 2 3 4 5 6} pclk {7}}
+set top_core_chains {0 1 2 3 4 5 6}
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_no_end {*.stage1*}
+
+# placement
+# Repairs leave out the weak xp cells, which crowd pin access, and flops without a scan twin.
+set dont_use_cells {*xp*_ASAP7_* DFFHQx4_* DFFLQx4_*}
+set signal_layers M2-M7
+set clock_layers M4-M7
+set place_density 0.6
+set max_fanout 24
+set port_buffer BUFx4_ASAP7_75t_R
+set long_net_length 60.0
+set long_net_layers M4-M7
+
+# The D2 register of each far queue stands 60% of the way from the ingress at the die's centre
+# to its slot, which leaves D1 free to settle between the arbiter and D2. Queues whose slot lies
+# within 150 um of the ingress, and every D1, are left to the placer, because guide boxes in the
+# ingress close its rows to the other cells.
+set bus_register_place 0.6
+set bus_register_reach 150.0
+set bus_register_width 16.0
+
+# detailed placement
+set max_displacement {20 4}
+
+# timing report, where each unit's registers lie
+set unit_patterns {
+  g_port* u_neighbour.* u_arbiter.* u_config_core.* u_config_pclk.* u_apb.* u_tap.* u_mbist.*
+  g_distribution*0*.u_distribution.* g_distribution*1*.u_distribution.* g_distribution*2*.u_distribution.* g_distribution*3*.u_distribution.*
+  g_distribution*4*.u_distribution.* g_distribution*5*.u_distribution.* g_distribution*6*.u_distribution.* g_distribution*7*.u_distribution.*
+  u_slot0.* u_slot1.* u_slot2.* u_slot3.* u_slot4.* u_slot5.* u_slot6.* u_slot7.*
+}
