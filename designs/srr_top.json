@@ -71,20 +71,33 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 30,
+    "seconds": 10,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=partial_off",
+      "+test=full",
+      "+test=config",
+      "+test=mbist",
+      "+test=mbist_fault +sram_stuck_path=u_slot3.u_ram.u_hi +sram_stuck_bit=5",
+      "+test=reset_alone +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=reset_transfer",
+      "+test=reset_phase +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=reset_phase +verilator+rand+reset+2 +verilator+seed+3"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "model/srr_model_pkg.sv",
   "macros": [
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "srr_tile"
   ],
   "platform": "asap7",
   "flow": {
     "config": "flow/srr_top.settings.tcl",
     "sdc": [
+      "constraints/srr_top_base.sdc",
       "constraints/srr_top.sdc"
     ]
   },

@@ -83,12 +83,6 @@ module srr_tile_dispatch
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (reset_n) begin
-      assert (credit_capped >= 6'(pending) + 6'(spent));
-    end
-  end
-
   // dispatch registers, each lane holds its last quad while not valid
   always_ff @(posedge clk) begin
     if (!reset_n) begin

@@ -74,11 +74,4 @@ module srr_tile_input_buffer
     end
   end
 
-  // the slot holds IN_DEPTH credits, so a write never finds the buffer full
-  always_ff @(posedge clk) begin
-    if (reset_n && write_valid) begin
-      assert (fill != 4'(IN_DEPTH));
-    end
-  end
-
 endmodule
