@@ -57,7 +57,8 @@ include flow/checks.mk
 export SYNTH_THREADS ROUTER_THREADS
 
 # the stages from the clock tree on run on 8 threads
-$(BUILD)/9_cts.odb $(BUILD)/10_route.odb $(BUILD)/11_eco.odb $(BUILD)/final/$(LEVEL).odb: private ROUTER_THREADS = 8
+$(BUILD)/9_cts.odb $(BUILD)/10_route.odb $(BUILD)/11_eco.odb $(BUILD)/final/$(LEVEL).odb \
+	$(BUILD)/$(LEVEL).slow.lib $(BUILD)/$(LEVEL).typical.lib $(BUILD)/$(LEVEL).fast.lib: private ROUTER_THREADS = 8
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan pdn scan_swap place scan_stitch detail timing cts route eco final gds views \

@@ -24,10 +24,12 @@ set_load 5 [all_outputs]
 
 set outside [at_mean_arrival clk]
 
-# every port at half the shift period
+# every port at 4 ns of the shift period
+# rst_n reaches in_credit through one gate, so the tile keeps 2 ns of the period for that feedthrough
 set inputs [get_ports {rst_n in_valid in_data[*] cfg_test_enable[*] disp_credit[*] scan_en test_mode scan_in[*]}]
 set outputs [get_ports {in_credit disp_valid[*] disp_quad[*] scan_out[*]}]
-set_input_delay {*}$outside -max 5000 $inputs
+set_input_delay {*}$outside -max 4000 $inputs
 set_input_delay {*}$outside -min 0 $inputs
-set_output_delay {*}$outside -max 5000 $outputs
+set_output_delay {*}$outside -max 4000 $outputs
 set_output_delay {*}$outside -min 0 $outputs
+

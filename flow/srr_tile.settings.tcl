@@ -53,3 +53,38 @@ set max_displacement {20 4}
 
 # timing report, where each unit's registers lie
 set unit_patterns {u_input_buffer.* u_test.* u_recirc_buffer.* u_loop.* u_dispatch.*}
+
+# port buffers and clock tree
+# the tree is priced on M5, the layer it runs on, in place of the platform's 51 ohm/um estimate.
+# skew stays within the 30 ps that sign-off allows between port registers.
+set port_buffer BUFx2_ASAP7_75t_R
+set clock_wire_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_max_skew 20
+set clock_max_slew 45
+
+# timing repair
+# hold is repaired at the fast corner with 12 ps in hand: routing takes about 2 ps of it, and flat
+# timing reads the tile's hold 4 to 6 ps worse than the tile alone. the hold cell HB1xp67 is freed
+# for hold repair alone, since most of the padding sits on the short scan hops, where a single
+# delay cell of the smallest area serves.
+set setup_margin 20
+set hold_margin 12
+set hold_cells {HB1xp67_ASAP7_75t_R}
+set hold_buffer_percent 30
+
+# routing
+set routing_adjustment 0.25
+
+# fill
+# plain fillers of each threshold, so that every implant gap closes; decap cells placed after
+# routing can break spacing to the wires
+set filler_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+  FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
+
+# repair on the routed tile
+# only what sign-off or flat timing would fail is repaired here; flat timing takes up to 6 ps of
+# the tile's hold
+set eco_setup_margin 10
+set eco_hold_margin 6

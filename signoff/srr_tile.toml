@@ -26,8 +26,8 @@ load_ff = 5.0
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [0.0, 5.0]
-output_ns = [0.0, 5.0]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 

@@ -1,0 +1,41 @@
+source flow/setup.tcl
+
+read_db $build/9_cts.odb
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_wire_rc -clock -layer $clock_wire_layer
+set_max_fanout $max_fanout [current_design]
+set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+
+# global route, which must end without overflow
+global_route -verbose -congestion_report_file $build/reports/10_route.congestion.rpt
+estimate_parasitics -global_routing
+report_stage 10_route.global
+
+# repairs on the global routes, which are then updated where cells changed
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+set_dont_use $dont_use_cells
+detailed_placement -max_displacement $max_displacement
+check_placement -verbose
+global_connect
+check_supplies
+global_route -end_incremental -congestion_report_file $build/reports/10_route.congestion.rpt
+estimate_parasitics -global_routing
+report_stage 10_route.repaired
+
+# detailed route, which also cures antenna violations at its end
+detailed_route -output_drc $build/reports/10_route.drc.rpt -droute_end_iter 64 -verbose 1
+set violations [count_violations $build/reports/10_route.drc.rpt]
+set antennas [check_antennas -report_file $build/reports/10_route.antenna.rpt]
+puts "route: $violations violations, $antennas antenna violations"
+if {$violations || $antennas} {
+  error "the routed design has $violations violations and $antennas antenna violations"
+}
+
+write_stage 10_route
