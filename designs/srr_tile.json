@@ -31,10 +31,18 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 10,
+    "seconds": 5,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload +seed=1",
+      "+test=nosplit +seed=1",
+      "+test=latency +seed=1",
+      "+test=odd +seed=1",
+      "+test=partial_off +seed=1",
+      "+test=random +seed=1",
+      "+test=random +seed=7",
+      "+test=reset +seed=2"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/srr_model_pkg.sv",

@@ -56,7 +56,6 @@ module srr_tile_dispatch
   logic [5:0] credit;
   logic [6:0] credit_sum;
   logic [5:0] credit_capped;
-  logic [1:0] pending;
   logic [1:0] returned;
   logic [1:0] spent;
   logic quad_clk0;
@@ -64,11 +63,11 @@ module srr_tile_dispatch
   quad_fields_t quad0;
   quad_fields_t quad1;
 
-  // credit is the receiver's free entries less the quads already in the pick and dispatch registers, so a pick never outruns the counter
-  assign pending = {1'b0, pick_valid[0]} + {1'b0, pick_valid[1]};
+  // credit is the receiver's free entries less the quads already picked and not yet sent, so a pick never outruns the counter
+  // the quads that leave the pick registers are the ones sent, so the cap applies after they are paid for
   assign returned = {1'b0, credit_return[0]} + {1'b0, credit_return[1]};
   assign spent = {1'b0, picked[0]} + {1'b0, picked[1]};
-  assign credit_sum = {1'b0, credit} + {5'd0, pending} + {5'd0, returned};
+  assign credit_sum = {1'b0, credit} + {5'd0, returned};
   assign credit_capped = credit_sum[6] ? 6'd63 : credit_sum[5:0];
   assign credit_one = (credit != 6'd0);
   assign credit_two = |credit[5:1];
@@ -79,7 +78,7 @@ module srr_tile_dispatch
       credit <= '0;
     end else begin
       credit_return <= disp_credit;
-      credit <= credit_capped - {4'd0, pending} - {4'd0, spent};
+      credit <= credit_capped - {4'd0, spent};
     end
   end
 
