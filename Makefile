@@ -62,7 +62,7 @@ $(BUILD)/9_cts.odb $(BUILD)/10_route.odb $(BUILD)/11_eco.odb $(BUILD)/final/$(LE
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan pdn scan_swap place scan_stitch detail timing cts route eco final gds views \
-	picture routed_picture equivalence equivalence-placed ci flow-checks clean FORCE
+	picture routed_picture equivalence equivalence-placed test signoff flow-checks clean FORCE
 
 all: timing gds views picture routed_picture
 
@@ -211,9 +211,20 @@ equivalence-placed: $(BUILD)/5_place.odb
 flow-checks:
 	tests/cases/run_cases.sh
 
-ci:
-	$(MAKE) place equivalence-placed LEVEL=srr_tile
-	tests/cases/run_cases.sh
+# the landing checks: sign-off's function and early checks, the tile through placement and its
+# equivalence, and the project's own checks; the closing line counts the steps
+test:
+	scripts/ci.sh
+
+# every level from a clean build to GDS, then sign-off and the project's own checks at each
+signoff:
+	$(MAKE) all LEVEL=srr_tile
+	$(MAKE) all LEVEL=srr_top
+	signoff run signoff/srr_tile.toml
+	signoff run signoff/srr_top.toml
+	$(MAKE) checks LEVEL=srr_tile CHECK_STAGE=routed
+	$(MAKE) checks LEVEL=srr_top CHECK_STAGE=routed
+	$(MAKE) check-flat-timing LEVEL=srr_top
 
 clean:
 	rm -rf $(BUILD)

@@ -180,13 +180,16 @@ A lane's record is defined only while its valid bit is 1. The port is credit
 based, and each quad sent spends one credit. The tile's count of unspent
 credits is 0 after the core reset. Each bit of ``dispN_credit`` that is 1
 returns one credit, so 2'b01 and 2'b10 each return one and 2'b11 returns two.
-The credit port is registered at the tile, and each cycle the count becomes
+The credit port is registered at the tile, and the count becomes
 min(63, count + returned - sent), where returned is the number of credits in
-the registered copy and sent is the number of quads sent in that cycle. The
-tile sends at most min(count, 2) quads in a cycle, with count as held at the
-start of the cycle. A credit therefore counts in the cycle in which it is
-added, even when a quad is sent in that cycle, and can be spent no sooner than
-the following cycle. Credits that would take the count above 63 are dropped.
+the registered copy and sent is the number of quads that leave the loop for
+the port. The loop picks a quad two cycles before it appears on
+``dispN_valid`` and pays for it at the pick, so a credit returned in cycle c
+pays for a quad sent in cycle c + 4 at the earliest. Credits that would take
+the count above 63 are dropped. The tile never sends a quad without a credit.
+Because of the four-cycle turn, two quads a cycle need at least 10 credits in
+the receiver, and a receiver with fewer limits the rate to about
+credits / 5 quads a cycle.
 
 The receiver of a dispatch port must keep these rules:
 

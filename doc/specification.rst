@@ -434,9 +434,9 @@ the quad mask ``qb``, with up to 16 bits at 4x4 rate and up to 4 at 2x2 rate.
 A passing footprint becomes an entry with a one-bit mask that yields one quad
 at its own rate. Every footprint with coverage passes through the
 recirculation buffer in order, and the buffer is bypassed when it is empty.
-Its depth ``RECIRC_DEPTH`` is a parameter whose default is fixed in the RTL
-at the first synthesis, within the accepted range of 4 to 10 (6 is planned).
-Neither an instance nor a testbench overrides it.
+Its depth ``RECIRC_DEPTH`` is a parameter, set to 10 at the first synthesis
+as the value in the accepted range of 4 to 10 that comes nearest the planned
+tile size (section 11.1). Neither an instance nor a testbench overrides it.
 
 Loop
 ----
@@ -492,8 +492,8 @@ Latency and throughput
 ----------------------
 
 From a footprint's arrival in the tile's input register (cycle 0) to its first
-quad on ``disp_valid`` takes at most 12 cycles without contention, with 7 to
-8 planned. Without contention means an empty loop and enough dispatch credits.
+quad on ``disp_valid`` takes at most 12 cycles without contention. The RTL
+takes 6: input buffer, test, split, loop, pick and dispatch registers. Without contention means an empty loop and enough dispatch credits.
 Throughput is as given in section 1.
 
 Clocks, modes and crossings
@@ -948,15 +948,28 @@ Cell counts
 
 A count of the tile's units gave 11,000 to 14,000 cells, including the
 depth-slope datapath that has since moved to the top's neighbour unit. The
-tile is therefore expected to fall short of 23,000 cells, and the top to rise
-above 15,000. ``RECIRC_DEPTH`` is set at the first synthesis within 4 to 10 to
-come nearest 23,000 cells. If the tile still falls short, its planned size is
-corrected to the measured count, and no logic is added to reach a size. The
-measured counts, the depth chosen and the outline derived from them are
-recorded in the run record of the first synthesis in ``runs/``, and the sizes
-in sections 11.2 and 11.3 are then redone from them. No count has been
-measured at the time of writing. SLVT cells make up at most 35% of the cells
-at each level.
+first synthesis at the slow corner gave 6,734 cells at a recirculation depth
+of 4, 7,375 at 6 and 8,331 at 10, so ``RECIRC_DEPTH`` is 10, and the tile's
+planned size is corrected to the measured count. No logic is added to reach a
+size. The top's own logic came to about 39,000 cells, more than twice the
+planned 15,000 and within its limit, because of the neighbour unit (about
+21,000 cells with its FP16 compares) and because every ASAP7 register without
+a scan twin's Q output needs an inverter after its QN. The counts of each run
+are in ``runs/``. SLVT cells make up at most 35% of the cells at each level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Level
+     - Synthesized cells
+     - Run
+   * - Tile
+     - 8,190 (3,802 registers)
+     - tile-01
+   * - Top, own cells
+     - 38,797 (8,271 registers)
+     - top-03
 
 Tile
 ----
@@ -966,7 +979,7 @@ Utilization is the area of every standard cell other than fill and decap
 cells, divided by the core area, measured on the routed tile with its scan
 flops, clock tree and repair buffers. The outline is therefore sized from the
 area after scan insertion plus about 15% for the tree and repair, and not
-from the synthesized area. At the planned count:
+from the synthesized area. At the measured count (run tile-02):
 
 .. list-table::
    :header-rows: 1
@@ -974,21 +987,20 @@ from the synthesized area. At the planned count:
 
    * - Step
      - Area
-   * - 23,000 cells at about 0.12 um2
-     - 2,760 um2
-   * - Scan flops in place of plain flops
-     - about 210 um2
-   * - Area after scan
-     - 2,970 um2
-   * - Clock tree and repair, about 15%
-     - 3,420 um2
+   * - Synthesized, 8,190 cells
+     - 1,561 um2
+   * - Area after scan (3,802 SDFH flops)
+     - 1,838 um2
+   * - Clock tree and repair, 15%
+     - 2,114 um2
    * - Core at 58%
-     - 5,900 um2
+     - 3,644 um2
 
-A 4:1 core of 5,900 um2 is 38.4 um tall. On ASAP7's 0.27 um rows and
-0.054 um sites, the tile is 142 rows (38.34 um) tall and 2,840 sites
-(153.36 um) wide, exactly 4:1, and 5,880 um2. The routed utilization must
-come to 58% when rounded to a whole percent.
+The floorplan solves for a 4:1 outline around the core with a 1.08 um margin.
+On ASAP7's 0.27 um rows and 0.054 um sites this gives a core of 123.822 x
+29.430 um (109 rows) in an outline of 125.982 x 31.590 um (3.99:1). The
+routed utilization must come to 58% when rounded to a whole percent, and the
+routed tile reads 58.31% (run tile-04).
 
 Input, configuration, reset, test and scan pins are on the north edge, with
 ``clk`` at its centre. The dispatch pins are on the south edge in bit order,
