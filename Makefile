@@ -172,7 +172,7 @@ $(BUILD)/final/$(LEVEL).odb: $(BUILD)/12_final.md5
 $(BUILD)/final/$(LEVEL).def $(BUILD)/final/$(LEVEL).v $(BUILD)/$(LEVEL).sdc: $(BUILD)/final/$(LEVEL).odb
 
 # the layout with the cells streamed in
-$(BUILD)/final/$(LEVEL).gds: $(BUILD)/final/$(LEVEL).def flow/gds.py tools/tools.mk
+$(BUILD)/final/$(LEVEL).gds: $(BUILD)/final/$(LEVEL).odb $(BUILD)/final/$(LEVEL).def flow/gds.py tools/tools.mk
 	$(call streamer,flow/gds.py,$(BUILD)/13_gds.log)
 
 # hand-off views of the routed level, one session a corner

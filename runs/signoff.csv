@@ -1,0 +1,16 @@
+name,figure,value
+srr_tile,bench_accept_to_dispatch_cycles,6
+srr_tile,bench_footprints_per_cycle,1
+srr_tile,bench_fragments_per_cycle,8
+srr_tile,cell_area_um2,2111.02
+srr_tile,core_area_um2,3632.96
+srr_tile,die_area_um2,3967.83
+srr_tile,excepted_endpoints,0
+srr_tile,exceptions,4
+srr_tile,hold_slack_ns,0.010101
+srr_tile,period_ns,0.888
+srr_tile,power_mw,2.57477
+srr_tile,setup_slack_ns,0.137899
+srr_tile,synth_cells,8116
+srr_tile,timed_endpoints,15786
+srr_tile,wire_length_um,51394.9
