@@ -28,12 +28,27 @@ module fakeregfile_128x64 (
     return 1'b0;
   endfunction
 
+  // a comma-separated path list names several instances
+  function automatic bit path_listed(string text, string list);
+    int start;
+    start = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list.getc(i) == ",") begin
+        if (i > start && path_contains(text, list.substr(start, i - 1))) begin
+          return 1'b1;
+        end
+        start = i + 1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   // stuck-at-one fault on one bit of every word, chosen by plusargs
   initial begin
     stuck_mask = '0;
     instance_path = $sformatf("%m");
     if ($value$plusargs("sram_stuck_path=%s", stuck_path) && $value$plusargs("sram_stuck_bit=%d", stuck_bit)) begin
-      if (path_contains(instance_path, stuck_path) && stuck_bit >= 0 && stuck_bit < 64) begin
+      if (path_listed(instance_path, stuck_path) && stuck_bit >= 0 && stuck_bit < 64) begin
         stuck_mask[stuck_bit] = 1'b1;
       end
     end

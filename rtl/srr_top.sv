@@ -247,6 +247,38 @@ module srr_top
     );
   end
 
+  // memory test bus
+  // the controller sits at the centre and the slots reach 500 um along the band, so the bus takes
+  // one register a slot on the way out and the fail flags one on the way back; the march's tail
+  // waits for both
+  logic [QUEUES-1:0] slot_test_active;
+  logic [QUEUES-1:0] slot_test_write;
+  logic [QUEUES-1:0] slot_test_read;
+  logic [6:0] slot_test_address [QUEUES];
+  logic [QUEUES-1:0] slot_test_data;
+  logic [2*QUEUES-1:0] slot_test_fail;
+
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      slot_test_active <= '0;
+      slot_test_write <= '0;
+      slot_test_read <= '0;
+      test_fail <= '0;
+    end else begin
+      slot_test_active <= {QUEUES{test_active}};
+      slot_test_write <= {QUEUES{test_write}};
+      slot_test_read <= {QUEUES{test_read}};
+      test_fail <= slot_test_fail;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < QUEUES; q++) begin
+      slot_test_address[q] <= test_address;
+    end
+    slot_test_data <= {QUEUES{test_data}};
+  end
+
   // queue slots
 
   srr_top_slot u_slot0 (
@@ -262,12 +294,12 @@ module srr_top
     .tile_valid       (tile_valid[0]),
     .tile_data        (tile_data[0]),
     .tile_credit      (tile_credit[0]),
-    .test_active      (test_active),
-    .test_write       (test_write),
-    .test_read        (test_read),
-    .test_address     (test_address),
-    .test_data        (test_data),
-    .test_fail        (test_fail[1:0]),
+    .test_active      (slot_test_active[0]),
+    .test_write       (slot_test_write[0]),
+    .test_read        (slot_test_read[0]),
+    .test_address     (slot_test_address[0]),
+    .test_data        (slot_test_data[0]),
+    .test_fail        (slot_test_fail[1:0]),
     .empty            (slot_empty[0])
   );
 
@@ -284,12 +316,12 @@ module srr_top
     .tile_valid       (tile_valid[1]),
     .tile_data        (tile_data[1]),
     .tile_credit      (tile_credit[1]),
-    .test_active      (test_active),
-    .test_write       (test_write),
-    .test_read        (test_read),
-    .test_address     (test_address),
-    .test_data        (test_data),
-    .test_fail        (test_fail[3:2]),
+    .test_active      (slot_test_active[1]),
+    .test_write       (slot_test_write[1]),
+    .test_read        (slot_test_read[1]),
+    .test_address     (slot_test_address[1]),
+    .test_data        (slot_test_data[1]),
+    .test_fail        (slot_test_fail[3:2]),
     .empty            (slot_empty[1])
   );
 
@@ -306,12 +338,12 @@ module srr_top
     .tile_valid       (tile_valid[2]),
     .tile_data        (tile_data[2]),
     .tile_credit      (tile_credit[2]),
-    .test_active      (test_active),
-    .test_write       (test_write),
-    .test_read        (test_read),
-    .test_address     (test_address),
-    .test_data        (test_data),
-    .test_fail        (test_fail[5:4]),
+    .test_active      (slot_test_active[2]),
+    .test_write       (slot_test_write[2]),
+    .test_read        (slot_test_read[2]),
+    .test_address     (slot_test_address[2]),
+    .test_data        (slot_test_data[2]),
+    .test_fail        (slot_test_fail[5:4]),
     .empty            (slot_empty[2])
   );
 
@@ -328,12 +360,12 @@ module srr_top
     .tile_valid       (tile_valid[3]),
     .tile_data        (tile_data[3]),
     .tile_credit      (tile_credit[3]),
-    .test_active      (test_active),
-    .test_write       (test_write),
-    .test_read        (test_read),
-    .test_address     (test_address),
-    .test_data        (test_data),
-    .test_fail        (test_fail[7:6]),
+    .test_active      (slot_test_active[3]),
+    .test_write       (slot_test_write[3]),
+    .test_read        (slot_test_read[3]),
+    .test_address     (slot_test_address[3]),
+    .test_data        (slot_test_data[3]),
+    .test_fail        (slot_test_fail[7:6]),
     .empty            (slot_empty[3])
   );
 
@@ -350,12 +382,12 @@ module srr_top
     .tile_valid       (tile_valid[4]),
     .tile_data        (tile_data[4]),
     .tile_credit      (tile_credit[4]),
-    .test_active      (test_active),
-    .test_write       (test_write),
-    .test_read        (test_read),
-    .test_address     (test_address),
-    .test_data        (test_data),
-    .test_fail        (test_fail[9:8]),
+    .test_active      (slot_test_active[4]),
+    .test_write       (slot_test_write[4]),
+    .test_read        (slot_test_read[4]),
+    .test_address     (slot_test_address[4]),
+    .test_data        (slot_test_data[4]),
+    .test_fail        (slot_test_fail[9:8]),
     .empty            (slot_empty[4])
   );
 
@@ -372,12 +404,12 @@ module srr_top
     .tile_valid       (tile_valid[5]),
     .tile_data        (tile_data[5]),
     .tile_credit      (tile_credit[5]),
-    .test_active      (test_active),
-    .test_write       (test_write),
-    .test_read        (test_read),
-    .test_address     (test_address),
-    .test_data        (test_data),
-    .test_fail        (test_fail[11:10]),
+    .test_active      (slot_test_active[5]),
+    .test_write       (slot_test_write[5]),
+    .test_read        (slot_test_read[5]),
+    .test_address     (slot_test_address[5]),
+    .test_data        (slot_test_data[5]),
+    .test_fail        (slot_test_fail[11:10]),
     .empty            (slot_empty[5])
   );
 
@@ -394,12 +426,12 @@ module srr_top
     .tile_valid       (tile_valid[6]),
     .tile_data        (tile_data[6]),
     .tile_credit      (tile_credit[6]),
-    .test_active      (test_active),
-    .test_write       (test_write),
-    .test_read        (test_read),
-    .test_address     (test_address),
-    .test_data        (test_data),
-    .test_fail        (test_fail[13:12]),
+    .test_active      (slot_test_active[6]),
+    .test_write       (slot_test_write[6]),
+    .test_read        (slot_test_read[6]),
+    .test_address     (slot_test_address[6]),
+    .test_data        (slot_test_data[6]),
+    .test_fail        (slot_test_fail[13:12]),
     .empty            (slot_empty[6])
   );
 
@@ -416,12 +448,12 @@ module srr_top
     .tile_valid       (tile_valid[7]),
     .tile_data        (tile_data[7]),
     .tile_credit      (tile_credit[7]),
-    .test_active      (test_active),
-    .test_write       (test_write),
-    .test_read        (test_read),
-    .test_address     (test_address),
-    .test_data        (test_data),
-    .test_fail        (test_fail[15:14]),
+    .test_active      (slot_test_active[7]),
+    .test_write       (slot_test_write[7]),
+    .test_read        (slot_test_read[7]),
+    .test_address     (slot_test_address[7]),
+    .test_data        (slot_test_data[7]),
+    .test_fail        (slot_test_fail[15:14]),
     .empty            (slot_empty[7])
   );
 

@@ -34,7 +34,8 @@ module srr_top_mbist
   logic [2:0] element;
   logic [6:0] address_count;
   logic write_phase;
-  logic [1:0] tail_count;
+  logic [2:0] tail_count;
+  logic [1:0] idle_count;
 
   logic element_reads;
   logic element_writes;
@@ -82,6 +83,7 @@ module srr_top_mbist
       address_count <= '0;
       write_phase <= 1'b0;
       tail_count <= '0;
+      idle_count <= '0;
       done <= 1'b0;
       fail <= '0;
     end else begin
@@ -89,15 +91,22 @@ module srr_top_mbist
         STATE_IDLE: begin
           if (run_sync && !run_previous) begin
             state <= STATE_DRAIN;
+            idle_count <= '0;
             done <= 1'b0;
             fail <= '0;
           end
         end
 
+        // ready falls a cycle after the block, so a footprint can still enter the ingress while the
+        // rest is empty: the march waits for four idle cycles in a row, longer than that gap
         STATE_DRAIN: begin
           if (!run_sync) begin
             state <= STATE_IDLE;
-          end else if (idle_q) begin
+          end else if (!idle_q) begin
+            idle_count <= '0;
+          end else if (idle_count != 2'd3) begin
+            idle_count <= idle_count + 2'd1;
+          end else begin
             state <= STATE_MARCH;
             element <= '0;
             address_count <= '0;
@@ -129,8 +138,8 @@ module srr_top_mbist
           if (!run_sync) begin
             state <= STATE_IDLE;
           end else begin
-            tail_count <= tail_count + 2'd1;
-            if (tail_count == 2'd3) begin
+            tail_count <= tail_count + 3'd1;
+            if (tail_count == 3'd7) begin
               state <= STATE_IDLE;
               done <= 1'b1;
             end

@@ -140,6 +140,12 @@ module srr_top_tb;
     footprint_t variants[$];
     int variant_queue[$];
     bit done;
+    longint started;
+  endclass
+
+  class round_record;
+    int queue;
+    footprint_entry entries[$];
   endclass
 
   typedef enum int {
@@ -153,6 +159,7 @@ module srr_top_tb;
   longint unsigned random_state;
   longint cycle;
   event cycle_done;
+  event tap_update_coming;
   int check_failures;
   bit halted;
   bit trace_apb;
@@ -169,7 +176,16 @@ module srr_top_tb;
   int knob_special;
   int knob_odd;
   int knob_gap;
+  int knob_sparse;
   logic [127:0] force_ones;
+
+  // directed footprints go ahead of the random sources, and a one-shot offer is withdrawn after one edge
+  footprint_t directed[4][$];
+  bit directed_once[4][$];
+  bit offer_once[4];
+  bit offer_live[4];
+  longint taken_cycle[4];
+  footprint_entry recent[4];
 
   // walker for neighbour-rich positions
   int walk_left;
@@ -192,6 +208,7 @@ module srr_top_tb;
   int return_pct;
   int pair_pct;
   int grant_spread;
+  bit credits_held;
 
   // scoreboard
   config_epoch epochs[$];
@@ -204,6 +221,16 @@ module srr_top_tb;
   longint serial_next;
   longint accepted_total;
   longint quads_total;
+  longint started_total;
+
+  // loop model of backed-up tiles, as quads left in head and next and the counts of the entries behind
+  bit pair_collect;
+  bit pair_on;
+  bit pair_sending[8];
+  int pair_head[8];
+  int pair_next[8];
+  int pair_counts[8][$];
+  logic [15:0] pair_masks[8][$];
 
   // reset and mbist observation
   bit core_reset_seen;
@@ -285,6 +312,8 @@ module srr_top_tb;
   endfunction
 
   function automatic void show_epochs();
+    if (halted)
+      return;
     foreach (epochs[j])
       $display("configuration %0d: CTRL %h THRESH %h from %0.3f ns, settled %0.3f ns", j, epochs[j].ctrl, epochs[j].thresh,
                epochs[j].start, epochs[j].settle);
@@ -320,6 +349,7 @@ module srr_top_tb;
       entry.serial = serial_next++;
       entry.queues = '0;
       entry.done = 0;
+      entry.started = -1;
       for (int j = 0; j < epochs.size(); j++) begin
         if (!epoch_allowed(j, now, now))
           continue;
@@ -347,6 +377,7 @@ module srr_top_tb;
           $display("[%0.3f ns, cycle %0d] port %0d footprint %0d %h queue %0d disc %b", now, cycle, entry.port, entry.serial,
                    entry.fp, entry.variant_queue[v], entry.variants[v][125]);
       batch.push_back(entry);
+      recent[entry.port] = entry;
     end
 
     foreach (footprints[i])
@@ -360,6 +391,12 @@ module srr_top_tb;
         if (batch[i].queues[q])
           streams[4 * q + batch[i].port].push_back(batch[i]);
       outstanding++;
+      if (pair_collect) begin
+        if (batch[i].variants.size() != 1 || epochs.size() != 1)
+          fatal("loop model needs one configuration and one outcome per footprint");
+        else
+          pair_counts[batch[i].variant_queue[0]].push_back(quad_count(batch[i].variants[0], epochs[0].ctrl[2:0]));
+      end
     end
   endfunction
 
@@ -458,6 +495,7 @@ module srr_top_tb;
     end
     entry = streams[stream].pop_front();
     entry.queues = 8'b1 << tile;
+    entry.started = started_total++;
     current[tile] = entry;
     candidates[tile] = found;
     position[tile] = 0;
@@ -506,6 +544,32 @@ module srr_top_tb;
     return 1;
   endfunction
 
+  // one loop cycle of a backed-up tile, whose pick takes the first two quads of head and then of next
+  function automatic void pair_step(int tile, int sent);
+    int ready;
+    ready = pair_head[tile] + pair_next[tile];
+    if (ready > 2)
+      ready = 2;
+    if (sent > 0)
+      pair_sending[tile] = 1'b1;
+    if (sent > ready)
+      check(0, $sformatf("tile %0d sent %0d quads with %0d left in head and next", tile, sent, ready));
+    else if (pair_sending[tile] && sent < ready)
+      check(0, $sformatf("tile %0d sent %0d quads with %0d ready in head and next and credits to spare", tile, sent, ready));
+
+    if (pair_head[tile] > sent) begin
+      pair_head[tile] -= sent;
+      if (pair_next[tile] == 0 && pair_counts[tile].size() > 0)
+        pair_next[tile] = pair_counts[tile].pop_front();
+    end else if (pair_head[tile] + pair_next[tile] > sent) begin
+      pair_head[tile] = pair_head[tile] + pair_next[tile] - sent;
+      pair_next[tile] = pair_counts[tile].size() > 0 ? pair_counts[tile].pop_front() : 0;
+    end else begin
+      pair_head[tile] = pair_counts[tile].size() > 0 ? pair_counts[tile].pop_front() : 0;
+      pair_next[tile] = 0;
+    end
+  endfunction
+
   // traffic
 
   function automatic void walker_next(ref footprint_t fp);
@@ -542,6 +606,25 @@ module srr_top_tb;
     walk_left--;
   endfunction
 
+  // coverage on a few quads picked at random, so the set quad bits can lie far apart
+  function automatic logic [63:0] scattered_coverage(bit rate, int quads);
+    logic [63:0] coverage;
+    int limit;
+    int placed;
+    int q;
+    coverage = '0;
+    limit = rate ? 16 : 4;
+    placed = 0;
+    while (placed < quads && placed < limit) begin
+      q = random_below(limit);
+      if (coverage[4 * q +: 4] == 4'h0) begin
+        coverage[4 * q +: 4] = chance(30) ? 4'hf : 4'(1 + random_below(15));
+        placed++;
+      end
+    end
+    return coverage;
+  endfunction
+
   function automatic footprint_t make_footprint();
     footprint_t fp;
     logic [63:0] coverage;
@@ -571,6 +654,8 @@ module srr_top_tb;
       coverage = '0;
     end else if (pick < knob_empty + knob_full) begin
       coverage = '1;
+    end else if (pick < knob_empty + knob_full + knob_sparse) begin
+      coverage = scattered_coverage(fp[120], 1 + random_below(fp[120] ? 5 : 2));
     end else begin
       for (int q = 0; q < 16; q++) begin
         case (random_below(4))
@@ -587,6 +672,53 @@ module srr_top_tb;
 
     fp[124:121] = chance(knob_boundary) ? 4'(random_below(15) + 1) : 4'h0;
     return fp | force_ones;
+  endfunction
+
+  // a random position that steering sends to the given queue under the committed square size
+  function automatic footprint_t place_footprint(footprint_t fp, int queue);
+    do begin
+      fp[107:96] = 12'(random_word());
+      fp[119:108] = 12'(random_word());
+      if (fp[120]) begin
+        fp[96] = 1'b0;
+        fp[108] = 1'b0;
+      end
+    end while (int'(steer_queue(fp, reg_ctrl[5:4])) != queue);
+    return fp;
+  endfunction
+
+  function automatic footprint_t aimed_footprint(int queue);
+    footprint_t fp;
+    fp = make_footprint();
+    if (quad_count(fp, 3'b000) == 0)
+      fp[0] = 1'b1;
+    return place_footprint(fp, queue);
+  endfunction
+
+  // failing footprints with scattered quad bits of every count, and a few passing ones. Most take the
+  // next of the tile's two-bit quad masks, so that over the run every pair of quads is picked.
+  function automatic footprint_t loop_footprint(int queue);
+    footprint_t fp;
+    logic [15:0] mask;
+    fp = {random_word(), random_word(), random_word(), random_word()};
+    fp[124:121] = 4'(1 + random_below(15));
+    if (pair_masks[queue].size() > 0 && chance(75)) begin
+      mask = pair_masks[queue].pop_front();
+      fp[120] = 1'b1;
+      for (int q = 0; q < 16; q++)
+        fp[4 * q +: 4] = mask[q] ? 4'(1 + random_below(15)) : 4'h0;
+      return place_footprint(fp, queue);
+    end
+    fp[120] = !chance(35);
+    if (fp[120])
+      fp[63:0] = scattered_coverage(1'b1, 1 + random_below(16));
+    else
+      fp[15:0] = scattered_coverage(1'b0, 1 + random_below(4));
+    if (chance(12)) begin
+      fp[63:0] = '1;
+      fp[124:121] = 4'h0;
+    end
+    return place_footprint(fp, queue);
   endfunction
 
   function automatic logic [1:0] credit_pattern(int count);
@@ -656,6 +788,7 @@ module srr_top_tb;
       if (taken[p]) begin
         batch.push_back(rast_data[p]);
         batch_ports.push_back(p);
+        taken_cycle[p] = cycle;
       end
     end
     if (batch.size() > 0)
@@ -685,7 +818,7 @@ module srr_top_tb;
         epochs.delete();
         add_epoch(reg_ctrl, reg_thresh, 0.0, 0.0);
         for (int t = 0; t < 8; t++)
-          grant_cycle[t] = cycle + 16 + random_below(grant_spread + 1);
+          grant_cycle[t] = credits_held ? -1 : cycle + 16 + random_below(grant_spread + 1);
       end
 
       for (int t = 0; t < 8; t++) begin
@@ -700,6 +833,8 @@ module srr_top_tb;
           fatal($sformatf("tile %0d sent %0d quads holding %0d credits", t, sent, credit_held[t]));
         credit_held[t] -= sent;
         buffer_fill[t] += sent;
+        if (pair_on)
+          pair_step(t, sent);
         for (int lane = 0; lane < sent; lane++)
           take_quad(t, disp_quad[t][128 * lane +: 128], now);
         quads_total += sent;
@@ -725,8 +860,15 @@ module srr_top_tb;
       window_cycles++;
 
     for (int p = 0; p < 4; p++) begin
-      if (taken[p] || !rast_valid[p]) begin
-        if (source_on[p] && !chance(knob_gap)) begin
+      if (taken[p] || !rast_valid[p] || offer_once[p]) begin
+        offer_once[p] = 1'b0;
+        offer_live[p] = 1'b0;
+        if (directed[p].size() > 0) begin
+          rast_valid[p] <= 1'b1;
+          rast_data[p] <= directed[p].pop_front();
+          offer_once[p] = directed_once[p].pop_front();
+          offer_live[p] = 1'b1;
+        end else if (source_on[p] && !chance(knob_gap)) begin
           rast_valid[p] <= 1'b1;
           rast_data[p] <= make_footprint();
         end else begin
@@ -768,6 +910,35 @@ module srr_top_tb;
     end
     if (accepted_total == previous)
       fatal($sformatf("no footprint accepted within %0d cycles", limit));
+  endtask
+
+  task automatic wait_ready(bit [3:0] ports, int limit);
+    int waited;
+    waited = 0;
+    while ((rast_ready & ports) !== ports && waited < limit) begin
+      @(cycle_done);
+      waited++;
+    end
+    if ((rast_ready & ports) !== ports)
+      fatal($sformatf("ports %b not ready within %0d cycles", ports, limit));
+  endtask
+
+  task automatic wait_directed(int limit);
+    int waited;
+    bit busy;
+    waited = 0;
+    do begin
+      busy = 1'b0;
+      for (int p = 0; p < 4; p++)
+        if (directed[p].size() > 0 || offer_live[p])
+          busy = 1'b1;
+      if (busy) begin
+        @(cycle_done);
+        waited++;
+      end
+    end while (busy && waited < limit);
+    if (busy)
+      fatal($sformatf("directed footprints still offered after %0d cycles", limit));
   endtask
 
   // apb master
@@ -894,6 +1065,8 @@ module srr_top_tb;
     @(negedge tck);
     tap_tms = tms;
     tap_tdi = tdi;
+    if (tap_state == TAP_UPDATE_DR)
+      -> tap_update_coming;
     @(posedge tck);
     tdo = tap_tdo;
     if (tap_state != TAP_SHIFT_DR && tap_state != TAP_SHIFT_IR)
@@ -950,16 +1123,57 @@ module srr_top_tb;
     end
     if (run_value == 0)
       run_level = 1'b0;
-    reset_release = 0.0;
-    tap_state = TAP_RESET;
-    presetn_fall = 0.0;
-    pready_reported = 1'b0;
     tap_step(1'b1, 1'b0, unused);
     tap_step(1'b0, 1'b0, unused);
     if (run_value == 1) begin
       run_level = 1'b1;
       run_block_from = $realtime + 5.0 * clk_period;
     end
+  endtask
+
+  // instruction scan that stops in Pause-IR after two bits
+  task automatic tap_instruction_paused(logic [3:0] code, int pause);
+    logic unused;
+    logic [3:0] captured;
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, code[0], captured[0]);
+    tap_step(1'b1, code[1], captured[1]);
+    tap_step(1'b0, 1'b0, unused);
+    repeat (pause) tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, code[2], captured[2]);
+    tap_step(1'b1, code[3], captured[3]);
+    check(captured === 4'b0001, $sformatf("instruction register captured %b in a paused scan", captured));
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+  endtask
+
+  // data scan that stops in Pause-DR after split bits
+  task automatic tap_data_paused(int length, int split, int pause, logic [63:0] data_in, output logic [63:0] data_out);
+    logic bit_out;
+    logic unused;
+    data_out = '0;
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    for (int i = 0; i < length; i++) begin
+      tap_step(i == split - 1 || i == length - 1, data_in[i], bit_out);
+      if ($isunknown(bit_out))
+        check(0, $sformatf("tdo unknown in bit %0d of a paused %0d-bit shift", i, length));
+      data_out[i] = bit_out;
+      if (i == split - 1) begin
+        tap_step(1'b0, 1'b0, unused);
+        repeat (pause) tap_step(1'b0, 1'b0, unused);
+        tap_step(1'b1, 1'b0, unused);
+        tap_step(1'b0, 1'b0, unused);
+      end
+    end
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
   endtask
 
   task automatic tap_read_idcode(string when);
@@ -1056,6 +1270,7 @@ module srr_top_tb;
     knob_special = 5;
     knob_odd = 5;
     knob_gap = 10;
+    knob_sparse = 10;
   endtask
 
   task automatic profile_light();
@@ -1067,6 +1282,7 @@ module srr_top_tb;
     knob_special = 5;
     knob_odd = 5;
     knob_gap = 20;
+    knob_sparse = 10;
   endtask
 
   task automatic profile_random();
@@ -1078,6 +1294,7 @@ module srr_top_tb;
     knob_special = random_below(20);
     knob_odd = random_below(15);
     knob_gap = random_below(90);
+    knob_sparse = random_below(30);
     consume_pct = 20 + random_below(81);
     return_pct = 30 + random_below(71);
   endtask
@@ -1088,6 +1305,21 @@ module srr_top_tb;
 
   function automatic logic [31:0] random_thresh();
     return {threshold_palette[random_below(10)], threshold_palette[random_below(10)]};
+  endfunction
+
+  function automatic logic [15:0] stuck_list_mask(string list);
+    logic [15:0] mask;
+    int start;
+    mask = '0;
+    start = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list.getc(i) == ",") begin
+        if (i > start)
+          mask |= stuck_fail_mask(list.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+    return mask;
   endfunction
 
   function automatic logic [15:0] stuck_fail_mask(string path);
@@ -1113,6 +1345,257 @@ module srr_top_tb;
     return mask;
   endfunction
 
+  // directed phases
+
+  // ports that offer to one queue in one cycle are granted round robin from the queue's pointer,
+  // which moves past each port granted. A pointer not yet known is taken from its first grant.
+  task automatic round_robin_phase(int count);
+    round_record rounds[$];
+    round_record round;
+    footprint_entry ordered[$];
+    footprint_entry entry;
+    footprint_t fp;
+    bit [3:0] ports;
+    int pointer[8];
+    int expected[$];
+    int first;
+    int queue;
+    string seen;
+    string wanted;
+
+    source_on = '0;
+    drain(4000);
+    program_config(reg_ctrl, reg_thresh);
+    for (int r = 0; r < count; r++) begin
+      round = new;
+      round.queue = chance(50) ? r % 8 : random_below(8);
+      ports = 4'(1 + random_below(15));
+      wait_ready(ports, 200);
+      for (int p = 0; p < 4; p++) begin
+        if (ports[p]) begin
+          fp = aimed_footprint(round.queue);
+          fp[79:64] = 16'h3800 | 16'((4 * r + p) % 1024);
+          directed[p].push_back(fp);
+          directed_once[p].push_back(1'b0);
+        end
+      end
+      wait_directed(200);
+      first = -1;
+      for (int p = 0; p < 4; p++) begin
+        if (ports[p]) begin
+          if (first < 0)
+            first = p;
+          check(taken_cycle[p] == taken_cycle[first],
+                $sformatf("round %0d: ports %b were not all accepted in one cycle (port %0d at %0d, port %0d at %0d)",
+                          r, ports, first, taken_cycle[first], p, taken_cycle[p]));
+          round.entries.push_back(recent[p]);
+        end
+      end
+      rounds.push_back(round);
+      wait_cycles(5 + random_below(6));
+    end
+    drain(6000);
+
+    for (int q = 0; q < 8; q++)
+      pointer[q] = -1;
+    foreach (rounds[r]) begin
+      queue = rounds[r].queue;
+      ordered.delete();
+      foreach (rounds[r].entries[i]) begin
+        entry = rounds[r].entries[i];
+        if (entry.started < 0)
+          check(0, $sformatf("round %0d: footprint %0d from port %0d never started", r, entry.serial, entry.port));
+        ordered.push_back(entry);
+        for (int j = ordered.size() - 1; j > 0 && ordered[j].started < ordered[j - 1].started; j--) begin
+          entry = ordered[j];
+          ordered[j] = ordered[j - 1];
+          ordered[j - 1] = entry;
+        end
+      end
+      if (pointer[queue] < 0)
+        pointer[queue] = ordered[0].port;
+      expected.delete();
+      for (int k = 0; k < 4; k++)
+        foreach (ordered[i])
+          if (ordered[i].port == (pointer[queue] + k) % 4)
+            expected.push_back(ordered[i].port);
+      seen = "";
+      wanted = "";
+      foreach (ordered[i]) begin
+        seen = {seen, $sformatf(" %0d", ordered[i].port)};
+        wanted = {wanted, $sformatf(" %0d", expected[i])};
+      end
+      check(seen == wanted, $sformatf("round %0d on queue %0d: ports granted in order%s, round robin gives%s",
+                                      r, queue, seen, wanted));
+      pointer[queue] = (ordered[ordered.size() - 1].port + 1) % 4;
+    end
+    $display("round robin: %0d rounds checked", rounds.size());
+  endtask
+
+  // credits are held after a core reset until every tile is backed up. From then on the recirculation
+  // buffer never runs dry, so each cycle must carry the first two quads of head and next.
+  task automatic loop_pairs_phase(int per_tile);
+    int order[$];
+    int swap;
+    int kept;
+    int waited;
+    bit busy;
+
+    source_on = '0;
+    drain(4000);
+    program_config(32'h17, THRESH_RESET);
+    for (int t = 0; t < 8; t++)
+      buffer_size[t] = 63;
+    consume_pct = 100;
+    return_pct = 100;
+    pair_pct = 100;
+    credits_held = 1'b1;
+    pulse_rst_n(0.5 * clk_period, 16);
+    wait_ready(4'h1, 400);
+
+    for (int t = 0; t < 8; t++) begin
+      pair_counts[t].delete();
+      for (int i = 0; i < per_tile; i++)
+        order.push_back(t);
+    end
+    for (int i = order.size() - 1; i > 0; i--) begin
+      swap = random_below(i + 1);
+      kept = order[i];
+      order[i] = order[swap];
+      order[swap] = kept;
+    end
+    pair_collect = 1'b1;
+    foreach (order[i]) begin
+      directed[0].push_back(loop_footprint(order[i]));
+      directed_once[0].push_back(1'b0);
+    end
+    wait_directed(4 * order.size());
+    wait_cycles(100);
+    pair_collect = 1'b0;
+
+    for (int t = 0; t < 8; t++) begin
+      pair_head[t] = pair_counts[t].size() > 0 ? pair_counts[t].pop_front() : 0;
+      pair_next[t] = pair_counts[t].size() > 0 ? pair_counts[t].pop_front() : 0;
+      pair_sending[t] = 1'b0;
+      grant_cycle[t] = cycle + 2;
+    end
+    credits_held = 1'b0;
+    pair_on = 1'b1;
+    waited = 0;
+    do begin
+      @(cycle_done);
+      waited++;
+      busy = 1'b0;
+      for (int t = 0; t < 8; t++)
+        if (pair_head[t] + pair_next[t] > 0 || pair_counts[t].size() > 0)
+          busy = 1'b1;
+    end while (busy && waited < 3000);
+    pair_on = 1'b0;
+    if (busy)
+      fatal("backed-up tiles still hold quads after 3000 cycles");
+    drain(3000);
+    $display("loop pairs: %0d footprints through backed-up tiles in %0d cycles", order.size(), waited);
+  endtask
+
+  // the core reset empties the neighbour history, so a footprint after it never finds one from before
+  task automatic history_reset_phase(bit upper, bit rate, int rotation);
+    footprint_t earlier;
+    footprint_t later;
+    logic [11:0] step;
+
+    source_on = '0;
+    drain(4000);
+    earlier = {random_word(), random_word(), random_word(), random_word()};
+    earlier[120] = rate;
+    earlier[63:0] = '1;
+    earlier[79:64] = 16'h0000;
+    earlier[95:80] = 16'h0000;
+    earlier[124:121] = 4'h0;
+    earlier = place_footprint(earlier, random_below(8));
+    directed[0].push_back(earlier);
+    directed_once[0].push_back(1'b0);
+    wait_directed(100);
+    wait_cycles(4);
+    pulse_rst_n(0.4 * clk_period, 16);
+    wait_ready(4'h1, 400);
+
+    // infinite slopes fire against any neighbour found
+    step = rate ? 12'd2 : 12'd1;
+    later = earlier;
+    later[79:64] = 16'h7c00;
+    later[95:80] = 16'hfc00;
+    if (upper)
+      later[119:108] = earlier[119:108] + step;
+    else
+      later[107:96] = earlier[107:96] + step;
+
+    // one at a time, so the k-th footprint is looked up after exactly k others were accepted
+    for (int k = 0; k < 16; k++) begin
+      directed[(k + rotation) % 4].push_back(later);
+      directed_once[(k + rotation) % 4].push_back(1'b0);
+      wait_directed(100);
+    end
+    wait_cycles(50);
+  endtask
+
+  // a lone footprint offered for one clk edge only, the given number of edges from the run bit update
+  task automatic offer_at_update(int port, footprint_t fp, int arrival);
+    real update;
+    int index;
+    @(tap_update_coming);
+    update = $realtime + TCK_PERIOD / 2.0;
+    do begin
+      @(cycle_done);
+      index = int'($floor(($realtime - update) / clk_period)) + 1;
+    end while (index < arrival - 2);
+    directed[port].push_back(fp);
+    directed_once[port].push_back(1'b1);
+  endtask
+
+  // every footprint taken around the rise of the run level reaches its tile
+  task automatic mbist_offer_phase(int first_edge, int last_edge);
+    logic [63:0] captured;
+    longint start;
+    for (int port = 0; port < 4; port++) begin
+      for (int arrival = first_edge; arrival <= last_edge; arrival++) begin
+        source_on = '0;
+        drain(4000);
+        start = cycle;
+        tap_instruction(IR_MBIST_CTRL);
+        fork
+          tap_data(1, 64'h1, captured, 1);
+          offer_at_update(port, aimed_footprint(random_below(8)), arrival);
+        join
+        check(captured[0] === 1'b0, $sformatf("MBIST_CTRL captured %b before writing 1", captured[0]));
+        tap_idle(40);
+        $display("mbist offer: port %0d, edge %0d after the run bit update, %s", port, arrival,
+                 taken_cycle[port] > start ? $sformatf("taken in cycle %0d", taken_cycle[port]) : "not taken");
+        mbist_set_run(1'b0);
+        wait_ready(4'hf, 600);
+        drain(4000);
+      end
+    end
+  endtask
+
+  // five clocks with tms high reach Test-Logic-Reset, which clears the run bit and so aborts the run
+  task automatic mbist_tms_reset_phase();
+    logic [63:0] captured;
+    logic [16:0] status;
+    source_on = 4'hf;
+    wait_accepting(400);
+    mbist_start();
+    tap_idle(10);
+    tap_resync();
+    tap_instruction(IR_MBIST_CTRL);
+    tap_data(1, 64'h0, captured, 0);
+    check(captured[0] === 1'b0, $sformatf("run bit read %b after Test-Logic-Reset by tms", captured[0]));
+    tap_instruction(IR_MBIST_STATUS);
+    mbist_status(status);
+    check(status === 17'h0, $sformatf("status %h after Test-Logic-Reset by tms aborted a run", status));
+    wait_accepting(600);
+    wait_cycles(100);
+  endtask
+
   // tests
 
   task automatic test_workload();
@@ -1129,6 +1612,7 @@ module srr_top_tb;
     knob_special = 0;
     knob_odd = 0;
     knob_gap = 0;
+    knob_sparse = 0;
     source_on = 4'hf;
     wait_accepting(400);
     wait_cycles(700);
@@ -1138,6 +1622,8 @@ module srr_top_tb;
     window_on = 1'b0;
     $display("workload: window closes with %0d footprints in flight", outstanding);
     $display("FIGURE fragments_per_cycle %0.2f", 4.0 * window_quads / window_cycles);
+    check(4 * window_quads >= 64 * window_cycles,
+          $sformatf("peak workload gave %0.2f fragments a cycle, below 64", 4.0 * window_quads / window_cycles));
     $display("stall: longest all-port stall %0d cycles, accepted %0d, quads %0d", stall_longest, accepted_total, quads_total);
     drain(3000);
   endtask
@@ -1158,6 +1644,8 @@ module srr_top_tb;
     end
     return_pct = 100;
     drain(6000);
+    consume_pct = 90;
+    round_robin_phase(96);
   endtask
 
   task automatic test_partial_off();
@@ -1172,6 +1660,8 @@ module srr_top_tb;
   endtask
 
   task automatic test_full();
+    int swap;
+    logic [15:0] mask;
     for (int t = 0; t < 8; t++)
       buffer_size[t] = 8;
     profile_light();
@@ -1187,6 +1677,23 @@ module srr_top_tb;
     consume_on = 1'b1;
     wait_cycles(300);
     drain(4000);
+
+    for (int t = 0; t < 8; t++) begin
+      pair_masks[t].delete();
+      for (int a = 0; a < 16; a++)
+        for (int b = a + 1; b < 16; b++)
+          pair_masks[t].push_back(16'(1 << a) | 16'(1 << b));
+      for (int i = pair_masks[t].size() - 1; i > 0; i--) begin
+        swap = random_below(i + 1);
+        mask = pair_masks[t][i];
+        pair_masks[t][i] = pair_masks[t][swap];
+        pair_masks[t][swap] = mask;
+      end
+    end
+    for (int round = 0; round < 5; round++)
+      loop_pairs_phase(40);
+    for (int t = 0; t < 8; t++)
+      check(pair_masks[t].size() == 0, $sformatf("tile %0d: %0d two-bit quad masks never sent", t, pair_masks[t].size()));
   endtask
 
   task automatic test_config();
@@ -1239,13 +1746,14 @@ module srr_top_tb;
     string path;
     int stuck_bit;
     logic [15:0] expected;
+    logic [63:0] value;
     expected = '0;
     if (fault) begin
       if (!$value$plusargs("sram_stuck_path=%s", path))
         fatal("mbist_fault needs +sram_stuck_path");
       if (!$value$plusargs("sram_stuck_bit=%d", stuck_bit))
         fatal("mbist_fault needs +sram_stuck_bit");
-      expected = stuck_fail_mask(path);
+      expected = stuck_list_mask(path);
       // the stuck bit reads 1, so traffic keeps that bit set in both halves to pass the queue unharmed
       force_ones[stuck_bit] = 1'b1;
       force_ones[64 + stuck_bit] = 1'b1;
@@ -1257,11 +1765,33 @@ module srr_top_tb;
     wait_cycles(200);
     mbist_start();
     mbist_wait_done(expected);
+    tap_data_paused(17, 6, 3, 64'h0, value);
+    check(value[16:0] === {expected, 1'b1}, $sformatf("paused status scan read %h, expected %h", value[16:0], {expected, 1'b1}));
     tap_check_bypass();
     mbist_set_run(1'b0);
     wait_accepting(400);
     wait_cycles(300);
     drain(4000);
+    if (fault)
+      return;
+
+    // scans that pause in the middle of both register paths
+    tap_instruction_paused(IR_IDCODE, 2);
+    tap_data_paused(32, 13, 4, 64'h0, value);
+    check(value[31:0] === IDCODE_VALUE, $sformatf("paused IDCODE scan read %h", value[31:0]));
+    tap_instruction_paused(IR_BYPASS, 0);
+    tap_data_paused(9, 4, 1, 64'h0b5, value);
+    check(value[8:0] === 9'h16a, $sformatf("paused BYPASS scan: shifted 0b5, read %h", value[8:0]));
+
+    mbist_tms_reset_phase();
+    mbist_offer_phase(1, 2);
+  endtask
+
+  // footprints offered from before the run level's rise until after ready has fallen
+  task automatic test_mbist_edges();
+    tap_resync();
+    wait_ready(4'hf, 600);
+    mbist_offer_phase(1, 5);
   endtask
 
   task automatic test_reset_alone();
@@ -1365,6 +1895,9 @@ module srr_top_tb;
     wait_accepting(600);
     wait_cycles(150);
     drain(4000);
+
+    for (int round = 0; round < 8; round++)
+      history_reset_phase(round >= 4, round % 2, round % 4);
   endtask
 
   task automatic test_reset_transfer();
@@ -1530,6 +2063,16 @@ module srr_top_tb;
     first_failure = "";
     source_on = '0;
     force_ones = '0;
+    for (int p = 0; p < 4; p++) begin
+      offer_once[p] = 1'b0;
+      offer_live[p] = 1'b0;
+      taken_cycle[p] = -1;
+      recent[p] = null;
+    end
+    credits_held = 1'b0;
+    pair_collect = 1'b0;
+    pair_on = 1'b0;
+    started_total = 0;
     walk_left = 0;
     walk_column = 0;
     walk_rate = 1'b0;
@@ -1593,13 +2136,23 @@ module srr_top_tb;
       "partial_off": test_partial_off();
       "full": test_full();
       "config": test_config();
-      "mbist": test_mbist(1'b0);
+      "mbist": begin
+        test_mbist(1'b0);
+        test_mbist_edges();
+      end
       "mbist_fault": test_mbist(1'b1);
+      "mbist_edges": test_mbist_edges();
       "reset_alone": test_reset_alone();
       "reset_transfer": test_reset_transfer();
       "reset_phase": test_reset_phase();
       default: fatal($sformatf("unknown test %s", test_name));
     endcase
+
+    // nothing may be left or arrive late once the sources stop and credits flow
+    source_on = '0;
+    drain(4000);
+    wait_cycles(64);
+    check(scoreboard_idle(), "footprints left after the final drain");
 
     $display("%s: %0d footprints accepted, %0d quads dispatched, %0d cycles", test_name, accepted_total, quads_total, cycle);
     if (check_failures > 0) begin
