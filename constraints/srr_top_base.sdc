@@ -81,9 +81,11 @@ set_output_delay {*}$tap_outside -min 0 [get_ports tap_tdo]
 # A reset pin changes at no set time against its clock, so it takes no outside delay. It clears
 # the flops of its synchronizers, which time its release, and drops the ready outputs at once,
 # so every path from the pin is bounded by one period of its clock and has no hold check.
-set_input_delay {*}$core_outside 0 [get_ports rst_n]
-set_input_delay {*}$apb_outside 0 [get_ports presetn]
-set_input_delay {*}$tap_outside 0 [get_ports trst_n]
+# The pins count from the clock's own edge, not from a register's arrival: the bound leaves clock
+# latency out, and a reference pin would add the whole tree's latency to the pin alone.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock pclk 0 [get_ports presetn]
+set_input_delay -clock tck 0 [get_ports trst_n]
 set_max_delay 888 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn]

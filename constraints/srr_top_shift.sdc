@@ -69,6 +69,14 @@ set_input_delay {*}$tap_outside -min 0 [get_ports trst_n]
 set_output_delay {*}$tap_outside -max 2000 [get_ports tap_tdo]
 set_output_delay {*}$tap_outside -min 0 [get_ports tap_tdo]
 
+# reset feedthroughs
+# With test_mode high the core and APB reset pins reach rast*_ready and apb_pready through the
+# synchronizer bypass and the ready gates alone, with no register between. The tester holds every
+# reset pin still through a shift and strobes no ready output, so these port-to-port paths take
+# no setup check against the two 5 ns port budgets.
+set_false_path -setup -from [get_ports rst_n] -to [get_ports rast*_ready]
+set_false_path -setup -from [get_ports presetn] -to [get_ports apb_pready]
+
 # clock crossings
 # The configuration handshake crosses through two-flop synchronizers, and the transfer word is
 # held from request to acknowledge. Each crossing is bounded by one shift period and has no

@@ -82,6 +82,23 @@ foreach tile $tiles {
   incr index
 }
 
+# The SRAM's pins are squares of one wire width right beside its wide M4 supply stripes. A pin
+# is reached without a spacing fault only where a track of the layer above crosses it between its
+# centre and the stripe, so each SRAM moves along the sites to the nearest place where one does.
+set pin_box [lindex [[lindex [[$sram_master findMTerm $sram_track_pin] getMPins] 0] getGeometry] 0]
+set pin_centre [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+set pin_width [microns [$pin_box getDX]]
+set track_xs [[$block findTrackGrid [[$db getTech] findLayer $sram_track_layer]] getGridX]
+set track_first [microns [lindex $track_xs 0]]
+set track_pitch_above [microns [expr {[lindex $track_xs 1] - [lindex $track_xs 0]}]]
+proc track_inset {x orientation} {
+  global pin_centre sram_width track_first track_pitch_above
+  set centre [expr {$orientation eq "R0" ? $x + $pin_centre : $x + $sram_width - $pin_centre}]
+  set inward [expr {$orientation eq "R0" ? 1 : -1}]
+  set track [expr {$track_first + round(($centre - $track_first) / $track_pitch_above) * $track_pitch_above}]
+  return [expr {($track - $centre) * $inward}]
+}
+
 # slot SRAMs over their tile, pin edges facing each other across the gap
 set sram_y [expr {$tile_y + $tile_rows * $row_height + $slot_rows_under_sram * $row_height}]
 foreach sram $srams {
@@ -99,6 +116,18 @@ foreach sram $srams {
     error "SRAM [$sram getName] is neither $sram_west nor $sram_east"
   }
   set x [expr {round($x / $site_width) * $site_width}]
+  set best {}
+  for {set step -8} {$step <= 8} {incr step} {
+    set candidate [expr {$x + $step * $site_width}]
+    set inset [track_inset $candidate $orientation]
+    if {$inset > 1e-4 && $inset < $pin_width / 2} {
+      lappend best [list $candidate [expr {abs($inset - $pin_width / 4)}] [expr {abs($step)}]]
+    }
+  }
+  if {![llength $best]} {
+    error "no site near [format %.3f $x] um lets a track cross the pins of [$sram getName]"
+  }
+  set x [lindex [lsort -real -index 1 [lsort -integer -index 2 $best]] 0 0]
   place_macro -macro_name [$sram getName] -location [list $x $sram_y] -orientation $orientation
 }
 

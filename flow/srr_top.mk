@@ -3,15 +3,23 @@ ifeq ($(LEVEL),srr_top)
 
 TILE_VIEWS = build/srr_tile/srr_tile.lef build/srr_tile/srr_tile.slow.lib build/srr_tile/srr_tile.fast.lib
 
-# the tile is hardened first, and the top reads its abstract and timing views
+# the tile is hardened first, and the top reads its abstract and timing views; the sub-make must
+# not inherit this level's variables from the command line, which would override its own
 $(TILE_VIEWS) &: FORCE
-	$(MAKE) views LEVEL=srr_tile BUILD=build/srr_tile SETTINGS=flow/srr_tile.settings.tcl \
+	MAKEFLAGS= $(MAKE) views LEVEL=srr_tile BUILD=build/srr_tile SETTINGS=flow/srr_tile.settings.tcl \
 		RTL="$(RTL_srr_tile)" BLACKBOXES= SDC=constraints/srr_tile.sdc FUNC_SDC=constraints/srr_tile_func.sdc \
-		NETLIST=build/srr_tile/1_synth.v MACRO_LEFS= MACRO_SLOW_LIBS= MACRO_FAST_LIBS=
+		NETLIST=build/srr_tile/1_synth.v MACRO_LEFS= MACRO_SLOW_LIBS= MACRO_FAST_LIBS= MACRO_TYPICAL_LIBS=
 
 # the mode and layout constraints share one file of clocks and interfaces
 $(BUILD)/1_synth.md5 $(BUILD)/2_floorplan.md5 $(BUILD)/3_pdn.md5 $(BUILD)/4_scan_swap.md5 $(BUILD)/5_place.md5 \
-	$(BUILD)/6_scan_stitch.md5 $(BUILD)/7_detail.md5 $(BUILD)/8_timing.md5 $(BUILD)/views.md5: constraints/srr_top_base.sdc
+	$(BUILD)/6_scan_stitch.md5 $(BUILD)/7_detail.md5 $(BUILD)/8_timing.md5 $(BUILD)/9_cts.md5 $(BUILD)/10_route.md5 \
+	$(BUILD)/11_eco.md5 $(BUILD)/12_final.md5 $(BUILD)/views.md5: constraints/srr_top_base.sdc
+
+# the stages from the tree on share their reports and repairs
+$(BUILD)/9_cts.md5 $(BUILD)/10_route.md5 $(BUILD)/11_eco.md5 $(BUILD)/12_final.md5: flow/srr_top.common.tcl
+
+# hold is repaired in shift mode as well from the tree on
+$(BUILD)/9_cts.md5 $(BUILD)/10_route.md5: constraints/srr_top_shift.sdc
 
 $(BUILD)/2_floorplan.md5: flow/srr_top.floorplan.tcl
 
@@ -27,6 +35,16 @@ $(BUILD)/5_place.md5: flow/srr_top.place.tcl
 
 $(BUILD)/5_place.odb: $(BUILD)/5_place.md5
 	$(call router,flow/srr_top.place.tcl,$(BUILD)/5_place.log)
+
+# the layout with the cells' and the tile's own layouts streamed in; the queue SRAM has none
+$(BUILD)/final/$(LEVEL).gds: flow/srr_top.gds.py build/srr_tile/final/srr_tile.gds
+	MACRO_GDS=build/srr_tile/final/srr_tile.gds GDS_ALLOW_EMPTY='fakeregfile_.*' \
+		$(call streamer,flow/srr_top.gds.py,$(BUILD)/13_gds.log)
+
+# a small picture of the routed band, about 1000 pixels across
+$(BUILD)/$(LEVEL)_routed.png: $(BUILD)/final/$(LEVEL).def $(call stage,picture) tools/tools.mk
+	PICTURE_DEF=$(BUILD)/final/$(LEVEL).def PICTURE=$@ PICTURE_RESOLUTION=1.0 \
+		$(call viewer,$(call stage,picture),$(BUILD)/picture_routed.log)
 
 # supply feed points for sign-off, on the M9 straps under each bump pad
 power-sources: $(BUILD)/power_sources.toml

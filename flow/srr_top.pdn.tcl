@@ -35,8 +35,9 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 
-# tiles: the M7 straps drop onto their M6 supply pins
-define_pdn_grid -name tile -macro -cells $tile_cell -voltage_domains Core
+# Tiles: the M7 straps drop onto their M6 supply pins. The band's straps stop half a micron short
+# of each tile, since an M6 strap that ends at a tile's edge stands too close to the tile's own M6.
+define_pdn_grid -name tile -macro -cells $tile_cell -voltage_domains Core -halo $tile_grid_halo
 add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
 
 # SRAMs: M5 straps over each one reach its M4 stripes and meet the band's M6 straps

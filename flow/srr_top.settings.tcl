@@ -15,17 +15,23 @@ set tile_channel 4.32
 set dispatch_rows 8
 set sram_cell fakeregfile_128x64
 set slot_rows_under_sram 16
-set bus_rows_over_sram 32
+# The rows over the SRAMs carry the queue buses east and west of the ingress and the rasterizer
+# inputs as they spread from the north centre. At 32 rows global routing found 2,002 tracks for
+# 2,882 nets across the edges of the ingress, and each row adds about 26 tracks there.
+set bus_rows_over_sram 80
 
 # The two SRAMs of a slot stand side by side about the tile's centre line, the west one mirrored,
 # so that both pin edges face the write and read registers in the gap between them.
 set sram_gap 21.6
 set sram_west u_lo
 set sram_east u_hi
+set sram_track_layer M5
+set sram_track_pin wdata_in[0]
 
 # No rows within 2.16 um of a macro beside it, so that the channels between tiles stay empty and
 # the SRAMs' pin edges keep room for their wires.
 set macro_halo {2.16 0.54}
+set tile_grid_halo 0.54
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
@@ -92,7 +98,9 @@ set scan_no_end {*.stage1*}
 set dont_use_cells {*xp*_ASAP7_* DFFHQx4_* DFFLQx4_*}
 set signal_layers M2-M7
 set clock_layers M4-M7
-set place_density 0.6
+# The ingress beside slot 4's SRAMs is where detailed routing fails first, at 130% of what it can
+# fill at 0.6; a lower target spreads the ingress over more of the band.
+set place_density 0.5
 set max_fanout 24
 set port_buffer BUFx4_ASAP7_75t_R
 set long_net_length 60.0
@@ -116,3 +124,57 @@ set unit_patterns {
   g_distribution*4*.u_distribution.* g_distribution*5*.u_distribution.* g_distribution*6*.u_distribution.* g_distribution*7*.u_distribution.*
   u_slot0.* u_slot1.* u_slot2.* u_slot3.* u_slot4.* u_slot5.* u_slot6.* u_slot7.*
 }
+
+# clock tree
+# The core clock enters at the north centre and runs along the band on a balanced trunk that
+# halves the row of tiles at each level, so every tap over a tile centre sees the same wire and
+# buffers. Segments longer than the reach get a repeater at their middle. Under each tap the tree
+# builder takes the tile's clock pin early by the tile's insertion delay from its timing view.
+# The trunk stands this many rows under the north edge of the core, over the queue buses.
+set clock_wire_layer M5
+set clock_trunk_cell BUFx16f_ASAP7_75t_R
+set clock_trunk_layers M6-M7
+set clock_trunk_reach 150.0
+set clock_trunk_rows 6
+set clock_root_buffer BUFx12f_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_max_skew 20
+set clock_max_slew 45
+
+# The queue SRAMs hold their inputs for 50 ps after the clock at every corner, so their clock
+# pins hang on a branch of their own that arrives this much ahead of the registers at the fast
+# corner, where hold binds.
+set sram_clock_pins {wclk rclk}
+set sram_clock_lead 50
+set sram_clock_buffer BUFx12f_ASAP7_75t_R
+set sram_clock_reach 40.0
+
+# timing repair
+# Hold is repaired at the fast corner with 5 ps in hand for routing and extraction, since sign-off
+# read hold within 6 ps of the flow on the first routed top and 10 ps put some 12,000 hold buffers
+# into the ingress. The hold cell HB1xp67 is freed for hold repair alone.
+set setup_margin 15
+set slew_margin 10
+set hold_margin 5
+set hold_cells {HB1xp67_ASAP7_75t_R}
+set hold_buffer_percent 30
+
+# In shift mode the reset pins pass the synchronizers and are timed as data, with a removal check
+# at the synchronizers that the layout constraints leave out. Those pins get delay cells alone: a
+# whole hold repair in shift mode also pads the core reset's way into every register through the
+# bypass, and 4,569 such buffers took func setup on the reset's own paths to -189 ps once extracted.
+set shift_sdc constraints/srr_top_shift.sdc
+set removal_cell HB1xp67_ASAP7_75t_R
+set removal_rounds 8
+
+# routing
+# signals and clocks stay on M2 to M7, under the M8 and M9 supply meshes
+set routing_adjustment 0.25
+
+# fill
+set filler_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+  FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
+
+# repair on the routed top
+set eco_setup_margin 8
+set eco_hold_margin 5

@@ -29,3 +29,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into chains after synthesis"
+
+[[allow]]
+what = "unread_input"
+names = ["rast0_data[125]", "rast1_data[125]", "rast2_data[125]", "rast3_data[125]"]
+reason = "bit 125 of a rasterizer footprint is ignored: the ingress writes the neighbour unit's discontinuity flag there"
