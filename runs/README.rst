@@ -7,19 +7,20 @@ Figures at placement use ideal clocks; figures after routing are the sign-off co
 extracted parasitics. Area is the cells and taps without fill (utilization times the core area). The record of each run is in the
 file named in the last column.
 
-============ ============= ========== ========= ========= ========== ========= ========== ===================
-Run          Stage reached WNS (ps)   TNS (ns)  Hold (ps) Overflow   DRC       Area (um2) Record
-============ ============= ========== ========= ========= ========== ========= ========== ===================
-tile-01      placement     +114.0     0         n/a       n/a        n/a       1895       tile_placement.rst
-tile-02      placement     +99.9      0         -5.7      n/a        n/a       1888       tile_placement.rst
-tile-03      routed        +81.3      0         +12.9     0          0         2172       tile_hold.rst
-tile-04      routed        +81.3      0         +10.2     0          0         2125       tile_hold.rst
-tile-05      sign-off      +137.9     0         +10.1     0          0         2111       tile_signoff.rst
-top-01       placement     -382       -30.8     n/a       n/a        n/a       n/a        top_placement.rst
-top-02       placement     -73.7      -0.57     n/a       n/a        n/a       n/a        top_placement.rst
-top-03       placement     +21.7      0         n/a       n/a        n/a       n/a        top_placement.rst
-top-04       clock tree    see record            see record                              top_clock_tree.rst
-top-05       routed        see record                      0          0                  top_routing.rst
-============ ============= ========== ========= ========= ========== ========= ========== ===================
+======= ============= ======== ======== ========= ======== ===== ========== ==================
+Run     Stage reached WNS (ps) TNS (ns) Hold (ps) Overflow DRC   Area (um2) Record
+======= ============= ======== ======== ========= ======== ===== ========== ==================
+tile-01 placement     +114.0   0        n/a       n/a      n/a   1895       tile_placement.rst
+tile-02 placement     +99.9    0        -5.7      n/a      n/a   1888       tile_placement.rst
+tile-03 routed        +81.3    0        +12.9     0        0     2172       tile_hold.rst
+tile-04 routed        +81.3    0        +10.2     0        0     2125       tile_hold.rst
+tile-05 sign-off      +137.9   0        +10.1     0        0     2111       tile_signoff.rst
+top-01  placement     -382     -30.8    n/a       n/a      n/a   n/a        top_placement.rst
+top-02  placement     -73.7    -0.57    n/a       n/a      n/a   n/a        top_placement.rst
+top-03  placement     +21.7    0        n/a       n/a      n/a   n/a        top_placement.rst
+top-05  routed        +61.9    n/a      +4.3      n/a      0     n/a        top_routing.rst
+top-06  routed        -56.7    -0.86    met       8077     0     n/a        top_routing.rst
+top-07  sign-off      TOP7W    TOP7T    TOP7H     8077     TOP7D TOP7A      top_signoff.rst
+======= ============= ======== ======== ========= ======== ===== ========== ==================
 
 The tile's hold at placement is the ideal-clock figure on a scan input, before hold repair.

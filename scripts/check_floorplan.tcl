@@ -373,10 +373,15 @@ if {[dict exists $target power_layers]} {
 
 # routing layers of the wires; at the top, over a tile only M7 belongs to the top
 if {$stage eq "routed"} {
+  # wires that reach a tile pin enter the outline by the pin's depth, so the outline is taken
+  # 1 um in from each edge
   set tile_boxes {}
+  set pin_depth [expr {int([$block getDbUnitsPerMicron])}]
   foreach inst $macros {
     if {[[$inst getMaster] getName] eq "srr_tile"} {
-      lappend tile_boxes [$inst getBBox]
+      set box [$inst getBBox]
+      lappend tile_boxes [odb::Rect [expr {[$box xMin] + $pin_depth}] [expr {[$box yMin] + $pin_depth}] \
+        [expr {[$box xMax] - $pin_depth}] [expr {[$box yMax] - $pin_depth}]]
     }
   }
   set decoder [odb::dbWireDecoder]

@@ -1,0 +1,47 @@
+Faults found by the benches
+===========================
+
+Each fault below made a bench run fail on the RTL. The failing run stayed in the bench's list,
+and the RTL was changed at the cause.
+
+================================ =========================== ===========================================
+Run                              Fault                       Change
+================================ =========================== ===========================================
+top ``reset_phase``, seed 3      the tile's two credit       both assertions removed: from a random start
+(random start)                   assertions fired before     they fired before the core reset reached the
+                                 the core reset reached      tile. The benches check the same two credit
+                                 the tile                    rules at the ports.
+top ``reset_alone``, seed 1      a CTRL write in the first   ``apb_pready`` is low while the pclk domain
+                                 pclk cycle after presetn    is in reset, and an access whose setup phase
+                                 rose read back the reset    fell in reset waits one cycle for its data
+                                 value
+tile ``reset``, seed 2           with credits returned       the count is capped after the quads sent are
+                                 beyond 63 while quads       paid for: min(63, count + returned - sent)
+                                 left, the tile held one
+                                 credit fewer than the
+                                 interface gives
+top ``mbist`` (edge case)        a footprint accepted as     the march starts after four idle cycles in a
+                                 the run level rose was      row, longer than the one cycle by which ready
+                                 lost: the march started     trails the block
+                                 on a one-cycle-old idle
+                                 flag
+================================ =========================== ===========================================
+
+Mutants
+-------
+
+Sign-off's mutant check first caught 19 of 30 mutants in the tile, with the workload run alone
+listed, and 23 of 30 in the top. With every run of the tile listed it caught 27 of 30 (control
+logic 19 of 20). The top bench then gained a drain to the last quad at the end of every run, a
+round-robin order check, TAP scans through the pause states, Test-Logic-Reset by TMS, a history
+check after a core reset, stuck bits in 15 SRAMs at once, sparse quad masks, and every two-bit
+mask on every tile. It then caught 30 of 30 (control logic 18 of 20).
+
+Two control mutants of the top still survive, and neither is answered by a test yet:
+
+- the empty-footprint flag of a tile's test stage (``u_tile6.u_test``) stuck at 0: an empty footprint
+  then waits in the split stage instead of leaving at once, but still yields no quad. The
+  specification gives no cycle count for empty footprints, so no test can tell.
+- the first stage of the core reset synchronizer without its reset: the core leaves reset one
+  cycle early. The specification fixes no cycle count from ``rst_n`` rising to ready, which waits
+  for the configuration transfer.
