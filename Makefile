@@ -45,8 +45,13 @@ MACRO_SLOW_LIBS ?= $(MACRO_SLOW_LIBS_$(LEVEL))
 MACRO_TYPICAL_LIBS ?= $(MACRO_TYPICAL_LIBS_$(LEVEL))
 MACRO_FAST_LIBS ?= $(MACRO_FAST_LIBS_$(LEVEL))
 
-export LEVEL BUILD SETTINGS PLATFORM_DIR SLOW_LIBS TYPICAL_LIBS FAST_LIBS TECH_LEF CELL_LEFS CELL_GDS RTL SDC \
-	FUNC_SDC NETLIST MACRO_LEFS MACRO_SLOW_LIBS MACRO_TYPICAL_LIBS MACRO_FAST_LIBS
+LEVEL_VARIABLES = LEVEL BUILD SETTINGS PLATFORM_DIR SLOW_LIBS TYPICAL_LIBS FAST_LIBS TECH_LEF CELL_LEFS CELL_GDS \
+	RTL SDC FUNC_SDC NETLIST MACRO_LEFS MACRO_SLOW_LIBS MACRO_TYPICAL_LIBS MACRO_FAST_LIBS
+export $(LEVEL_VARIABLES)
+
+# a make of another level starts from a clean environment, or it would take this level's
+# exported variables in place of its own defaults
+clean_environment = env $(foreach variable,$(LEVEL_VARIABLES) MAKEFLAGS MFLAGS MAKEOVERRIDES MAKELEVEL,-u $(variable))
 export TMPDIR = /tmp
 
 comma := ,
@@ -214,17 +219,17 @@ flow-checks:
 # the landing checks: sign-off's function and early checks, the tile through placement and its
 # equivalence, and the project's own checks; the closing line counts the steps
 test:
-	scripts/ci.sh
+	$(clean_environment) scripts/ci.sh
 
 # every level from a clean build to GDS, then sign-off and the project's own checks at each
 signoff:
-	$(MAKE) all LEVEL=srr_tile
-	$(MAKE) all LEVEL=srr_top
+	$(clean_environment) $(MAKE) all LEVEL=srr_tile
+	$(clean_environment) $(MAKE) all power-sources LEVEL=srr_top
 	signoff run signoff/srr_tile.toml
 	signoff run signoff/srr_top.toml
-	$(MAKE) checks LEVEL=srr_tile CHECK_STAGE=routed
-	$(MAKE) checks LEVEL=srr_top CHECK_STAGE=routed
-	$(MAKE) check-flat-timing LEVEL=srr_top
+	$(clean_environment) $(MAKE) checks LEVEL=srr_tile CHECK_STAGE=routed
+	$(clean_environment) $(MAKE) checks LEVEL=srr_top CHECK_STAGE=routed
+	$(clean_environment) $(MAKE) check-flat-timing LEVEL=srr_top
 
 clean:
 	rm -rf $(BUILD)

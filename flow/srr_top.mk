@@ -3,10 +3,9 @@ ifeq ($(LEVEL),srr_top)
 
 TILE_VIEWS = build/srr_tile/srr_tile.lef build/srr_tile/srr_tile.slow.lib build/srr_tile/srr_tile.fast.lib
 
-# the tile is hardened first, and the top reads its abstract and timing views; the sub-make must
-# not inherit this level's variables from the command line, which would override its own
+# the tile is hardened first, and the top reads its abstract and timing views
 $(TILE_VIEWS) &: FORCE
-	env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES -u MAKELEVEL $(MAKE) views LEVEL=srr_tile BUILD=build/srr_tile SETTINGS=flow/srr_tile.settings.tcl \
+	$(clean_environment) $(MAKE) views LEVEL=srr_tile BUILD=build/srr_tile SETTINGS=flow/srr_tile.settings.tcl \
 		RTL="$(RTL_srr_tile)" BLACKBOXES= SDC=constraints/srr_tile.sdc FUNC_SDC=constraints/srr_tile_func.sdc \
 		NETLIST=build/srr_tile/1_synth.v MACRO_LEFS= MACRO_SLOW_LIBS= MACRO_FAST_LIBS= MACRO_TYPICAL_LIBS=
 
