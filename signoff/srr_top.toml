@@ -34,3 +34,54 @@ reason = "scan flops are swapped in and stitched into chains after synthesis"
 what = "unread_input"
 names = ["rast0_data[125]", "rast1_data[125]", "rast2_data[125]", "rast3_data[125]"]
 reason = "bit 125 of a rasterizer footprint is ignored: the ingress writes the neighbour unit's discontinuity flag there"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_core.acknowledge", "u_config_core.cfg_ok", "u_config_pclk.request", "u_mbist.done", "u_tap.run"]
+reason = "handshake and status levels, each through a two-flop synchronizer in the receiving domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_pclk.transfer"]
+to = ["u_config_core.shadow"]
+reason = "the transfer word is held still from request to acknowledge, and the core captures it only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.fail"]
+to = ["u_tap.dr_shift"]
+reason = "the fail levels are held from the end of a march until the next start, and the status register takes them only once done is synchronized into tck"
+
+[[crossing]]
+scheme = "reset"
+from = ["trst_n"]
+to = ["u_tck_reset_sync.stage1", "u_tck_reset_sync.stage2"]
+reason = "test reset pin into its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_pclk_reset_sync.stage1", "u_pclk_reset_sync.stage2"]
+reason = "APB reset pin into its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2", "u_ready_reset_sync.stage1", "u_ready_reset_sync.stage2"]
+reason = "core reset pin into the core synchronizer and the one that gates the ready outputs"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_pclk_reset_sync.stage2"]
+reason = "the APB domain's reset level into the core, through a reset synchronizer, to hold ready low while the APB side is in reset"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+reason = "the ready synchronizer asserts as soon as the pin falls and gates the rasterizer ready and the ingress accept, so no footprint is taken once reset is asserted; it releases on the second clk edge"
+
+[[crossing]]
+scheme = "other"
+from = ["presetn"]
+reason = "the APB synchronizer asserts as soon as the pin falls and gates pready and the access flop, so no APB access completes once reset is asserted; it releases on the second pclk edge"
