@@ -1052,14 +1052,18 @@ against the 260 dispatch and credit ports of a tile, so eight rows leave room
 for repair. The slot registers that drive a tile come to about 140 scan flops
 of 1.35 um, which fill two rows of the tile's width, and the twenty slot rows
 leave room for hold buffers and the router. These registers are spread along
-the tile in the order of its pins. The die is 90 um tall so that the second
-row of bumps (section 12) lies inside it with its pad.
+the tile in the order of its pins. The die was first planned 90 um tall so that the second row of bumps
+(section 12) lies inside it with its pad.
 
-Channels between tiles are 8 um wide, below the 10 um limit, and carry no
-signals, since every tile connects only to its slot above and its ports
-below. A 4 um margin at each end makes the die width eight tile pitches:
-8 * (153.36 + 8) = 1,290.88 um. Tile i's lower-left corner is at
-(4 + 161.36*i, 2.16) um.
+Channels between tiles carry no signals, since every tile connects only to
+its slot above and its ports below. The floorplan script derives the band from
+the tile's LEF by query. On the routed tile of run tile-05 (125.604 um wide)
+the channels are 4.332 um (whole M5 tracks, below the 10 um limit), the tile
+pitch is 129.936 um, and tile i's lower-left corner is at (1.296 + 129.936*i,
+5.616) um. Routing the ingress's nets across the band needed 80 rows above the
+SRAMs, in place of the 32 first planned, so the die of run top-06 is 1,037.772
+x 96.012 um and its core 1,035.180 x 93.420 um. The table above gives the
+first plan of the band's height.
 
 Each SRAM (``fakeregfile_128x64``) is 8.36 um wide and 33.6 um tall, with all
 its signal pins on one long edge on M4. The two SRAMs of a slot stand 20 um
@@ -1124,16 +1128,15 @@ between them. The tile is allowed 0.6%, measured from its M6 pins, and the top
 larger share because it carries the current of all eight tiles sideways
 between bumps 100 um apart, while the tile's path is at most its own height.
 
-The tile pitch of 161.36 um is not a multiple of 50 um, so the tiles sit at
-eight different offsets under the bump grid (x mod 50 = 4, 15.36, 26.72,
-38.08, 49.44, 10.80, 22.16 and 33.52 um). One tile grid serves all eight. The
+The tile pitch of 129.936 um is not a multiple of 50 um, so the tiles sit at
+eight different offsets under the bump grid (x mod 50 = 1.30, 31.23, 11.17, 41.10, 21.04, 0.98, 30.91, 10.85 um). One tile grid serves all eight. The
 tile's share is measured at its own pins and does not depend on the offset,
 and the top's analysis covers all eight placements at once. Each queue SRAM
 counts 2 mW, at one read and one write a cycle, so the SRAMs add 32 mW in the
 band. The rest of the power comes from the activity of the peak-workload
-runs. No power or drop figure has been measured at the time of writing, and
-the strap widths and pitches are set by the first grid runs, whose records in
-``runs/`` hold them. Figures that rest on the SRAM's typical-only model are
+runs. The tile's drop is 0.159% at 2.575 mW on its workload (run tile-05).
+The top's drop had not been measured when this was written. The tile's strap
+pitch was set by the grid runs of its placement record in ``runs/``. Figures that rest on the SRAM's typical-only model are
 estimates.
 
 Verification
