@@ -222,11 +222,17 @@ test:
 	$(clean_environment) scripts/ci.sh
 
 # every level from a clean build to GDS, then sign-off and the project's own checks at each
+# sign-off runs on a pinned number of cores; RECORD names the levels whose figures the runs write
+# to runs/signoff.csv, where the others are compared with it
+SIGNOFF_JOBS ?= 8
+RECORD ?=
+signoff_args = -j $(SIGNOFF_JOBS) $(if $(filter $(1),$(RECORD)),--record)
+
 signoff:
 	$(clean_environment) $(MAKE) all LEVEL=srr_tile
 	$(clean_environment) $(MAKE) all power-sources LEVEL=srr_top
-	signoff run signoff/srr_tile.toml
-	signoff run signoff/srr_top.toml
+	signoff run signoff/srr_tile.toml $(call signoff_args,srr_tile)
+	signoff run signoff/srr_top.toml $(call signoff_args,srr_top)
 	$(clean_environment) $(MAKE) checks LEVEL=srr_tile CHECK_STAGE=routed
 	$(clean_environment) $(MAKE) checks LEVEL=srr_top CHECK_STAGE=routed
 	$(clean_environment) $(MAKE) check-flat-timing LEVEL=srr_top

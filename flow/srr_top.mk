@@ -35,6 +35,37 @@ $(BUILD)/5_place.md5: flow/srr_top.place.tcl
 $(BUILD)/5_place.odb: $(BUILD)/5_place.md5
 	$(call router,flow/srr_top.place.tcl,$(BUILD)/5_place.log)
 
+# the slew patch: a stage of its own between the eco stage and fill
+$(BUILD)/11_patch.md5: $(BUILD)/11_eco.odb flow/srr_top.patch.tcl $(LAYOUT_INPUTS) constraints/srr_top_base.sdc FORCE
+	$(call stamp,$(BUILD)/11_eco.def $(filter-out FORCE $(BUILD)/11_eco.odb,$^))
+
+$(BUILD)/11_patch.odb: $(BUILD)/11_patch.md5
+	CORNER="$(TREE_CORNERS)" $(call router,flow/srr_top.patch.tcl,$(BUILD)/11_patch.log)
+
+$(BUILD)/11_patch.def: $(BUILD)/11_patch.odb
+$(BUILD)/11_patch.odb: private ROUTER_THREADS = 8
+
+$(BUILD)/12_final.md5: $(BUILD)/11_patch.def
+
+patch: $(BUILD)/11_patch.odb
+
+# the slew patch on bad settings, each from the routed top's eco database; a case passes when the
+# stage stops with the words of its check
+PATCH_CASES = build/cases/slew_patch
+define patch_case
+	rm -rf $(PATCH_CASES)/$(1) && mkdir -p $(PATCH_CASES)/$(1)/reports
+	ln -s $(abspath $(BUILD))/11_eco.odb $(PATCH_CASES)/$(1)/11_eco.odb
+	if BUILD=$(PATCH_CASES)/$(1) SETTINGS=tests/cases/$(1).settings.tcl CORNER="$(TREE_CORNERS)" \
+		$(call router,flow/srr_top.patch.tcl,$(PATCH_CASES)/$(1)/11_patch.log); then \
+		echo "FAIL $(1): the stage passed"; exit 1; fi
+	grep -q "$(2)" $(PATCH_CASES)/$(1)/11_patch.log || { echo "FAIL $(1): the stage stopped, but not with '$(2)'"; exit 1; }
+	echo "PASS $(1): $$(grep -m 1 -o "$(2).*" $(PATCH_CASES)/$(1)/11_patch.log)"
+endef
+
+patch-cases: $(BUILD)/11_eco.odb
+	$(call patch_case,slew_patch_many_nets,more than the)
+	$(call patch_case,slew_patch_no_remedy,still over the slew limit)
+
 # the layout with the cells' and the tile's own layouts streamed in; the queue SRAM has none
 $(BUILD)/final/$(LEVEL).gds: flow/srr_top.gds.py build/srr_tile/final/srr_tile.gds
 	MACRO_GDS=build/srr_tile/final/srr_tile.gds GDS_ALLOW_EMPTY='fakeregfile_.*' \
@@ -51,6 +82,6 @@ power-sources: $(BUILD)/power_sources.toml
 $(BUILD)/power_sources.toml: $(BUILD)/3_pdn.odb flow/srr_top.sources.tcl $(SETTINGS)
 	$(call router,flow/srr_top.sources.tcl,$(BUILD)/power_sources.log)
 
-.PHONY: power-sources
+.PHONY: power-sources patch patch-cases
 
 endif

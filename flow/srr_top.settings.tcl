@@ -178,3 +178,15 @@ set filler_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L
 # repair on the routed top
 set eco_setup_margin 8
 set eco_hold_margin 5
+
+# slew patch after the eco stage: nets within 10% of the library's 320 ps slew limit at the slow
+# corner are mended one by one; wires over 60 um get a buffer half way, shorter ones a stronger
+# driver. More than 40 such nets stop the stage: the repairs before it should have mended them.
+set slew_patch_limit 320
+set slew_patch_share 0.9
+set slew_patch_long_wire 60.0
+set slew_patch_max_nets 40
+set slew_patch_buffer BUFx12f_ASAP7_75t_R
+set slew_patch_upsize {BUFx2 BUFx4 BUFx3 BUFx6f BUFx4 BUFx8 BUFx4f BUFx8 BUFx5 BUFx8 BUFx6f BUFx10
+  BUFx8 BUFx12f BUFx10 BUFx16f BUFx12 BUFx16f BUFx12f BUFx16f INVx1 INVx3 INVx2 INVx4 INVx3 INVx5
+  INVx4 INVx6 INVx5 INVx8 INVx6 INVx8 INVx8 INVx11 INVx11 INVx13}
