@@ -1215,3 +1215,14 @@ across the hierarchy at both corners, and a floorplan script that holds the
 placed design to the outline, utilization, channel width, pin sides, macro
 orientation, chains, routing layers and SLVT share given here. MBIST is shown
 on RTL and on the final netlist.
+
+RTL freeze
+==========
+
+The RTL of both levels (``rtl/``) is frozen at commit d4a316f, the last that
+changed it. The sign-off runs of both levels and the project's own checks on
+both routed levels found no fault that an RTL change would mend. From the
+freeze on, a change to the RTL names in its commit message the report line,
+design review finding or failing test that asks for it, and the landing checks
+(``make test``) judge the line and branch coverage of both benches, at least
+90% each.

@@ -45,3 +45,19 @@ Two control mutants of the top still survive, and neither is answered by a test 
 - the first stage of the core reset synchronizer without its reset: the core leaves reset one
   cycle early. The specification fixes no cycle count from ``rst_n`` rising to ready, which waits
   for the configuration transfer.
+
+Three mutants of the tile's 30 and one of its 20 control mutants survive as well (the sign-off
+run's draw, listed in its report), and no test answers them yet:
+
+- the core reset in the load enable of a recirculation buffer entry (``u_recirc_buffer``), stuck
+  so that entries are not cleared at reset: entries are read only after they are written, so
+  their reset value never reaches a port.
+- three in the clock gate enables of the dispatch quad registers (``u_dispatch``): lane 1's pick
+  valid stuck at 1, the reset term of lane 1's enable stuck so that it is always on, and lane 0's
+  enable stuck at 1. Each has a quad register load every cycle instead of only with a quad, which
+  changes only what the quad bus holds while ``disp_valid`` is low; the interface specification
+  leaves that open.
+
+None of the four changes what a receiver of the dispatch port may read; a test could see them only
+if the interface fixed the quad bus's value while no quad is valid.
+

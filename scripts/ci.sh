@@ -23,9 +23,9 @@ step() {
   fi
 }
 
-# function at both levels
-step tile_function signoff run signoff/srr_tile.toml --only lock,design,bench,mutants
-step top_function signoff run signoff/srr_top.toml --only lock,design,bench
+# function at both levels; the RTL is frozen, so coverage is judged at every landing
+step tile_function signoff run signoff/srr_tile.toml --only lock,design,bench,coverage,mutants
+step top_function signoff run signoff/srr_top.toml --only lock,design,bench,coverage
 
 # tile through global placement, its equivalence with the RTL, and the flow's own checks
 step tile_flow make detail equivalence LEVEL=srr_tile

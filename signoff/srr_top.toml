@@ -1,5 +1,7 @@
 include = ["signoff/srr_top.limits.toml", "signoff/srr_top.sources.toml"]
 design = "designs/srr_top.json"
+# the top is some 199,000 cells: its timing audits alone took about 20 minutes a mode on one core
+patience = 3
 
 [files]
 synth = "build/srr_top/1_synth.v"

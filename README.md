@@ -77,7 +77,8 @@ Open:
 | `make test` | the landing checks (the CI entry): sign-off's function checks at both levels, the tile's flow through placement with its equivalence to the RTL, the flow's and the project's own checks on their bad inputs, the floorplan check, sign-off's early checks at both levels; the last line counts passed and failed steps |
 | `make all LEVEL=srr_tile` | the tile from RTL to GDS and its hand-off views (LEF, Liberty at three corners, netlist, SPEF, SDC) under `build/srr_tile/` |
 | `make all LEVEL=srr_top` | the top from RTL to GDS, on the tile's views |
-| `make signoff` | both levels from a clean build to GDS, the sign-off command at each, then the project's own checks |
+| `make signoff` | both levels from a clean build to GDS, the sign-off command at each (8 cores; `RECORD=srr_top` writes that level's figures to `runs/signoff.csv`, the others are compared with it), then the project's own checks |
+| `make patch-cases LEVEL=srr_top` | the top's slew patch on two bad settings, from the routed top (not in `make test`: it needs the routed top) |
 | `make checks LEVEL=... CHECK_STAGE=placed\|routed` | floorplan and scan targets, SLVT share, scan flush, unknown outputs after reset |
 | `make check-flat-timing LEVEL=srr_top` | timing across the tile boundary from both levels' netlists and parasitics |
 
