@@ -76,8 +76,13 @@ $(BUILD)/$(LEVEL)_routed.png: $(BUILD)/final/$(LEVEL).def $(call stage,picture) 
 	PICTURE_DEF=$(BUILD)/final/$(LEVEL).def PICTURE=$@ PICTURE_RESOLUTION=1.0 \
 		$(call viewer,$(call stage,picture),$(BUILD)/picture_routed.log)
 
-# supply feed points for sign-off, on the M9 straps under each bump pad
-power-sources: $(BUILD)/power_sources.toml
+# sign-off's power inputs: supply feed points on the M9 straps under each bump pad, and the queue
+# SRAM's Liberty without the platform's placeholder power, so that each SRAM counts the
+# specification's 2 mW
+power-sources: $(BUILD)/power_sources.toml $(BUILD)/fakeregfile_128x64.power.lib
+
+$(BUILD)/fakeregfile_128x64.power.lib: $(LIB_DIR)/fakeregfile_128x64.lib scripts/sram_power_view.py
+	python3 scripts/sram_power_view.py $< $@
 
 $(BUILD)/power_sources.toml: $(BUILD)/3_pdn.odb flow/srr_top.sources.tcl $(SETTINGS)
 	$(call router,flow/srr_top.sources.tcl,$(BUILD)/power_sources.log)

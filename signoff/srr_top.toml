@@ -16,8 +16,12 @@ sdc = ["constraints/srr_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/srr_top_shift.sdc"]
 
+# The SRAM's view for sign-off is the platform's Liberty without its placeholder internal power
+# and leakage (written by scripts/sram_power_view.py, make power-sources), so that each SRAM
+# counts the specification's 2 mW of power.macro_mw alone; its timing is the platform's.
 [[macro]]
 name = "fakeregfile_128x64"
+lib = { slow = "build/srr_top/fakeregfile_128x64.power.lib", typical = "build/srr_top/fakeregfile_128x64.power.lib", fast = "build/srr_top/fakeregfile_128x64.power.lib" }
 model = ["model/fakeregfile_128x64.sv"]
 
 [[macro]]

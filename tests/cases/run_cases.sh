@@ -53,5 +53,18 @@ expect_failure scan_port_missing 6_scan_stitch.log "no scan ports for chain 5" \
 expect_failure unit_pattern_unmatched 8_timing.log "unit pattern u_history.\* matches no register" \
   timing $tile SETTINGS=tests/cases/unit_pattern_unmatched.settings.tcl
 
+# the queue SRAM's power view for sign-off refuses a view with no internal power to remove
+if python3 scripts/sram_power_view.py tests/cases/sram_view_without_power.lib build/cases/sram_view.lib \
+	> build/cases/sram_view.log 2>&1; then
+  echo "FAIL sram_view_without_power: the script passed"
+  failed=$((failed + 1))
+elif grep -q "expected internal_power groups" build/cases/sram_view.log; then
+  echo "PASS sram_view_without_power"
+  passed=$((passed + 1))
+else
+  echo "FAIL sram_view_without_power: the script stopped, but not with 'expected internal_power groups'"
+  failed=$((failed + 1))
+fi
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
