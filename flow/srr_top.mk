@@ -82,11 +82,14 @@ $(BUILD)/$(LEVEL)_routed.png: $(BUILD)/final/$(LEVEL).def $(call stage,picture) 
 power-sources: $(BUILD)/power_sources.toml $(BUILD)/fakeregfile_128x64.power.lib
 
 $(BUILD)/fakeregfile_128x64.power.lib: $(LIB_DIR)/fakeregfile_128x64.lib scripts/sram_power_view.py
+	@mkdir -p $(BUILD)
 	python3 scripts/sram_power_view.py $< $@
+
+sram-power-view: $(BUILD)/fakeregfile_128x64.power.lib
 
 $(BUILD)/power_sources.toml: $(BUILD)/3_pdn.odb flow/srr_top.sources.tcl $(SETTINGS)
 	$(call router,flow/srr_top.sources.tcl,$(BUILD)/power_sources.log)
 
-.PHONY: power-sources patch patch-cases
+.PHONY: power-sources sram-power-view patch patch-cases
 
 endif

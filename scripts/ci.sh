@@ -25,6 +25,7 @@ step() {
 
 # function at both levels; the RTL is frozen, so coverage is judged at every landing
 step tile_function signoff run signoff/srr_tile.toml --only lock,design,bench,coverage,mutants
+step top_sram_view make sram-power-view LEVEL=srr_top
 step top_function signoff run signoff/srr_top.toml --only lock,design,bench,coverage
 
 # tile through global placement, its equivalence with the RTL, and the flow's own checks
