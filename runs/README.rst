@@ -20,7 +20,14 @@ top-02  placement     -73.7    -0.57    n/a       n/a      n/a   n/a        top_
 top-03  placement     +21.7    0        n/a       n/a      n/a   n/a        top_placement.rst
 top-05  routed        +61.9    n/a      +4.3      n/a      0     n/a        top_routing.rst
 top-06  routed        -56.7    -0.86    met       8077     0     n/a        top_routing.rst
-top-07  sign-off      TOP7W    TOP7T    TOP7H     8077     TOP7D TOP7A      top_signoff.rst
+top-07  sign-off      +3.3     0        +5.9      8077     0     n/a        top_signoff.rst
+tile-06 sign-off      +137.9   0        +10.1     0        0     2111       tile_signoff.rst
+top-08  routed        +8.7     0        +5.5      8077     0     9907       top_routing.rst
+top-09  sign-off      +3.3     0        +5.9      8077     0     9907       top_signoff.rst
 ======= ============= ======== ======== ========= ======== ===== ========== ==================
 
 The tile's hold at placement is the ideal-clock figure on a scan input, before hold repair.
+Runs top-07 and top-09 to top-11 are sign-off runs; top-08 gives the flow's own extraction of the
+layout that top-09 and top-11 judged. The top's area is its own cells and taps, without the
+SRAMs (36,237 um2) and the tiles. Run top-10, a power and IR run alone, is in the top's sign-off
+record.

@@ -46,6 +46,16 @@ Two control mutants of the top still survive, and neither is answered by a test 
   cycle early. The specification fixes no cycle count from ``rst_n`` rising to ready, which waits
   for the configuration transfer.
 
+The whole sign-off run top-09 drew the top's mutants anew and passed (85% and 70% asked for),
+with four survivors, none answered by a test yet: the two above, and
+
+- the ingress port's empty flag without its ``!r1_valid`` term (``g_port[0].u_port``): a port
+  reads empty one cycle early while a footprint is in its first stage. The only reader is the
+  MBIST drain, which waits for four idle cycles in a row, so the march still starts on an empty
+  ingress, one cycle sooner; the specification fixes no cycle count for that start.
+- bit 0 of a value in the MBIST controller's state update (``u_mbist``, line 106, in the logic
+  of ``element``): not analysed further in this pass.
+
 Three mutants of the tile's 30 and one of its 20 control mutants survive as well (the sign-off
 run's draw, listed in its report), and no test answers them yet:
 

@@ -6,6 +6,11 @@ Makefile fixed (below), which the commit carrying this record adds. It includes 
 credit fix. Verdict: SIGNOFF PASS, 27
 checks passed, and frozen, macros, antenna, rebuilt, levels, faults and record not applicable.
 
+Run tile-06 is the tile's whole run within ``make signoff`` in a fresh clone of commit c5413f8
+(see the top's sign-off record, run top-09). The clone's clean build gave the same DEF, netlist
+and Liberty views as run tile-05's, and the run ended in SIGNOFF PASS with 28 checks passed; its
+record check passed all 17 figures against those that tile-05 wrote to ``runs/signoff.csv``.
+
 The first whole run after the credit fix failed drc and lvs: 92,625 cells differed between the GDS
 and the database, because the GDS rule depended on the DEF, which has no recipe of its own, so
 make kept the GDS of the earlier layout. The GDS now depends on the final database too. No other

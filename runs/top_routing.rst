@@ -54,3 +54,44 @@ open setup miss of the top; the sign-off figures are in the top's sign-off recor
 Global routing of run top-06 still ended with 8,077 overflowed tracks on 6,426 gcell edges, which
 detailed routing resolved with no violation; the rule to route in detail only without overflow was
 not met. Hold repair put in 8,511 buffers at the tree and 7,553 at global route.
+
+Slew patch and the tie-cell trial (runs top-08 and top-08b)
+------------------------------------------------------------
+
+Run top-07's sign-off found eight pins over the library's 320 ps slew limit at SS. Five were
+long band wires (210 to 260 um) from the ingress at the die's centre to slots 3 to 5, each driven
+by a buffer that setup repair put in at global route (BUFx16f to BUFx24) and ending on one
+BUFx2; the eco stage's routed repair rounds had tried them and were taken back, since each round
+that repaired all slews at once cost setup elsewhere. Three were on one net of the constant
+write-mask tree: synthesis leaves one tie cell for the 1,024 write-mask pins of the sixteen queue
+SRAMs, repair built a tree of 386 buffers behind it, and a BUFx2 of that tree drove eight mask
+pins (42 fF). The flow's timer leaves a constant's arcs off, so it read no slew on that tree.
+
+Run top-08b gave each constant load a tie cell of its own before global placement (1,036 tie
+cells). The tie cells crowded the gaps between each slot's SRAM pair, where the SRAMs' pins face
+each other: global routing ended with 12,821 overflowed tracks (8,077 before) and detailed routing
+with 663 violations, most over ``u_slot3.u_ram.u_lo``. The trial was taken back.
+
+Run top-08 keeps the layout of top-06 and adds a slew patch stage after the eco stage
+(``flow/srr_top.patch.tcl``): every net within 10% of the limit on the flow's extraction, and
+every buffer behind a tie cell whose delay calculation gives such a slew, is mended alone. Eight
+long wires got a BUFx12f half way along, and two constant-tree buffers went from BUFx2 to BUFx4;
+only those cells moved and only their nets were routed again, with no violation. The flow's
+extraction then read setup +8.7 ps at SS and hold +5.5 ps at FF, and no pin over the limit.
+The layout up to the eco stage is the same as run top-06's: every stage's DEF of a clean rebuild
+equals the earlier one.
+
+Clock arrivals of run top-08 (flow extraction at global route, after repair):
+
+=================== ==================== ==================== ======================
+Sinks               Slow corner          Fast corner          Target
+=================== ==================== ==================== ======================
+top registers       676 to 813 ps        334 to 446 ps        one arrival (mean 712,
+                                                              367)
+tile clock pins     189 to 238 ps ahead  83 to 118 ps ahead   the tile's insertion
+SRAM clock pins     88 to 130 ps ahead   42 to 67 ps ahead    about 50 ps ahead
+=================== ==================== ==================== ======================
+
+The spread of the top's register arrivals (137 ps at SS) is mostly setup repair at global route
+moving late registers' clocks; the sign-off's clock check judges the registers at the ports.
+

@@ -1,6 +1,137 @@
 Top sign-off
 ============
 
+Three whole sign-off runs of the top stand here. Run top-07 judged the layout of run top-06; run
+top-09 judged that layout with the slew patch (run top-08), built by ``make signoff`` in a fresh
+clone; run top-11 judged the same layout again with the queue SRAMs counted at the
+specification's 2 mW. Run top-10 is a power and IR run alone between them.
+
+Run top-09: ``make signoff`` from a clean checkout
+---------------------------------------------------
+
+A fresh clone of commit c5413f8 with an empty ``build/`` ran ``make all`` at both levels and
+``make power-sources``; every stage's DEF equalled the working tree's, at both levels. The clone
+then took commit 2ad0ffc, which removed the electrical row from ``signoff/pending`` and changed no
+other file, and ran ``make signoff RECORD=srr_top`` (8 cores). The tile's whole run (tile-06)
+ended in SIGNOFF PASS, with its record check passing against the figures of run tile-05. The
+top's whole run passed every check but ir:
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed, 55 s
+   PASS  design       14 of 14 items passed, 55 s
+   PASS  structure    7 of 7 items passed, 61 s
+   PASS  equiv        6 of 6 items passed, 422 s
+   PASS  bench        17 of 17 items passed, 938 s
+   PASS  rtl          6 of 6 items passed, 938 s
+   PASS  coverage     3 of 3 items passed, 1325 s
+   PASS  placement    4 of 4 items passed, 1348 s
+   PASS  gatesim      24 of 24 items passed, 1377 s
+   PASS  lvs          7 of 7 items passed, 1435 s
+   PASS  mutants      2 of 2 items passed, 2195 s
+   PASS  drc          3 of 3 items passed, 2278 s
+   PASS  grid         7 of 7 items passed, 2292 s
+   PASS  crossings    11 of 11 items passed, 2608 s
+   PASS  macros       11 of 11 items passed, 2962 s
+   PASS  power        5 of 5 items passed, 3128 s
+   PASS  electrical   13 of 13 items passed, 3385 s
+   PASS  parasitics   3 of 3 items passed, 3385 s
+   PASS  slack        45 of 45 items passed, 3386 s
+   PASS  corners      11 of 11 items passed, 3386 s
+   PASS  exceptions   3 of 3 items passed, 5949 s
+   PASS  clocks       22 of 22 items passed, 5950 s
+   PASS  constrained  19 of 19 items passed, 5950 s
+   PASS  sdc          22 of 22 items passed, 5952 s
+   FAIL  ir           0 of 2 items passed, 6388 s
+           fail drop/VDD: 1.8389 % (at most 1.8), 12.9 mV at u_slot5.u_ram.u_lo (698.62, 56.352)
+           fail drop/VSS: 2.1747 % (at most 1.8), 15.2 mV at u_slot3.u_ram.u_hi (468.958, 55.968)
+
+The run was stopped after ir, in its routing check, to start run top-11 in time; routing, levels,
+goals and record had not ended, so it has no verdict and wrote no record. An earlier run on the
+same layout with only the layout and timing checks (build/signoff/top_precheck, not a sign-off)
+had passed routing (6 of 6 items, router violations 0) and levels, and read the same ir figures.
+
+Timing (identical in both runs on this layout): func setup +3.3 ps at SS on
+``rast0_data[2]`` to ``g_port[0].u_port.r1_data[2]``, hold +5.9 ps at FF; shift setup +2.65 ns,
+hold +5.9 ps. Clocks: arrival 604 ps at SS, skew at the port registers 23 ps, slew 36.1 ps.
+Placement: die 1037.772 x 96.012 um, core 1035.180 x 93.150 um, 77,854 placed cells, 9,907 um2
+of the top's own cells and 36,237 um2 of SRAMs, 48.1% of the core. Routing: 853,700 um of wire,
+819,094 vias, no router violation.
+
+The IR miss and its cause
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The worst drops lie on the queue SRAMs. The power check counted 166.3 mW in all, 151.7 mW of it
+in macros: the tiles 8 x 2.575 mW and each SRAM 8.2 mW. The platform's SRAM Liberty holds
+placeholder energies, 1.345 pJ on each edge of both clock pins (about 6.1 mW at 888 ps), and
+128.9 uW of leakage, and sign-off adds the specification's 2 mW (power.macro_mw) to them.
+
+An IR-only run with ten feed points along each M9 strap under a pad, in place of three
+(build/signoff/top_irtest; the change to the feed points was not kept), read VDD 1.73% and VSS
+1.94%: the feed model moves the figure, but the SRAMs' counted power is the main cause.
+
+Run top-10: SRAMs at the specification's 2 mW
+---------------------------------------------
+
+Sign-off now reads the SRAM through a copy of the platform's Liberty without its internal power
+and leakage (``scripts/sram_power_view.py``, written by ``make power-sources``), so each SRAM
+counts the 2 mW of power.macro_mw alone; its timing tables are the platform's. A power, IR and
+macros run on the same layout (build/signoff/top_ir2) read 67.2 mW, and:
+
+.. code-block:: text
+
+   PASS  power        5 of 5 items passed, 912 s
+   PASS  macros       11 of 11 items passed, 916 s
+   PASS  ir           2 of 2 items passed, 1345 s
+   drop/VDD   pass  0.88743 % (at most 1.8), 6.21 mV at sram_clock_2 (324.162, 71.28)
+   drop/VSS   pass  1.0816 % (at most 1.8), 7.57 mV at sram_clock_3 (453.978, 71.55)
+
+The worst points moved from the SRAMs to the SRAM clock branch buffers over slots 2 and 3.
+
+Run top-11
+----------
+
+Run top-11, the whole run on commit daf61c3 in the same clone, had not ended when this record
+was written.
+
+Own checks on the routed levels (layout of runs top-08 and tile-05)
+-------------------------------------------------------------------
+
+``make checks CHECK_STAGE=routed`` at both levels, and the flat timing check on the netlists and
+sign-off parasitics of runs top-09 and tile-06 (func mode; ``make check-flat-timing
+SIGNOFF_OUT=...`` with copies of those runs' ``layout/final.v`` and ``parasitics/``, since run
+top-11 empties its folder):
+
+.. code-block:: text
+
+   floorplan check srr_tile routed: PASS (0 failed of 855)
+   SLVT share srr_tile: PASS (0.2% SLVT, limit 35%)
+   scan flush srr_tile: PASS (0 of 4 chains failed)
+   reset state srr_tile: PASS (0 unknown samples)
+   floorplan check srr_top routed: PASS (0 failed of 7860)
+   SLVT share srr_top: PASS (11.4% SLVT, limit 35%)
+   scan flush srr_top: PASS (0 of 40 chains failed)
+   reset state srr_top: PASS (0 unknown samples)
+   flat timing at the slow corner: 8 tiles, final.v, final.v
+   setup into the tiles: worst slack 159.0 ps, scan_in[20] -> u_tile3/in_data_q[5]$_SDFF_PP0_/SI, 0 of 1000 endpoints negative
+   hold into the tiles: worst slack 48.7 ps, scan_in[29] -> u_tile5/in_data_q[45]$_SDFF_PP0_/SI, 0 of 1000 endpoints negative
+   setup out of the tiles: worst slack 83.8 ps, u_tile4/in_data_q[40]$_SDFF_PP0_/QN -> scan_out[24], 0 of 1000 endpoints negative
+   hold out of the tiles: worst slack 83.6 ps, u_tile5/u_dispatch.quad1[46]$_SDFF_PP0_/QN -> disp5_quad[174], 0 of 1000 endpoints negative
+   flat timing slow: PASS (0 failed of 4)
+   flat timing at the fast corner: 8 tiles, final.v, final.v
+   setup into the tiles: worst slack 334.6 ps, disp6_credit[0] -> u_tile6/u_dispatch.credit_return[0]$_SDFF_PP0_/D, 0 of 1000 endpoints negative
+   hold into the tiles: worst slack 6.9 ps, scan_in[17] -> u_tile2/in_data_q[45]$_SDFF_PP0_/SI, 0 of 1000 endpoints negative
+   setup out of the tiles: worst slack 261.4 ps, u_tile2/u_dispatch.quad0[8]$_SDFF_PP0_/QN -> disp2_quad[8], 0 of 1000 endpoints negative
+   hold out of the tiles: worst slack 30.9 ps, u_tile3/u_dispatch.quad0[50]$_SDFF_PP0_/QN -> disp3_quad[50], 0 of 1000 endpoints negative
+   flat timing fast: PASS (0 failed of 4)
+   flat timing srr_top: PASS
+
+The worst hold across the boundary is +6.9 ps into a tile's scan input at FF. Shift mode is not
+covered by the flat check.
+
+Run top-07: the first whole run
+-------------------------------
+
 Run top-07 is the whole sign-off run of the top on commit 16bd765 with the tile's views and GDS
 of run tile-05. The layout is run top-06's.
 

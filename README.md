@@ -14,61 +14,81 @@ memory BIST.
 
 ![srr_top routed](doc/images/srr_top.png)
 
-The routed top, 1040.9 um wide: eight tiles along the south, each queue slot's
-SRAM pair above its tile, the ingress and control at the centre.
+The routed top of run top-08, 1037.8 um wide and 96.0 um high: eight tiles along the south, each
+queue slot's SRAM pair above its tile, the ingress and control at the centre.
+
+![srr_tile routed](doc/images/srr_tile.png)
+
+The routed tile of run tile-05, 125.6 x 31.6 um. Both pictures are drawn from the final DEF by
+`flow/picture.tcl` (`make routed_picture`).
 
 ## Targets and results
 
-Figures come from the runs named in the last column (records in `runs/`),
-on commit 16bd765 (layout) and 9cb8520 (records) unless the run says otherwise. Timing is from the sign-off
-command on extracted parasitics, func mode, SS for setup and FF for hold, with
+Figures come from the runs named in the last column (records in `runs/`). The layouts are those
+of commit c5413f8 (tile-05 and top-08, rebuilt the same from a clean checkout); runs tile-06 and
+top-09 ran on commit 2ad0ffc, run top-11 on commit daf61c3, which change no layout. Timing is
+from the sign-off command on extracted parasitics, func mode, SS for setup and FF for hold, with
 5% derates and 27 ps of setup uncertainty.
 
 | Target | Specification | Tile | Top | Run |
 |---|---|---|---|---|
-| Core clock | 888 ps, setup at SS, hold at SS and FF | setup +137.9 ps, hold +10.1 ps | setup +3.3 ps, hold +5.9 ps | tile-05, top-07 |
-| Shift mode | 10 ns on every clock | met | setup +2.65 ns, hold +5.9 ps | tile-05, top-07 |
+| Core clock | 888 ps, setup at SS, hold at SS and FF | setup +137.9 ps, hold +10.1 ps | setup +3.3 ps, hold +5.9 ps | tile-06, top-09 |
+| Shift mode | 10 ns on every clock | setup +1.88 ns, hold +10.1 ps | setup +2.65 ns, hold +5.9 ps | tile-06, top-09 |
 | Fragments a cycle, peak workload | at least 64 | 8 a tile | 64.0 | top bench `workload` |
 | Footprints a cycle, no splits | at least 1.0 | 1.0 | | tile bench `nosplit` |
 | Accept to first quad | at most 12 cycles | 6 | | tile bench `latency` |
-| Tile outline | 4:1 at 58% | 3.99:1 at 58.3% (routed) | | tile-05, own check |
-| Channels between tiles | at most 10 um | | 4.3 um | top-06, own check |
+| Tile outline | 4:1 at 58% | 3.99:1 at 58.5% (routed) | | tile-06, own check |
+| Channels between tiles | at most 10 um | | 4.3 um | top-08, own check |
 | SLVT share | at most 35% a level | 0.2% | 11.4% | own check, routed |
-| Static IR drop | tile 0.6%, top 1.8% | 0.159% | not finished in top-07 | tile-05, top-07 |
-| Size | about 23,000 / 15,000 cells planned | 8,116 synthesized | 38,903 of its own, synthesized | tile-05, top-07 |
-| DRC, LVS | no error beyond a stock block's | clean | clean (SRAMs as black boxes) | tile-05, top-07 |
-| Coverage, mutants | 90% lines and branches; 85% / 70% mutants | 96.2% / 97.8%; 27 of 30, 19 of 20 | pass (top-07) | tile-05, top-07 |
+| Static IR drop | tile 0.6%, top 1.8% | 0.159% | 0.89% VDD, 1.08% VSS (SRAMs at 2 mW); 1.84% and 2.17% with the platform's placeholder SRAM power | tile-06, top-10, top-09 |
+| Slew, capacitance | Liberty's limits | met | met (worst 288 ps of 320 at SS) | tile-06, top-09 |
+| Size | about 23,000 / 15,000 cells planned | 8,116 synthesized | 38,903 of its own, synthesized | tile-06, top-09 |
+| DRC, LVS | no error beyond a stock block's | clean | clean (SRAMs as black boxes) | tile-06, top-09 |
+| Coverage, mutants | 90% lines and branches; 85% / 70% mutants | 96.2% / 97.8%; 27 of 30, 19 of 20 | 98.3% / 98.0%; mutants pass | tile-06, landing checks on daf61c3, top-09 |
 | Scan | 4 chains a tile, 40 at the top, flushed | 4 flushed | 40 flushed | own check, routed |
 | MBIST | passes, and fails on a stuck bit | | on RTL and on the synthesized and final netlists (gate simulation) | top bench `mbist`, `mbist_fault` |
-| Sign-off verdict | SIGNOFF PASS at every level | SIGNOFF PASS | not signed off: electrical fails, and the run had not ended | tile-05, top-07 |
+| Flat timing across the tile boundary | met at SS and FF | | worst hold +6.9 ps into a tile at FF | own check, top-09 parasitics |
+| Sign-off verdict | SIGNOFF PASS at every level | SIGNOFF PASS | not signed off: top-09 failed ir only; top-11 not ended | tile-06, top-09, top-11 |
 
 ## Status
 
-The tile is signed off: its whole sign-off run (tile-05) ends in SIGNOFF
-PASS. The top is not signed off. Its whole run (top-07) passes timing in both
-modes at every corner, the benches, coverage, mutants, gate simulation,
-equivalence, DRC, LVS, placement and grid, and fails as listed below; each miss
-stands in `signoff/pending` with its figure.
+RTL freeze is declared at commit d4a316f (specification, RTL freeze): an RTL change now needs a
+reason from a report, a review finding or a failing test, and `make test` judges coverage.
+
+The tile is signed off: its whole runs tile-05 and tile-06 end in SIGNOFF PASS, tile-06 from a
+clean checkout. The top is not signed off yet. Its whole run top-09 passed every check that
+ended but ir, which failed on the platform's placeholder SRAM power; with the SRAMs counted at
+the specification's 2 mW, a power and IR run on the same layout passes (top-10). The whole run on
+that configuration, top-11, had not ended when this was written.
+
+`make signoff` ran end to end from a clean checkout for run top-09: both levels rebuilt to GDS
+with every stage's DEF equal to the working tree's, and the tile signed off; the top's run then
+failed IR as below, so the make stopped before the project's own checks, which were run on the
+same layouts by hand (runs/top_signoff.rst, own checks).
 
 Open:
 
-- Electrical at the top: eight pins over the 320 ps slew limit at SS (worst
-  442 ps, rebuffers on long band wires), in `signoff/pending`.
-- The whole run of the top (top-07) had not finished its clocks, routing,
-  power, IR, macros, constraint and level checks when this was written; the
-  crossings, listed after the run, pass in a crossings-only run.
-- Flat timing across the tile boundary (the project's own check, on both
-  levels' final netlists and sign-off parasitics) passes in func mode at SS
-  and FF; the worst is hold +8.3 ps into a tile at FF. Shift mode is not
-  covered by it.
-- Global routing of the top ends with 8,077 overflowed tracks, which detailed
-  routing clears with no violation.
-- The top's own logic is 2.6 times its planned 15,000 cells (within the
-  limit), and the tile a third of its planned 23,000 (the planned size is
-  corrected to the measured count; no logic is added to reach a size).
-- RTL freeze is not declared yet.
-- Figures that rest on the SRAM's typical-only model (its timing at every
-  corner, its 2 mW in the IR analysis) are estimates.
+- The top's whole sign-off run with the SRAM power view (top-11) has not ended; until it does,
+  the top has no verdict on its final configuration. Run top-09 did not finish its routing,
+  levels, goals and record checks (stopped to start top-11); an earlier layout and timing run on
+  the same layout passed routing and levels.
+- The queue SRAM's platform Liberty has placeholder energies (about 6.1 mW at 888 ps) and
+  leakage. Sign-off adds the specification's 2 mW to them, so it reads the SRAM through a copy
+  without them (`scripts/sram_power_view.py`); power and IR with the platform's view read
+  166 mW and 1.84% / 2.17% (run top-09). SRAM timing and power rest on that typical-only view and
+  are estimates.
+- Global routing of the top ends with 8,077 overflowed tracks, in the ingress rows at x 400 to
+  600 um, which detailed routing clears with no violation; the rule to route in detail only
+  without overflow is not met.
+- The write-mask constant of the sixteen SRAMs hangs on one tie cell behind a tree of 386
+  buffers; a tie cell for each pin crowded the SRAM pin gaps (663 routing violations, run
+  top-08b) and was taken back.
+- Surviving mutants: four in the top and four in the tile, none visible at a port under the
+  specification (runs/bench_findings.rst); no test answers them.
+- The top's own logic is 2.6 times its planned 15,000 cells (within the limit), and the tile a
+  third of its planned 23,000 (the planned size is corrected to the measured count; no logic is
+  added to reach a size).
+- Flat timing across the hierarchy covers func mode only.
 
 ## Building and checking
 
