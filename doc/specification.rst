@@ -1087,8 +1087,9 @@ Power grid and IR drop
 Bumps sit on a 50 um grid over the die, with the first row and column 25 um
 from the die's lower-left corner. VDD and VSS alternate along rows and
 columns, so each rail's bumps are 100 um apart along an axis. A pad is taken
-as 25 um across. The planned die holds 26 columns (x = 25 to 1,275 um) and two
-rows (y = 25 and 75 um), 52 bumps with 26 on each rail.
+as 25 um across. The planned die held 26 columns (x = 25 to 1,275 um); the
+routed die of run top-08 holds 21 columns (x = 25 to 1,025 um) and two rows
+(y = 25 and 75 um), 42 bumps with 21 on each rail.
 
 .. list-table::
    :header-rows: 1
@@ -1135,7 +1136,11 @@ and the top's analysis covers all eight placements at once. Each queue SRAM
 counts 2 mW, at one read and one write a cycle, so the SRAMs add 32 mW in the
 band. The rest of the power comes from the activity of the peak-workload
 runs. The tile's drop is 0.159% at 2.575 mW on its workload (run tile-05).
-The top's drop had not been measured when this was written. The tile's strap
+The top's drop is 0.89% on VDD and 1.08% on VSS at 67.2 mW (run top-10). The
+platform's Liberty view of the SRAM carries placeholder internal power and
+leakage, which sign-off would add to the 2 mW, so sign-off reads the SRAM
+through a copy of that view without them; with them the top read 166 mW and
+1.84% and 2.17% (run top-09). The tile's strap
 pitch was set by the grid runs of its placement record in ``runs/``. Figures that rest on the SRAM's typical-only model are
 estimates.
 

@@ -53,8 +53,10 @@ with four survivors, none answered by a test yet: the two above, and
   reads empty one cycle early while a footprint is in its first stage. The only reader is the
   MBIST drain, which waits for four idle cycles in a row, so the march still starts on an empty
   ingress, one cycle sooner; the specification fixes no cycle count for that start.
-- bit 0 of a value in the MBIST controller's state update (``u_mbist``, line 106, in the logic
-  of ``element``): not analysed further in this pass.
+- bit 0 of the march element held while the MBIST controller drains (``u_mbist``, line 106, in
+  the logic of ``element``): the element keeps the last test's value in the drain state, and the
+  start of the march sets it to 0 before anything reads it; the address it would invert reaches
+  the SRAMs only while a march runs. No port can see it.
 
 Three mutants of the tile's 30 and one of its 20 control mutants survive as well (the sign-off
 run's draw, listed in its report), and no test answers them yet:

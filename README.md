@@ -61,10 +61,10 @@ ended but ir, which failed on the platform's placeholder SRAM power; with the SR
 the specification's 2 mW, a power and IR run on the same layout passes (top-10). The whole run on
 that configuration, top-11, had not ended when this was written.
 
-`make signoff` ran end to end from a clean checkout for run top-09: both levels rebuilt to GDS
-with every stage's DEF equal to the working tree's, and the tile signed off; the top's run then
-failed IR as below, so the make stopped before the project's own checks, which were run on the
-same layouts by hand (runs/top_signoff.rst, own checks).
+`make signoff` ran from a clean checkout for run top-09: both levels rebuilt to GDS with every
+stage's DEF equal to the working tree's, the tile signed off, and the top's run failed IR as
+below and was then stopped, so the make did not reach the project's own checks. Those ran on the
+same layouts by themselves (runs/top_signoff.rst, own checks) and pass.
 
 Open:
 
@@ -94,7 +94,7 @@ Open:
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing checks (the CI entry): sign-off's function checks at both levels, the tile's flow through placement with its equivalence to the RTL, the flow's and the project's own checks on their bad inputs, the floorplan check, sign-off's early checks at both levels; the last line counts passed and failed steps |
+| `make test` | the landing checks (the CI entry): sign-off's function checks at both levels (benches, coverage, the tile's mutants), the tile's flow through placement with its equivalence to the RTL, the flow's and the project's own checks on their bad inputs, the floorplan check, sign-off's early checks at both levels; the last line counts passed and failed steps |
 | `make all LEVEL=srr_tile` | the tile from RTL to GDS and its hand-off views (LEF, Liberty at three corners, netlist, SPEF, SDC) under `build/srr_tile/` |
 | `make all LEVEL=srr_top` | the top from RTL to GDS, on the tile's views |
 | `make signoff` | both levels from a clean build to GDS, the sign-off command at each (8 cores; `RECORD=srr_top` writes that level's figures to `runs/signoff.csv`, the others are compared with it), then the project's own checks |
