@@ -76,7 +76,7 @@ Run top-10: SRAMs at the specification's 2 mW
 Sign-off now reads the SRAM through a copy of the platform's Liberty without its internal power
 and leakage (``scripts/sram_power_view.py``, written by ``make power-sources``), so each SRAM
 counts the 2 mW of power.macro_mw alone; its timing tables are the platform's. A power, IR and
-macros run on the same layout (build/signoff/top_ir2) read 67.2 mW, and:
+macros run on the same layout, on commit 792c819 (build/signoff/top_ir2), read 67.2 mW, and:
 
 .. code-block:: text
 

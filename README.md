@@ -121,7 +121,7 @@ tools, their versions and the step that each runs.
 | `constraints/` | SDC by level and mode |
 | `flow/` | the layout flow, one script a stage, and each level's settings |
 | `tools/` | the tool calls, the synthesis script and the tools' notes |
-| `scripts/` | the project's own checks and the landing script |
+| `scripts/` | the project's own checks, the landing script and the SRAM's power view for sign-off |
 | `tests/cases/` | bad inputs that each check must reject |
 | `doc/` | specification, interface, design review |
 | `runs/` | the table of runs and their records |
