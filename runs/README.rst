@@ -24,6 +24,7 @@ top-07  sign-off      +3.3     0        +5.9      8077     0     n/a        top_
 tile-06 sign-off      +137.9   0        +10.1     0        0     2111       tile_signoff.rst
 top-08  routed        +8.7     0        +5.5      8077     0     9907       top_routing.rst
 top-09  sign-off      +3.3     0        +5.9      8077     0     9907       top_signoff.rst
+top-11  sign-off      +3.3     0        +5.9      8077     0     9907       top_signoff.rst
 ======= ============= ======== ======== ========= ======== ===== ========== ==================
 
 The tile's hold at placement is the ideal-clock figure on a scan input, before hold repair.

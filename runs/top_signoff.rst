@@ -91,8 +91,49 @@ The worst points moved from the SRAMs to the SRAM clock branch buffers over slot
 Run top-11
 ----------
 
-Run top-11, the whole run on commit daf61c3 in the same clone, had not ended when this record
-was written.
+Run top-11 is the whole run of the top on commit daf61c3, in the same clone as run top-09, after
+``make power-sources`` wrote the SRAM's power view (no stage ran again). It reads the layout of
+run top-08, and its timing, layout and deck figures equal run top-09's. It wrote the top's
+figures to ``runs/signoff.csv`` (``--record``).
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 62 s
+   PASS  design       14 of 14 items passed, 63 s
+   PASS  structure    7 of 7 items passed, 65 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  equiv        6 of 6 items passed, 454 s
+   PASS  rtl          6 of 6 items passed, 500 s
+   PASS  placement    4 of 4 items passed, 521 s
+   PASS  bench        17 of 17 items passed, 999 s
+   PASS  coverage     3 of 3 items passed, 1242 s
+   PASS  crossings    11 of 11 items passed, 1261 s
+   PASS  gatesim      24 of 24 items passed, 1292 s
+   PASS  grid         7 of 7 items passed, 1540 s
+   PASS  mutants      2 of 2 items passed, 1576 s
+   PASS  lvs          7 of 7 items passed, 2300 s
+   PASS  drc          3 of 3 items passed, 2404 s
+   PASS  parasitics   3 of 3 items passed, 3221 s
+   PASS  electrical   13 of 13 items passed, 3221 s
+   PASS  slack        45 of 45 items passed, 3222 s
+   PASS  corners      11 of 11 items passed, 3222 s
+   PASS  power        5 of 5 items passed, 3387 s
+   PASS  macros       11 of 11 items passed, 4401 s
+   PASS  ir           2 of 2 items passed, 4794 s
+   PASS  clocks       22 of 22 items passed, 5884 s
+   PASS  constrained  19 of 19 items passed, 5884 s
+   PASS  exceptions   3 of 3 items passed, 5885 s
+   PASS  sdc          22 of 22 items passed, 5886 s
+   PASS  routing      6 of 6 items passed, 6078 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   figures: bench_fragments_per_cycle=64 synth_cells=38903 die_area_um2=99639 core_area_um2=96427 cell_area_um2=9907.5 wire_length_um=8.537e+05 power_mw=67.244 period_ns=0.888 setup_slack_ns=0.003322 hold_slack_ns=0.005938 timed_endpoints=42564 exceptions=28 excepted_endpoints=681 max_delays_ns=10.888
+   SIGNOFF PASS srr_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 Own checks on the routed levels (layout of runs top-08 and tile-05)
 -------------------------------------------------------------------

@@ -26,29 +26,30 @@ The routed tile of run tile-05, 125.6 x 31.6 um. Both pictures are drawn from th
 
 Figures come from the runs named in the last column (records in `runs/`). The layouts are those
 of commit c5413f8 (tile-05 and top-08, rebuilt the same from a clean checkout); runs tile-06 and
-top-09 ran on commit 2ad0ffc, run top-11 on commit daf61c3, which change no layout. Timing is
+top-09 ran on commit 2ad0ffc, run top-11 on commit daf61c3, which change no layout; the records
+were written on the commits after them. Timing is
 from the sign-off command on extracted parasitics, func mode, SS for setup and FF for hold, with
 5% derates and 27 ps of setup uncertainty.
 
 | Target | Specification | Tile | Top | Run |
 |---|---|---|---|---|
-| Core clock | 888 ps, setup at SS, hold at SS and FF | setup +137.9 ps, hold +10.1 ps | setup +3.3 ps, hold +5.9 ps | tile-06, top-09 |
-| Shift mode | 10 ns on every clock | setup +1.88 ns, hold +10.1 ps | setup +2.65 ns, hold +5.9 ps | tile-06, top-09 |
+| Core clock | 888 ps, setup at SS, hold at SS and FF | setup +137.9 ps, hold +10.1 ps | setup +3.3 ps, hold +5.9 ps | tile-06, top-11 |
+| Shift mode | 10 ns on every clock | setup +1.88 ns, hold +10.1 ps | setup +2.65 ns, hold +5.9 ps | tile-06, top-11 |
 | Fragments a cycle, peak workload | at least 64 | 8 a tile | 64.0 | top bench `workload` |
 | Footprints a cycle, no splits | at least 1.0 | 1.0 | | tile bench `nosplit` |
 | Accept to first quad | at most 12 cycles | 6 | | tile bench `latency` |
 | Tile outline | 4:1 at 58% | 3.99:1 at 58.5% (routed) | | tile-06, own check |
 | Channels between tiles | at most 10 um | | 4.3 um | top-08, own check |
 | SLVT share | at most 35% a level | 0.2% | 11.4% | own check, routed |
-| Static IR drop | tile 0.6%, top 1.8% | 0.159% | 0.89% VDD, 1.08% VSS (SRAMs at 2 mW); 1.84% and 2.17% with the platform's placeholder SRAM power | tile-06, top-10, top-09 |
-| Slew, capacitance | Liberty's limits | met | met (worst 288 ps of 320 at SS) | tile-06, top-09 |
-| Size | about 23,000 / 15,000 cells planned | 8,116 synthesized | 38,903 of its own, synthesized | tile-06, top-09 |
-| DRC, LVS | no error beyond a stock block's | clean | clean (SRAMs as black boxes) | tile-06, top-09 |
-| Coverage, mutants | 90% lines and branches; 85% / 70% mutants | 96.2% / 97.8%; 27 of 30, 19 of 20 | 98.3% / 98.0%; mutants pass | tile-06, landing checks on daf61c3, top-09 |
+| Static IR drop | tile 0.6%, top 1.8% | 0.159% | 0.89% VDD, 1.08% VSS at 67.2 mW (SRAMs at 2 mW); 1.84% and 2.17% with the platform's placeholder SRAM power | tile-06, top-11, top-09 |
+| Slew, capacitance | Liberty's limits | met | met (worst 288 ps of 320 at SS) | tile-06, top-11 |
+| Size | about 23,000 / 15,000 cells planned | 8,116 synthesized | 38,903 of its own, synthesized | tile-06, top-11 |
+| DRC, LVS | no error beyond a stock block's | clean | clean (SRAMs as black boxes) | tile-06, top-11 |
+| Coverage, mutants | 90% lines and branches; 85% / 70% mutants | 96.2% / 97.8%; 27 of 30, 19 of 20 | 98.3% / 98.0%; 28 of 30, 18 of 20 | tile-06, top-11 |
 | Scan | 4 chains a tile, 40 at the top, flushed | 4 flushed | 40 flushed | own check, routed |
 | MBIST | passes, and fails on a stuck bit | | on RTL and on the synthesized and final netlists (gate simulation) | top bench `mbist`, `mbist_fault` |
 | Flat timing across the tile boundary | met at SS and FF | | worst hold +6.9 ps into a tile at FF | own check, top-09 parasitics |
-| Sign-off verdict | SIGNOFF PASS at every level | SIGNOFF PASS | not signed off: top-09 failed ir only; top-11 not ended | tile-06, top-09, top-11 |
+| Sign-off verdict | SIGNOFF PASS at every level | SIGNOFF PASS | SIGNOFF PASS | tile-06, top-11 |
 
 ## Status
 
@@ -56,10 +57,10 @@ RTL freeze is declared at commit d4a316f (specification, RTL freeze): an RTL cha
 reason from a report, a review finding or a failing test, and `make test` judges coverage.
 
 The tile is signed off: its whole runs tile-05 and tile-06 end in SIGNOFF PASS, tile-06 from a
-clean checkout. The top is not signed off yet. Its whole run top-09 passed every check that
-ended but ir, which failed on the platform's placeholder SRAM power; with the SRAMs counted at
-the specification's 2 mW, a power and IR run on the same layout passes (top-10). The whole run on
-that configuration, top-11, had not ended when this was written.
+clean checkout. The top is signed off: its whole run top-11 ends in SIGNOFF PASS, in both modes at
+SS, TT and FF. Its earlier whole run top-09, on the same layout, failed ir only, on the platform's
+placeholder SRAM power; sign-off now counts each SRAM at the specification's 2 mW (top-10,
+top-11).
 
 `make signoff` ran from a clean checkout for run top-09: both levels rebuilt to GDS with every
 stage's DEF equal to the working tree's, the tile signed off, and the top's run failed IR as
@@ -68,10 +69,8 @@ same layouts by themselves (runs/top_signoff.rst, own checks) and pass.
 
 Open:
 
-- The top's whole sign-off run with the SRAM power view (top-11) has not ended; until it does,
-  the top has no verdict on its final configuration. Run top-09 did not finish its routing,
-  levels, goals and record checks (stopped to start top-11); an earlier layout and timing run on
-  the same layout passed routing and levels.
+- Run top-09 did not finish its routing, levels, goals and record checks (stopped to start
+  top-11, which passed them on the same layout).
 - The queue SRAM's platform Liberty has placeholder energies (about 6.1 mW at 888 ps) and
   leakage. Sign-off adds the specification's 2 mW to them, so it reads the SRAM through a copy
   without them (`scripts/sram_power_view.py`); power and IR with the platform's view read
