@@ -69,8 +69,10 @@ same layouts by themselves (runs/top_signoff.rst, own checks) and pass.
 
 Open:
 
-- Run top-09 did not finish its routing, levels, goals and record checks (stopped to start
-  top-11, which passed them on the same layout).
+- `make signoff` has not yet run to its end in one go: in run top-09 it stopped at the top's
+  sign-off, and run top-11 ran that sign-off by itself in the same clone. Run top-09 did not
+  finish its routing, levels, goals and record checks (stopped to start top-11, which passed them
+  on the same layout).
 - The queue SRAM's platform Liberty has placeholder energies (about 6.1 mW at 888 ps) and
   leakage. Sign-off adds the specification's 2 mW to them, so it reads the SRAM through a copy
   without them (`scripts/sram_power_view.py`); power and IR with the platform's view read
