@@ -27,8 +27,24 @@ if {![llength $tiles]} {
 foreach tile $tiles {
   read_spef -path [get_full_name $tile] $::env(FLAT_TILE_SPEF)
 }
+
+# The port budgets count from the register nearest the mean clock arrival, which the layout and
+# sign-off take over the top's own registers, the tiles being macros there. The tiles' clock
+# entries are disabled while the constraints are read, so that the mean leaves out the tiles'
+# registers, and enabled again for the timing.
+set clock_entries {}
+foreach tile $tiles {
+  set net [get_nets -quiet [get_full_name $tile]/clk]
+  set entries [get_pins -quiet -of_objects $net -filter "direction == input"]
+  if {![llength $entries]} {
+    error "no clock entry inside [get_full_name $tile]"
+  }
+  lappend clock_entries {*}$entries
+}
+set_disable_timing $clock_entries
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
+unset_disable_timing $clock_entries
 note "flat timing in $mode mode at the $corner corner: [llength $tiles] tiles, [file tail $::env(FLAT_TOP_NETLIST)], [file tail $::env(FLAT_TILE_NETLIST)], [file tail $::env(FLAT_SDC)]"
 
 # the tiles' pins, by direction, without the clock
@@ -45,17 +61,45 @@ foreach tile $tiles {
   }
 }
 
-# port budgets count from the register nearest the mean clock arrival, which in a flat run is taken
-# over the tiles' registers too
-if {[info commands at_mean_arrival] ne ""} {
-  foreach clock [all_clocks] {
-    set anchor [at_mean_arrival [get_name $clock]]
-    set where [expr {[llength $anchor] > 2 ? [get_full_name [lindex $anchor 3]] : "the clock's edge"}]
-    note "port budgets of [get_name $clock] count from $where"
+set failed 0
+
+# reference registers of the port budgets, as the constraints were read
+write_sdc $report_file.sdc
+set anchors {}
+set unread 0
+set sdc [open $report_file.sdc]
+foreach line [split [read $sdc] "\n"] {
+  if {[string first -reference_pin $line] < 0} continue
+  if {[regexp {^set_(?:in|out)put_delay .*-clock \[get_clocks \{([^\}]+)\}\].*-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> clock pin]} {
+    dict set anchors $clock $pin 1
+  } else {
+    incr unread
   }
 }
+close $sdc
+set tile_names [lmap tile $tiles {get_full_name $tile}]
+set inside 0
+set references 0
+dict for {clock pins} $anchors {
+  foreach pin [dict keys $pins] {
+    incr references
+    set tile [lindex [split $pin /] 0]
+    if {$tile in $tile_names} {
+      note "port budgets of $clock count from $pin, a register of $tile"
+      incr inside
+    } else {
+      note "port budgets of $clock count from $pin"
+    }
+  }
+}
+if {$unread || ![dict size $anchors]} {
+  note "FAIL port budgets: [dict size $anchors] clocks count from a register, $unread lines with a reference pin not read"
+  incr failed
+} elseif {$inside} {
+  note "FAIL port budgets: $inside of $references reference registers lie inside a tile"
+  incr failed
+}
 
-set failed 0
 proc path_line {check label path} {
   format "%s %s: worst slack %.1f ps, %s -> %s" $check $label [get_property $path slack] \
     [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]
@@ -114,6 +158,6 @@ foreach {label pins side} [list "into the tiles" $into -from "out of the tiles" 
   }
 }
 
-note "flat timing $mode $corner: [expr {$failed ? "FAIL" : "PASS"}] ($failed failed of 6)"
+note "flat timing $mode $corner: [expr {$failed ? "FAIL" : "PASS"}] ($failed failed of 7)"
 close $report
 exit [expr {$failed ? 1 : 0}]

@@ -85,12 +85,16 @@ expect_failure reset_unknown "reset state srr_tile: FAIL" \
 expect_failure mbist_stuck_in_pass_run "MBIST srr_top: FAIL (2 errors, fail 8000, expected 0000)" \
   check-mbist LEVEL=srr_top CHECK_STAGE=routed MBIST_PASS_FAULT="--stuck-path u_slot7.u_ram.u_hi --stuck-bit 63"
 
-# flat timing without the levels' parasitics, and with the core clock too fast for the tiles' boundary
+# flat timing without the levels' parasitics, with the core clock too fast for the tiles' boundary,
+# and with port budgets that count from a tile's register
 expect_failure flat_timing_no_parasitics "flat timing func slow: FAIL (the check did not finish" \
   check-flat-timing LEVEL=srr_top SIGNOFF_OUT=$out/no_signoff
 expect_failure flat_timing_tight_clock "FAIL setup into the tiles: worst slack -" \
   check-flat-timing LEVEL=srr_top SIGNOFF_OUT=${SIGNOFF_OUT:-build/signoff} FLAT_MODES=func FLAT_CORNERS=slow \
   FLAT_SDC_func=tests/cases/flat_timing_tight_clock.sdc
+expect_failure flat_timing_tile_anchor "FAIL port budgets: 1 of 3 reference registers lie inside a tile" \
+  check-flat-timing LEVEL=srr_top SIGNOFF_OUT=${SIGNOFF_OUT:-build/signoff} FLAT_MODES=func FLAT_CORNERS=fast \
+  FLAT_SDC_func=tests/cases/flat_timing_tile_anchor.sdc
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

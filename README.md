@@ -48,7 +48,7 @@ setup and FF for hold, with 5% derates and 27 ps of setup uncertainty.
 | Coverage, mutants | 90% lines and branches; 85% / 70% mutants | 96.2% / 97.8%; 27 of 30, 19 of 20 | 98.3% / 98.0%; 28 of 30, 18 of 20 | tile-07, top-12 |
 | Scan | 4 chains a tile, 40 at the top, flushed | 4 flushed | 40 flushed | own check, top-12 |
 | MBIST | passes, and fails on a stuck bit | | through the TAP on the final netlist: 121 tck, 1,362 clk cycles to done; stuck bit read back | own check, top-12; runs/mbist.rst |
-| Flat timing across the tile boundary | met at SS and FF | | func: met (worst hold into a tile 0.0 ps at FF); func and shift, whole hierarchy: hold -2.1 ps at FF (a miss, below) | own check, top-12 |
+| Flat timing across the tile boundary | met at SS and FF | | met in func and shift: whole hierarchy hold +7.7 ps at FF, hold into a tile +10.8 ps at FF | own check on the top-12 layout (runs/flat_timing.rst) |
 | Global route | no overflow before detailed routing | 0 | 499 tracks (was 8,077) | top-12 |
 | Sign-off verdict | SIGNOFF PASS at every level | SIGNOFF PASS | SIGNOFF PASS | tile-07, top-12 |
 
@@ -75,10 +75,10 @@ Open:
 - Hold buffers that remain: 4,472 on the tile dispatch outputs and 1,026 on the input ports, where
   the port budgets hold data from the mean clock arrival with 0 ps and the 5% derates on the
   uncommon clock paths take more than the launch's clock-to-output; they follow the budgets.
-- Flat timing as extended after release 1.0 (shift mode, whole hierarchy) fails by 2.1 ps of hold at
-  FF on `rast1_data[59]` into its first register: the flat run's port budgets count from a register
-  nearest the mean arrival taken over the tiles' registers too, where sign-off counts over the top's
-  own and reads +7.7 ps. The boundary paths themselves hold in both modes.
+- Flat timing picks the register that the port budgets count from by the router's own clock
+  arrivals, among the top's registers as sign-off does. Where several lie within a fraction of a
+  picosecond of the mean, its pick can differ from sign-off's: on the top-12 layout func setup at SS
+  reads +16.6 ps where sign-off reads +18.7 ps. Hold agrees with sign-off's.
 - The flow's timer against sign-off's (runs/timing_correlation.rst, on the top-11 layout): within
   -18.5 to +12.8 ps on the 100 worst setup ends with the flow's extraction, -6.8 to +0.6 ps with
   sign-off's parasitics; the proposed estimate and extraction settings are not yet in the flow.
@@ -105,7 +105,7 @@ Open:
 | `make signoff` | both levels from a clean build to GDS, the sign-off command at each (8 cores; `RECORD=srr_top` writes that level's figures to `runs/signoff.csv`, the others are compared with it), then the project's own checks |
 | `make patch-cases LEVEL=srr_top` | the top's slew patch on two bad settings, from the routed top (not in `make test`: it needs the routed top) |
 | `make checks LEVEL=... CHECK_STAGE=placed\|routed` | floorplan and scan targets, SLVT share, scan flush, unknown outputs after reset, and at the top MBIST through the TAP with and without a stuck bit |
-| `make check-flat-timing LEVEL=srr_top` | timing of the whole hierarchy and across the tile boundary from both levels' netlists and parasitics, func and shift at SS and FF |
+| `make check-flat-timing LEVEL=srr_top` | timing of the whole hierarchy and across the tile boundary from both levels' netlists and parasitics, func and shift at SS and FF, with the port budgets counted from the top's own registers |
 | `make tile-placement-ir`, `make ir-pictures` | the tile's IR drop at each of its eight placements, and the drop pictures of doc/power.rst |
 
 `build/` is a scratch folder; every stage is redone when the content of its
