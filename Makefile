@@ -99,7 +99,7 @@ endef
 # a level may bring its own script for a stage, as flow/LEVEL.STAGE.tcl
 stage = $(firstword $(wildcard flow/$(LEVEL).$(1).tcl) flow/$(1).tcl)
 
-LAYOUT_INPUTS = flow/setup.tcl $(SETTINGS) $(SDC) $(MACRO_SLOW_LIBS) tools/tools.mk
+LAYOUT_INPUTS = flow/setup.tcl $(SETTINGS) $(SDC) $(MACRO_SLOW_LIBS) tools/tools.mk tools/router.tcl
 
 $(BUILD)/1_synth.md5: $(RTL) $(SDC) $(MACRO_SLOW_LIBS) tools/synth.tcl tools/tools.mk FORCE
 	$(call stamp,$(filter-out FORCE,$^))
@@ -192,14 +192,14 @@ VIEW_FILES = $(BUILD)/$(LEVEL).lef $(BUILD)/$(LEVEL).v \
 	$(foreach mode,$(VIEW_MODES),$(BUILD)/$(LEVEL).$(mode).sdc)
 MACRO_VIEWS = $(sort $(MACRO_LEFS) $(MACRO_SLOW_LIBS) $(MACRO_TYPICAL_LIBS) $(MACRO_FAST_LIBS))
 VIEW_INPUTS = $(BUILD)/final/$(LEVEL).def $(call stage,views) flow/setup.tcl $(SETTINGS) $(SDC) $(FUNC_SDC) \
-	$(SHIFT_SDC) $(MACRO_VIEWS) tools/tools.mk
+	$(SHIFT_SDC) $(MACRO_VIEWS) tools/tools.mk tools/router.tcl
 VIEWS_AS_BUILT ?=
 VIEW_SOURCES = $(if $(filter 1,$(VIEWS_AS_BUILT)),,$(BUILD)/final/$(LEVEL).odb $(MACRO_VIEWS))
 
 views: $(VIEW_FILES)
 
 $(BUILD)/views.md5: $(VIEW_SOURCES) $(call stage,views) flow/setup.tcl $(SETTINGS) $(SDC) $(FUNC_SDC) $(SHIFT_SDC) \
-	tools/tools.mk FORCE
+	tools/tools.mk tools/router.tcl FORCE
 	$(call stamp,$(sort $(VIEW_INPUTS) $(filter-out FORCE $(VIEW_SOURCES),$^)))
 
 $(BUILD)/$(LEVEL).slow.lib: $(BUILD)/views.md5

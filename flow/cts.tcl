@@ -11,8 +11,7 @@ set_max_fanout $max_fanout [current_design]
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 detailed_placement -max_displacement $max_displacement
 
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -max_skew $clock_max_skew -max_slew $clock_max_slew
+build_clock_tree $clock_root_buffer $clock_buffers $clock_max_skew $clock_max_slew
 
 # port budgets count from the mean arrival of the built tree
 set ::clock_tree_built 1

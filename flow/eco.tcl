@@ -6,15 +6,14 @@ read_constraints $::env(SDC)
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_max_fanout $max_fanout [current_design]
-set_extraction_rules_file $platform/rcx_patterns.rules
+read_extraction_rules $platform/rcx_patterns.rules
 
-extract_parasitics -for_timing
+extract_routed_parasitics
 report_stage 11_eco.routed
 
 # each round repairs slew, setup and hold on the extracted wires, routes the touched nets again
 # and extracts them, and is taken back if it loses
-repair_routed_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
-  -hold_args [list -max_buffer_percent $hold_buffer_percent]
+repair_routed_design $eco_setup_margin $eco_hold_margin $hold_buffer_percent
 global_connect
 check_supplies
 check_placement -verbose
@@ -26,6 +25,6 @@ if {$violations || $antennas} {
   error "the repaired design has $violations violations and $antennas antenna violations"
 }
 
-extract_parasitics -for_timing
+extract_routed_parasitics
 report_stage 11_eco
 write_stage 11_eco

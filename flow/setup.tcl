@@ -2,6 +2,7 @@ set level $::env(LEVEL)
 set build $::env(BUILD)
 set platform $::env(PLATFORM_DIR)
 source $::env(SETTINGS)
+source tools/router.tcl
 
 set corner slow
 if {[info exists ::env(CORNER)]} {

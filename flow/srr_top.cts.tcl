@@ -114,7 +114,7 @@ dict for {index net} $tap_nets {
   puts [format "cts: tap %d at %.1f um drives %d sinks" $index [lindex [lsearch -inline -index 0 $taps $index] 1] \
     [expr {[llength [$net getITerms]] - 1}]]
 }
-set_net_routing -layers $clock_trunk_layers [get_nets $trunk_nets]
+keep_nets_on_layers $clock_trunk_layers [get_nets $trunk_nets]
 global_connect
 detailed_placement -max_displacement $max_displacement
 set_dont_touch [get_cells $trunk_instances]
@@ -122,8 +122,7 @@ set_dont_touch [get_cells $trunk_instances]
 # The tree builder keeps the trunk, which it may not touch, and balances everything under the taps
 # as one tree: behind the clock gates, and the tiles' clock pins early by their insertion delay.
 # The APB and test clocks get their own trees at the centre.
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -max_skew $clock_max_skew -max_slew $clock_max_slew
+build_clock_tree $clock_root_buffer $clock_buffers $clock_max_skew $clock_max_slew
 
 # port budgets count from the mean arrival of the built tree
 set ::clock_tree_built 1
@@ -206,7 +205,7 @@ dict for {index tap_net} $tap_nets {
   [$inst findITerm A] connect $best
   puts [format "cts: SRAMs of slot %d on %s, branch delay %.1f ps, %d candidates" $index [$best getName] $delay [llength $candidates]]
 }
-set_net_routing -layers $clock_layers [get_nets [lmap name $branch_instances {string cat $name _out}]]
+keep_nets_on_layers $clock_layers [get_nets [lmap name $branch_instances {string cat $name _out}]]
 global_connect
 detailed_placement -max_displacement $max_displacement
 set_dont_touch [get_cells $branch_instances]

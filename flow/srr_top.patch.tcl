@@ -13,8 +13,8 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC)
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics -for_timing
+read_extraction_rules $platform/rcx_patterns.rules
+extract_routed_parasitics
 report_stage 11_patch.routed
 
 set block [ord::get_db_block]
@@ -212,7 +212,7 @@ if {$violations || $antennas} {
   error "the patched design has $violations violations and $antennas antenna violations"
 }
 
-extract_parasitics -for_timing
+extract_routed_parasitics
 set left [concat [slew_violators 1.0] [constant_violators 1.0]]
 report_stage 11_patch
 if {[llength $left]} {

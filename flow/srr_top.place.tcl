@@ -346,7 +346,7 @@ foreach net [$block getNets] {
   }
 }
 puts "place: [llength $long_nets] nets longer than $long_net_length um on $long_net_layers"
-set_net_routing -layers $long_net_layers [get_nets $long_nets]
+keep_nets_on_layers $long_net_layers [get_nets $long_nets]
 
 # repair of slew, load and fanout, which also gives scan_en its own tree, then of setup
 estimate_parasitics -placement

@@ -17,7 +17,7 @@ report_clock_offsets $build/reports/10_route.clocks.global.rpt
 report_stage 10_route.global
 
 # the tree was balanced on estimated wires; its routes move the registers apart again
-repair_clock_tree -max_skew $clock_max_skew -judge_by skew
+balance_clock_arrivals $clock_max_skew
 estimate_parasitics -global_routing
 report_clock_offsets $build/reports/10_route.clocks.even.rpt
 

@@ -38,9 +38,9 @@ if {[info exists ::env(VIEW_MODE)]} {
   }
 
   # shift mode's scan enable reaches the tiles' scan_en pins, and the timer warns that a tile's
-  # model cannot show what that constant does inside it (STA-3793); the written constraints are
-  # the same either way, so the warning does not stop the reading
-  suppress_message STA 3793
+  # model cannot show what that constant does inside it; the written constraints are the same
+  # either way, so the warning does not stop the reading
+  allow_tied_model_pins
   read_constraints $::env(MODE_SDC)
   write_sdc $build/$level.$::env(VIEW_MODE).sdc
 } else {
@@ -50,7 +50,7 @@ if {[info exists ::env(VIEW_MODE)]} {
   set ::env(TIMING_VIEW) 1
   read_constraints [copy_without_drivers $::env(SDC) $build/views]
   source $platform/setRC.tcl
-  set_extraction_rules_file $platform/rcx_patterns.rules
+  read_extraction_rules $platform/rcx_patterns.rules
 
   extract_parasitics
   write_spef $build/$level.$corner.spef

@@ -13,8 +13,8 @@ if {[info exists ::env(CORRELATION_SPEF)]} {
   read_constraints $::env(FUNC_SDC)
 } else {
   read_constraints $::env(FUNC_SDC)
-  set_extraction_rules_file $platform/rcx_patterns.rules
-  extract_parasitics -for_timing
+  read_extraction_rules $platform/rcx_patterns.rules
+  extract_routed_parasitics
 }
 
 # every endpoint of each side, in ps; the first timing update prints its warnings into the log
