@@ -130,46 +130,53 @@ foreach inst [$block getInsts] {
     }
   }
 }
-proc drive_kind {inst depth} {
-  global kind
-  if {[dict exists $kind $inst]} {
-    return [dict get $kind $inst]
+# Unnamed logic is classed level by level back from the named cells, ports and blocks that it
+# drives, so each cell takes the unit of its nearest named load however deep its cone.
+set level {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] eq "OUTPUT" && [set net [$bterm getNet]] ne "NULL"} {
+    lappend level [list $net other]
   }
-  if {$depth == 0} {
-    return ""
-  }
-  set found ""
-  foreach output [$inst getITerms] {
-    if {![$output isOutputSignal] || [set net [$output getNet]] eq "NULL"} continue
-    if {[llength [$net getBTerms]]} {
-      set found other
-      break
-    }
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set load [$iterm getInst]
-      if {[[$load getMaster] isBlock]} {
-        set found other
-      } else {
-        set found [drive_kind $load [expr {$depth - 1}]]
-      }
-      if {$found ne ""} break
-    }
-    if {$found ne ""} break
-  }
-  # logic ahead of a port's registers belongs to the ingress, not to the strip
-  if {[string match port* $found]} {
-    set found ingress
-  }
-  dict set kind $inst $found
-  return $found
 }
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] ne "CORE" || [$inst getGroup] ne "NULL"} continue
-  if {![dict exists $kind $inst]} {
-    drive_kind $inst $ingress_depth
+  if {[$master isBlock]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [set net [$iterm getNet]] ne "NULL"} {
+        lappend level [list $net other]
+      }
+    }
+  } elseif {[dict exists $kind $inst]} {
+    set found [dict get $kind $inst]
+    # logic ahead of a port's registers belongs to the ingress, not to the strip
+    if {[string match port* $found]} {
+      set found ingress
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [set net [$iterm getNet]] ne "NULL"} {
+        lappend level [list $net $found]
+      }
+    }
   }
+}
+for {set depth 0} {$depth < $ingress_depth && [llength $level]} {incr depth} {
+  set next {}
+  foreach item $level {
+    lassign $item net found
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[dict exists $kind $inst] || [$master isBlock] || [$master getType] ne "CORE"} continue
+      dict set kind $inst $found
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [set input_net [$input getNet]] ne "NULL"} {
+          lappend next [list $input_net $found]
+        }
+      }
+    }
+  }
+  set level $next
 }
 
 set die_centre [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
@@ -186,8 +193,40 @@ foreach inst [$block getInsts] {
 }
 set margin [expr {round($ingress_margin * $dbu)}]
 set strip_bottom [expr {$band_top - round($port_strip_height * $dbu)}]
+# The ingress starts at the SRAMs' lower edge: the slot rows under it carry the read data of
+# slots 3 and 4 along their tiles, from each pair at a tile's end to pins along the whole tile.
+set ingress_bottom $band_bottom
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sram_cell} {
+    set ingress_bottom [expr {max($ingress_bottom, [[$inst getBBox] yMin])}]
+  }
+}
+# Each queue's D1 registers stand in a column at the ingress's edge on their queue's side. Left
+# to the placer, they spread over the whole ingress by bit, and every queue bus crossed it.
+set d1_width [expr {round($d1_column_width * $dbu)}]
+foreach side {west east} {
+  if {$side eq "west"} {
+    set low [expr {$ingress_west + $margin}]
+  } else {
+    set low [expr {$ingress_east - $margin - $d1_width}]
+  }
+  set region [odb::dbRegion_create $block "d1_$side"]
+  odb::dbBox_create $region $low $ingress_bottom [expr {$low + $d1_width}] $strip_bottom
+  set group [odb::dbGroup_create $region "d1_$side"]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {![regexp $d1_register_pattern [plain_name $inst] -> queue]} continue
+    set edges [dict get $slot_edges $queue]
+    set slot [expr {([tcl::mathfunc::min {*}$edges] + [tcl::mathfunc::max {*}$edges]) / 2.0}]
+    if {($slot < $die_centre) == ($side eq "west")} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  puts [format "place: %d D1 registers at the ingress's %s edge" $members $side]
+}
 set region [odb::dbRegion_create $block ingress]
-odb::dbBox_create $region [expr {$ingress_west + $margin}] $band_bottom [expr {$ingress_east - $margin}] $strip_bottom
+odb::dbBox_create $region [expr {$ingress_west + $margin + $d1_width}] $ingress_bottom [expr {$ingress_east - $margin - $d1_width}] $strip_bottom
 set group [odb::dbGroup_create $region ingress]
 set members 0
 set area 0.0
@@ -225,16 +264,17 @@ foreach found $ports {
   }
   lappend xs {*}$bus_xs
 }
+set strip "NULL"
 if {[llength $ports]} {
   set region [odb::dbRegion_create $block port_registers]
   set west [expr {[tcl::mathfunc::min {*}$xs] - $strip_margin}]
   set east [expr {[tcl::mathfunc::max {*}$xs] + $strip_margin}]
   odb::dbBox_create $region $west $strip_bottom $east $band_top
-  set group [odb::dbGroup_create $region port_registers]
+  set strip [odb::dbGroup_create $region port_registers]
   set members 0
   dict for {inst found} $kind {
     if {[string match port* $found] && [$inst getGroup] eq "NULL"} {
-      $group addInst $inst
+      $strip addInst $inst
       incr members
     }
   }
@@ -245,6 +285,26 @@ if {[llength $ports]} {
 # A buffer on every port that switches, so each port sees one known cell. The dispatch port
 # buffers settle in the strip of rows under their tile.
 buffer_ports -buffer_cell $port_buffer
+
+# An input's buffer joins the strip if it drives a register there: left to the placer, the
+# rasterizer pins' buffers settled beyond the strip's ends, and each way in ran out to an end and
+# back.
+set strip_buffers 0
+foreach bterm [$block getBTerms] {
+  if {$strip eq "NULL" || [$bterm getIoType] ne "INPUT" || [set net [$bterm getNet]] eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    set buffer [$iterm getInst]
+    if {[$buffer getGroup] ne "NULL" || [set output [$buffer findITerm Y]] eq "NULL" || [$output getNet] eq "NULL"} continue
+    foreach load [[$output getNet] getITerms] {
+      if {[[$load getInst] getGroup] eq $strip} {
+        $strip addInst $buffer
+        incr strip_buffers
+        break
+      }
+    }
+  }
+}
+puts "place: $strip_buffers input buffers in the strip with their registers"
 
 global_placement -timing_driven -density $place_density
 

@@ -129,21 +129,27 @@ set bus_register_width 16.0
 set bus_register_clearance 4.0
 
 # The ingress (the rasterizer ports' entry buffers, the neighbour unit, the arbiter and every
-# queue's D1) stands in the band between slot 3's and slot 4's SRAM pairs, from the slot rows to
-# the port strip under the north edge, so that only the queue buses cross the pairs. Its cells
-# are found by name and, for the unnamed logic, by the first named cell that each drives.
+# queue's D1) stands in the band between slot 3's and slot 4's SRAM pairs, from the SRAMs' lower
+# edge to the port strip under the north edge, so that only the queue buses cross the pairs. Its
+# cells are found by name and, for the unnamed logic, by the nearest named cell that each drives,
+# up to this many levels back. At 8 levels the neighbour unit's compare chains were left out and
+# spread over both pairs (trial top-13a).
 set ingress_patterns {{^g_port\[} {^u_neighbour\.} {^u_arbiter\.} {^g_distribution\[\d+\]\.u_distribution\.d1_}}
 set ingress_margin 3.0
-set ingress_depth 8
+set ingress_depth 64
 # sites kept free on each side of an ingress cell, which holds the crossbar's pins apart
 set ingress_padding 1
-# The rasterizer ports' first registers stand in a strip under their pins, so that the way in
-# from each pin is short: the strip is as wide as the ports' pins and some margin, this many um
-# high under the core's north edge.
+# The D1 registers of the four western queues stand in a column this wide at the ingress's west
+# edge, those of the eastern queues at its east edge.
+set d1_register_pattern {^g_distribution\[(\d+)\]\.u_distribution\.(d1_|u_d1_gate)}
+set d1_column_width 12.0
+# The rasterizer ports' first registers and their pins' buffers stand in a strip under the pins,
+# so that the way in from each pin is short: the strip is as wide as the ports' pins and some
+# margin, this many um high under the core's north edge. At 5.4 um the buffers did not fit.
 # The port's index is the pattern's first group; port i's pins are the bus rast<i>_data.
 set port_register_pattern {^g_port\[(\d+)\]\.u_port\.r1_}
 set port_register_bus rast%d_data
-set port_strip_height 5.4
+set port_strip_height 8.1
 set port_strip_margin 1.0
 
 # The SRAMs' write masks are held at one. A tie cell for every pin (1,036) crowded the pin gaps
@@ -219,7 +225,7 @@ set filler_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L
   FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
 
 # repair on the routed top
-set eco_setup_margin 8
+set eco_setup_margin 20
 set eco_hold_margin 5
 
 # slew patch after the eco stage: nets within 10% of the library's 320 ps slew limit at the slow
