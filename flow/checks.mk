@@ -144,6 +144,6 @@ check-case-design:
 	@CASE_SOURCE=$(CASE_SOURCE) CASE_CHAINS=$(CASE_CHAINS) CASE_DESIGN=$(CHECKS)/cases/$(notdir $(basename $(CASE))).odb \
 		$(call router,$(CASE),$(CHECKS)/cases/$(notdir $(basename $(CASE))).edit.log)
 
-# the checks, each against the bad inputs that make it fail
+# the checks, each against the bad inputs that make it fail; each case names its own level
 checks-cases:
-	tests/cases/run_check_cases.sh
+	$(clean_environment) tests/cases/run_check_cases.sh
