@@ -205,6 +205,47 @@ file is read with ``read_spef`` for both corners before the constraints. The rul
 name the rules file in the route stage after the platform's values, in place of
 ``set_wire_rc -clock`` on M5.
 
+The settings on a rebuilt layout
+--------------------------------
+
+Three of the proposed settings were then built into the top's flow, each alone and together, on
+the flow of commit 1574a48 (the layout of release 1.0's run top-12, rebuilt the same at 4 threads),
+and each layout was timed by sign-off's slack check run alone. Every variant started from the same
+clock tree stage. "Constraints after extraction" read the constraints after the extraction in the
+eco and patch stages of the top (the tile's flow unchanged).
+
+============================== ============ =========== ============== ======== ========
+Variant                        Setup SS     Hold FF     Shift setup SS Hold     Overflow
+                               (ps)         (ps)        / hold FF (ps) buffers  (tracks)
+============================== ============ =========== ============== ======== ========
+top-12 (none)                  +18.7        +7.7        +2617 / +7.7   5,701    499
+all three                      +16.7        +7.3        +2719 / +7.3   5,526    434
+rules for estimates            +10.2        +7.3        +2712 / +7.3   5,832    434
+constraints after extraction   +35.5        +7.7        +2825 / +7.7   5,701    499
+eco setup margin 13            +17.1        +9.1        +2741 / +9.1   6,820    499
+constraints after extraction,  +16.9        +9.1        +2746 / +9.1   5,968    499
+margin 13
+============================== ============ =========== ============== ======== ========
+
+None of them made the flow's timer agree with sign-off's, and none is applied:
+
+- The rules for estimates read the data paths faster at global route, so setup repair there
+  stopped sooner (the flow's slack after it fell from +31.2 to +22.8 ps), and sign-off lost
+  8.5 ps. They also change the global routes themselves (434 tracks of overflow in place of 499).
+- The layout before the eco stage is the same in the top-12, constraints-after-extraction, margin-13
+  and combined variants, and reads about +35.5 ps at sign-off. The eco stage started from +16.3 ps
+  in the flow's view, above either margin, and ran its rounds for the flow's fanout limit of 24
+  (one pin exactly at it) and the reset net's slew; each round that it kept cost 17 to 19 ps of
+  sign-off's setup. With the constraints read after extraction both rounds lost and were taken
+  back, which is all of that variant's gain, and with the margin of 13 they were kept again.
+- With the constraints after extraction the flow still picks another reference register than
+  sign-off (``g_distribution[3]``'s ``d1_data[96]`` against ``u_slot5.tile_data[65]``).
+
+The release flow after these trials keeps the route stage and the order of reading as they were
+and repairs setup to 20 ps in the eco stage (top closure record, trial top-13k). That the eco
+stage's rounds for a flow-only limit can cost sign-off's setup is open; OpenROAD's extraction at
+the patch and final stages, the fourth proposal, was not tried on a layout.
+
 Not done
 --------
 

@@ -132,3 +132,85 @@ Placement now gives each SRAM a tie cell for each run of eight mask pins along i
 off the edge in the slot's gap, and marks the 128 nets dont_touch: no buffer stands behind them. A
 tie cell for every pin (run top-08b, 1,036 cells) had crowded the pin gaps with 663 routing
 violations; 128 routed with none (top-12h, top-12i).
+
+Congestion after release 1.0
+----------------------------
+
+The 499 overflowed tracks of top-12 stood at three places, and each had a cause of its own.
+
+- The ends of the port strip (x 470 and 560 um, from the strip down to y 65 um). ``buffer_ports``
+  gives every rasterizer pin a buffer after the strip's group is made, and the strip, full of the
+  ports' first registers, had no room for them: 568 of the 576 input buffers stood beyond its two
+  ends, so each way in ran from its pin out to an end and back to its register (``rast0_data[104]``:
+  pin at x 493 um, buffer at x 465 um, register at x 530 um).
+- The columns of slot 3's east SRAM and slot 4's west SRAM (x 420 to 432 and 600 to 612 um). Of the
+  984 nets through the overflowed edges there, 273 came from the neighbour unit's unnamed logic,
+  which the ingress's classing had not reached within its 8 levels: the compare chains (full
+  adders and majority cells, some 4,000 cells) spread over both pairs, outside the ingress's box.
+  Another 306 were queue buses from D1 to the western queues' D2.
+- The slot rows under those two SRAMs, where the read data of slots 3 and 4 run along their tiles
+  to pins spread over the whole tile, and which the ingress's box also covered.
+
+Once the ingress's logic was held in its box (trial top-13f), the pairs' columns cleared and the
+overflow moved into the ingress itself (x 460 to 550 um). There the queue buses were the largest
+class: each queue's 128 D1 registers had spread over the whole ingress by bit, x 434 to 589 um
+for every queue, so that every bus crossed it on its way out.
+
+Trials top-13a to top-13q ran from the floorplan to detailed route from the synthesized netlist
+of commit 1574a48, with the flow of that commit plus the change in each row. Overflow is the first
+global route's, then the incremental one's after hold repair, in tracks against the capacity left
+by the 0.25 adjustment. Every trial routed in detail with no violation.
+
+========= ============================================================== ==============
+Trial     Change                                                         Overflow
+========= ============================================================== ==============
+top-12    as release 1.0                                                 499 / 476
+top-13a   input buffers in the strip; ingress box from the SRAMs' lower  565
+          edge up
+top-13b   13a with the strip 8.1 um high                                 549
+top-13c   13b with one strip a port                                      640 / 695
+top-13d   input buffers in the strip; classing level by level, 8 levels  2,893 / 2,850
+top-13e   13d to 64 levels                                               1,275 / 1,262
+top-13f   13e with the strip 8.1 um high                                 446 / 727
+top-13g   13f with D1 columns 8 um wide inside the ingress's box         detailed
+                                                                         placement
+                                                                         failed
+top-13h   13g with 16 um columns                                         failed
+top-13i   13f with 12 um D1 columns beside a narrowed ingress box        374 / 328
+top-13j   13i with 20 um columns                                         683 / 665
+top-13k   13i with the ingress box from the SRAMs' lower edge up         226 / 185
+top-13m   13i with 14 um columns                                         441 / 390
+top-13n   13k with 20 slot rows under the SRAMs and 76 over them         242 / 227
+top-13o   13k with two sites of padding on each side of ingress cells    373 / 352
+top-13p   13k with the ingress 1.5 um off the pairs                      434 / 414
+top-13q   13k with the strip 10.8 um high                                449 / 835
+========= ============================================================== ==============
+
+The flow keeps top-13k. What is left overflows by one track on each of 185 edges: about two thirds
+in the ingress's centre (x 500 to 545 um), where the neighbour unit's own wires and the crossbar
+from the port FIFOs to the D1 columns meet, and the rest in the slot rows under the inner SRAMs of
+slots 2 and 5 and of slots 3 and 4. The overflow moved by a factor of two between trials that
+differ by a few um (top-13i, top-13m), so the gain of top-13k over its neighbours is partly the
+placer's variation; the change from top-12 holds across them. Global route still overflows, and
+the rule to route in detail only without overflow is still not met.
+
+Placing the input buffers by their pins shortened the ways in, and hold repair made up for the
+wire they lost: the input ports' hold buffers rose from 1,026 to 2,585 (below). With the eco
+stage repairing setup to 20 ps in place of 8, sign-off's slack check run alone on the top-13k
+layout read func setup +37.2 ps at SS and hold +7.1 ps at FF (shift hold +5.7 ps, the removal of
+``rst_n`` at the core reset synchronizer); on top-13f, with the margin of 8 ps, it read +11.6 ps
+and +8.8 ps.
+
+==================== ================ ================
+Hold buffers         top-12 (routed)  top-13k (routed)
+==================== ================ ================
+tile outputs         4,472            4,683
+input ports          1,026            2,585
+rasterizer ports     52               232
+other registers      13               99
+scan hops            75               86
+distribution         54               15
+output ports, slots  6                4
+neighbour unit       3                1
+total                5,701            7,705
+==================== ================ ================
