@@ -1330,7 +1330,8 @@ last quad that it carried, or zeros after the core reset (section 4.5).
 Each mutant that survives sign-off's mutant check is answered in the record
 "Faults found by the benches" (section "Mutants") by a test, or by a
 sequential equivalence proof of the mutated RTL against the RTL at the
-level's ports from reset (``make mutant-equivalence``). A mutant whose proof
+level's ports from reset (``make mutant-equivalence``, or ``make mutant-proof``
+by k-induction with invariants that the same run proves). A mutant whose proof
 ends undecided is no answer and stays listed there as a survivor.
 
 The project's own checks cover what the sign-off command does not measure: a

@@ -40,8 +40,9 @@ mask on every tile. It then caught 30 of 30 (control logic 18 of 20).
 The whole sign-off runs tile-06 and top-11 left four survivors at each level. Each is answered
 below by a test, where the specification now fixes the behaviour that the mutant changes, or by a
 sequential equivalence proof of the mutated RTL against the RTL at the level's ports from reset
-(``make mutant-equivalence LEVEL=... MUTANT=tb/mutants/NAME.patch``; the patch writes sign-off's
-mutant into a copy of the RTL, and the RTL itself is unchanged). An undecided proof is no answer,
+(``make mutant-equivalence LEVEL=... MUTANT=tb/mutants/NAME.patch``, or ``make mutant-proof`` with
+the same arguments for a proof by k-induction with invariants of its own; the patch writes
+sign-off's mutant into a copy of the RTL, and the RTL itself is unchanged). An undecided proof is no answer,
 and its mutant stays listed as a survivor.
 
 ========================================= ============================== =================================
@@ -56,12 +57,10 @@ tile 29: the reset term of the same       the same test                  caught,
 enable stuck so that it is always on
 tile 95: lane 0's quad clock gate         the same test                  caught, as 3
 enable stuck at 1
-tile 0: recirculation buffer entry 4 not  proof, patch                   undecided: the equivalence
-loaded at the core reset                  ``srr_tile_recirc_entry4_      checker ended with no answer
-                                          reset``                        (exit 2, no relation between
-                                                                         the registers found) in two
-                                                                         runs, one with the clock gates
-                                                                         read as enables; stays listed
+tile 0: recirculation buffer entry 4 not  proof by k-induction, patch    proved equivalent at the ports
+loaded at the core reset                  ``srr_tile_recirc_entry4_      from reset; no longer a
+                                          reset``, with the invariants   survivor
+                                          below
 top 100: the empty flag of tile 6's test  test: top ``full`` feeds each  caught by ``full``
 stage stuck at 0 where it lets an empty   tile with no dispatch credit,
 footprint leave; the footprint then       with and without empty
@@ -76,38 +75,108 @@ core leaves reset one edge early          fourth and one for the fifth
                                           rises; a tile must count only
                                           the second (Resets, Reset
                                           path)
-top 4: port 0's empty flag without its    proof, patch                   undecided (exit 2: the search
-``!r1_valid`` term                        ``srr_top_port0_empty``, with  for a relation used its 1,800 s
-                                          the tiles, the SRAMs and the   and found none); stays listed
-                                          neighbour unit compared at
-                                          their pins
-top 16: bit 0 of the MBIST march element  proof, patch                   undecided (exit 2: the search
-cleared in the drain state                ``srr_top_mbist_element0_      for a relation used its 1,800 s
-                                          drain``, boxes as for 4        and found none); stays listed
+top 4: port 0's empty flag without its    proof by k-induction, patch    undecided: neither the base
+``!r1_valid`` term                        ``srr_top_port0_empty``, with  case nor the induction step
+                                          the invariants below           finished (below); stays listed
+top 16: bit 0 of the MBIST march element  proof by k-induction, patch    proved equivalent at the ports
+cleared in the drain state                ``srr_top_mbist_element0_      from reset, boxes compared at
+                                          drain``, with the invariants   their pins; no longer a
+                                          below                          survivor
 ========================================= ============================== =================================
 
-The proofs at the top compare the tiles, the queue SRAMs and the neighbour unit at their pins, a
-stronger claim than one at the top's ports alone, and run with ``control_rule: off`` and
-``crossings: best_effort``, so clock-domain crossings, which are alike in both designs, are not
-judged; registers that the reset leaves unset power up alike in both designs
-(``unset_registers: fixed``), because the run-level synchronizer of the MBIST controller has no
-reset and its power-up shows at the ports. The tile's proof lets the unset registers of the
-mutant power up as anything (``unseen``). The patches were written from sign-off's text of each
-mutant and, for 16, from the Yosys cell that it names (the multiplexer of line 106 whose output is
-the element's next value); they were not proved equal to sign-off's mutated netlist. The check was
-seen to fail on a mutant that a port shows: with ``srr_tile_quad_gate0_always`` (sign-off's tile mutant 95 written as a patch) the
-checker reports the designs not equivalent at ``disp_quad[122]`` (exit 1).
+The equivalence checker (``make mutant-equivalence``) ended with no answer on all three: exit 2,
+no relation between the registers found, in two runs at the tile (one with the clock gates read as
+enables) and in 1,800 s at each of the top's two. Each needs a relation that holds only while a
+FIFO entry or a drain state is not live, which the checker did not find without hints. The
+patches were written from sign-off's text of each mutant and, for 16, from the Yosys cell that it
+names (the multiplexer of line 106 whose output is the element's next value); they were not
+proved equal to sign-off's mutated netlist.
 
-Why the undecided ones are not expected to show: entry 4's reset value is read only after the
-entry has been written, since the read pointer never passes the write pointer. Port 0 reads empty
-early only in a cycle in which a footprint sits in R1 alone, and the next cycle is never idle,
-since that footprint is then counted in the skid FIFO, so the MBIST controller's idle count
-differs for a cycle and the march starts in the same cycle as without the mutant. The march
-element is set to 0 when the march starts, before anything reads it, and the address and data
-that it would change reach the SRAMs only while the collar's test-active register is set. These
-are arguments, read off the RTL, not proofs: each of these three mutants needs a relation that
-holds only while a FIFO entry or a drain state is not live, which the equivalence checker did not
-find without hints, and none were written.
+The three were then given to proofs by k-induction (``make mutant-proof LEVEL=... MUTANT=...``,
+in ``tests/mutant_proofs``; ``make mutant-proofs`` runs all three and the failing case below).
+Tile 0 and top 16 are proved, top 4 is not. SBY reads a miter of the RTL and the patched copy
+through Yosys (``read_slang``), with the copy's modules renamed so that both elaborate together.
+Both designs take the same inputs, ``rst_n`` is held low for the first two ``clk`` cycles, and
+from then on every output must be equal at every solver step, as must each invariant below. The invariants are assertions of the same run, so they are
+proved, not assumed. Every clock edge is a solver step, and each clock gate is the library cell's
+function (a latch open while the clock is low, and an AND), so a gated register loads as in the
+netlist. The base case is bounded model checking from power-up over 8 steps (4 ``clk`` cycles,
+ABC's ``bmc3``), and the induction step (yices) shows from any state that every assertion, the
+outputs' included, holds after 8 steps in a row in which all held. The proof stands when both
+pass.
+
+======= ============================================================= ==========================
+Proof   Invariants (besides the outputs)                              Boxes
+======= ============================================================= ==========================
+tile 0  Every register and clock gate latch is equal in both          none
+        designs, but entry 4 and its latch. The recirculation
+        buffer's read pointer is one-hot, its fill at most 10, and
+        its write pointer lies fill entries past the read pointer
+        (at it when full). Entry 4 is equal while it is live, that
+        is fewer than fill places past the read pointer.
+top 4   Every register outside the boxes is equal, but the MBIST      the tiles, SRAMs,
+        idle register and idle count. In each port R1 and the skid    APB, both configuration
+        FIFO hold at most 4 footprints, at most 3 while ready is      halves, TAP, distribution
+        set; done is at most count, and count less done is the        stages and slots
+        neighbour unit's n1 valid bit of the port. The accept gate
+        is set only in the idle state with the previous run level
+        low. A footprint in R1 means the idle state, or the drain
+        state with both idle counts 0. The idle registers differ
+        only as RTL 0 and mutant 1, with port 0 not reading empty
+        early, and in the drain state only with the mutant's idle
+        count below 3 and port 0's count not 0. The idle counts
+        differ in the drain state only with both idle registers
+        clear.
+top 16  Every register outside the boxes is equal, but the march      the tiles, SRAMs, APB,
+        element, the test bus registers of the top and of each slot   both configuration halves,
+        (address and data) and each collar's expected data. The       TAP, ports, neighbour
+        element is equal while the test is active (march or tail),    unit, arbiter and
+        each test bus register while the test-active register         distribution stages
+        beside it is set, and the expected data while the collar's
+        compare register is set.
+======= ============================================================= ==========================
+
+The tile's registers power up as anything, independently in the two designs, so entry 4's
+power-up value is free. At the top every register powers up alike in both designs, as in the
+checker's runs (``unset_registers: fixed``), and ``clk``, ``pclk`` and ``tck`` run free after the
+reset, so every order of their edges is covered. A box is compared at its pins: its inputs must
+be equal in both designs at every step, and its outputs are free values shared by both. That is a
+stronger claim than one at the top's ports, as it holds with any content of the boxes, and it is
+what made the top tractable. The neighbour unit stays in for top 4, because its n1 valid bit is
+what keeps port 0 from being popped while its footprint sits in R1 alone. With the unit boxed,
+free disc valid bits could pop that FIFO empty and let the mutant start the march a cycle early,
+so that proof would fail (read off the RTL, not run).
+
+The runs (``make mutant-proof``, one core each, in this order: base case, then induction):
+
+============================== ================================= =================================
+Proof                          Base case, 8 steps                Induction step, 8 steps
+============================== ================================= =================================
+tile 0                         pass, 6 s (10,999 registers in    pass, 376 s
+                               the model)
+top 16                         pass, 77 s (6,085 registers)      pass, 208 s
+top 4                          no answer: stopped after 13 min   no answer: stopped after 20 min
+                               on the first checked step         on the query of length 4, in an
+                               (14,629 registers)                earlier run with the same
+                                                                 invariants
+tile 0's proof on              fail at step 6, at the latch of   not run
+``srr_tile_quad_gate0_always`` lane 0's quad clock gate; with
+                               the ports' assertions alone
+                               (``PORTS_ONLY=1``) at step 7, on
+                               ``disp_quad``
+============================== ================================= =================================
+
+The last row is the check on a mutant that a port shows: the same proof fails on it (exit 1), so
+the miter and its assumptions let a difference at the ports show. The top's proofs have no such
+case of their own.
+
+Top 4 stays a survivor. Its model keeps the four ports and the neighbour unit in both designs,
+and the solvers did not show in the times above that the two designs' unreset datapath
+registers (R1, the skid FIFO entries, the neighbour unit's history and n1 stage), which power up
+alike, stay equal; the invariants themselves were not found wrong, and none failed. A next step
+is to box the neighbour unit as well and assume of it only that its disc valid bits are the R1
+valid bits a cycle late, cleared by the core reset, which a small proof of the unit alone would
+show. That was not done.
 
 Sign-off's mutant check with the new tests, on the same draw (runs with ``--only mutants``):
 

@@ -85,9 +85,11 @@ Open:
 - Surviving mutants: sign-off counted four in the top and four in the tile in release 1.0. Tests
   added since (tile runs check that an idle dispatch lane holds its quad, the new tile run `empty`,
   new phases of the top's `full` and `reset_alone`) catch five of them in sign-off's mutant check
-  run alone (tile 29 of 30 and 20 of 20, top 28 of 30 and 20 of 20); three (tile 0, top 4 and 16)
-  stay listed, their equivalence proofs at the ports undecided (runs/bench_findings.rst). These
-  tests are not part of release 1.0's run.
+  run alone (tile 29 of 30 and 20 of 20, top 28 of 30 and 20 of 20). Of the other three, tile 0
+  and top 16 are proved equivalent at the ports from reset by k-induction (`make mutant-proof`,
+  top 16 with the ingress, configuration and TAP compared at their pins); top 4 stays listed, its
+  proof undecided (runs/bench_findings.rst). These tests and proofs are not part of release 1.0's
+  run.
 - The queue SRAM's platform views are typical-only placeholders: the SRAM's timing and power figures
   are estimates, and sign-off reads its power through `scripts/sram_power_view.py`'s copy.
 - The tile's dispatch output budget in `constraints/srr_tile.sdc` (300 ps outside) is looser than the
@@ -105,6 +107,7 @@ Open:
 | `make signoff` | both levels from a clean build to GDS, the sign-off command at each (8 cores; `RECORD=srr_top` writes that level's figures to `runs/signoff.csv`, the others are compared with it), then the project's own checks |
 | `make patch-cases LEVEL=srr_top` | the top's slew patch on two bad settings, from the routed top (not in `make test`: it needs the routed top) |
 | `make checks LEVEL=... CHECK_STAGE=placed\|routed` | floorplan and scan targets, SLVT share, scan flush, unknown outputs after reset, and at the top MBIST through the TAP with and without a stuck bit |
+| `make mutant-proof LEVEL=... MUTANT=tb/mutants/NAME.patch`, `make mutant-proofs` | a mutant against the RTL by k-induction (SBY with Yosys, ABC and yices), with the miter and invariants of `tests/mutant_proofs/NAME.sv`; `mutant-proofs` runs the three proofs and the tile's proof on a mutant that shows at the ports, which must fail (not in `make test`: top 4's proof does not finish, and each of its two runs stops at 30 minutes) |
 | `make check-flat-timing LEVEL=srr_top` | timing of the whole hierarchy and across the tile boundary from both levels' netlists and parasitics, func and shift at SS and FF, with the port budgets counted from the top's own registers |
 | `make tile-placement-ir`, `make ir-pictures` | the tile's IR drop at each of its eight placements, and the drop pictures of doc/power.rst |
 
