@@ -17,13 +17,13 @@ manual gives what the chip needs to place, clock, power, constrain and test
 the macro.
 
 Figures name the run that made them (records in ``runs/``). Unless stated
-otherwise they come from the routed top of run top-08, which the whole
-sign-off run top-11 signed off (SIGNOFF PASS in both modes at SS, TT and FF),
-on the tile of run tile-05 (signed off again in run tile-06). The top is being
-laid out again with a new placement of the ingress, slots 3 and 4 and LVT
-clock buffers. Figures marked *layout* in this manual will change with that
-layout and must be taken again from its sign-off run and views. The die, the
-pin order and the bump grid stay as they are.
+otherwise they come from run top-13, the whole sign-off run of the top as
+laid out by commit dcb3c72 (trial top-13k of the top closure record, section
+Congestion after release 1.0), which passed in both modes at SS, TT and FF.
+The tile is that of run tile-05, whose layout runs tile-06 to tile-08 signed
+off unchanged. Figures marked *layout* change whenever the top is laid out
+again and must then be taken again from its sign-off run and views. The die,
+the pin order and the bump grid have stayed the same in every layout.
 
 Views and make targets
 ======================
@@ -103,18 +103,20 @@ Outline
        corners at (1.296 + 129.936 i, 3.456) um, channels of 4.332 um
    * - SRAMs
      - Two a slot, 8.36 x 33.6 um, at y = 39.408 um above their tile,
-       ``u_lo`` mirrored (MY) west of ``u_hi``. *Layout*: the pairs of slots
-       3 and 4 move to their tiles' outer ends in the next layout.
+       ``u_lo`` mirrored (MY) west of ``u_hi``. Each pair is centred on its
+       tile, except that those of slots 3 and 4 stand 42 um towards their
+       tiles' outer ends, so that the ingress lies between them.
 
 Pins
 ----
 
 Every signal pin is a 0.024 x 0.084 um rectangle on M5 on the north or south
 edge of the die, on the M5 track grid (pitch 0.048 um). The figures below are
-the pin centres of run top-08's DEF. The centre group is placed by the
-floorplan in list order at a pitch of 0.144 um outwards from ``clk``, and the
-tile and dispatch pins straight over or under the tile pins on their nets, so
-these positions stay with the next layout except where noted.
+the pin centres of the final DEF of run top-13. The centre group is placed by
+the floorplan in list order at a pitch of 0.144 um outwards from ``clk``, and
+the tile and dispatch pins straight over or under the tile pins on their nets,
+so these positions stay the same from one layout to the next except where
+noted. They equal those of run top-08 but for the top's own scan pins.
 
 .. list-table::
    :header-rows: 1
@@ -144,7 +146,7 @@ these positions stay with the next layout except where noted.
      - 516.444, 517.596
    * - ``scan_in[0:6]``, ``scan_out[0:6]`` (the top's own ``clk`` chains)
      - North
-     - 181.788 to 851.388, each over its chain's ends. *Layout*: these move
+     - 181.212 to 851.532, each over its chain's ends. *Layout*: these move
        with the chains at placement.
    * - ``scan_in[8+4i+k]``, ``scan_out[8+4i+k]`` (tile i's chain k)
      - North
@@ -161,7 +163,7 @@ Keep-outs
 ---------
 
 The macro uses every routing layer. Its signals and clocks route on M2 to M7
-(sign-off run top-11: no net above M7, no wire on M1 outside the cells). Over
+(sign-off run top-13: no net above M7, no wire on M1 outside the cells). Over
 the tiles only M7 is open to the top, and it carries the straps that feed
 them. M8 and M9 carry the supply mesh over the whole die (section Power). The
 abstract obstructs M1 to M9 over the die, so the chip routes nothing across
@@ -172,16 +174,6 @@ band's straps stop 0.54 um short of each tile.
 
 Clocks
 ======
-
-.. note::
-
-   Release 1.0 (commit c0d6661, sign-off run top-12) lays the top out anew with LVT clock buffers
-   (runs/, top closure record). Sign-off's mean clock arrival at the top's registers in run top-12
-   is, at SS / TT / FF: ``clk`` 481.6 / 366.2 / 300.7 ps, ``pclk`` 167.1 / 123.8 / 100.3 ps,
-   ``tck`` 134.6 / 97.6 / 77.8 ps. The tables below were measured on the layout of run top-08
-   (signed off as top-11) and give the spread at every sink on that layout; for release 1.0 take
-   the insertion from the hand-off Liberty views (``make handoff LEVEL=srr_top``), whose clock
-   arcs come from the release layout, and these means.
 
 Periods
 -------
@@ -224,11 +216,12 @@ Insertion delay
 The tables give the clock arrival from each clock pin, in ps, midway between
 the early (95%) and late (105%) arrivals, as the sign-off command takes it.
 *Layout*: they were measured with the router's timer on the final database of
-run top-08 and the sign-off parasitics of run top-11, one corner a session.
-The mean at the top's registers equals the ``clock_arrival`` figures of run
-top-11's sign-off report at every corner. The tile's own tree is taken from
-its Liberty view (``min_clock_tree_path`` and ``max_clock_tree_path`` at the
-pin's slew), so the tile registers' arrival is an estimate.
+run top-13 and the parasitics of its sign-off run, one corner a session.
+The means at the registers agree within 0.1 ps with the ``clock_arrival``
+figures of run top-13's sign-off report at every corner. The tile's own tree
+is taken from its Liberty view (``min_clock_tree_path`` and
+``max_clock_tree_path`` at the pin's rising slew), and the tile registers'
+arrival is the pin's plus the middle of the two, so it is an estimate.
 
 .. list-table:: ``clk``
    :header-rows: 1
@@ -239,33 +232,33 @@ pin's slew), so the tile registers' arrival is an estimate.
      - TT
      - FF
    * - Top's registers (8,162), mean
-     - 603.7
-     - 445.6
-     - 353.6
+     - 480.3
+     - 362.5
+     - 296.0
    * - Top's registers, range
-     - 579.9 to 653.5
-     - 426.7 to 495.0
-     - 334.6 to 401.3
+     - 464.1 to 495.4
+     - 349.8 to 371.9
+     - 284.9 to 303.3
    * - Top's registers, earliest early and latest late
-     - 537.8, 699.2
-     - 395.4, 529.4
-     - 310.2, 429.4
+     - 433.1, 529.8
+     - 326.7, 397.4
+     - 266.2, 323.8
    * - Tile clock pins
-     - 398.7 to 432.6
-     - 299.2 to 326.9
-     - 240.9 to 264.1
+     - 281.7 to 314.1
+     - 217.2 to 240.1
+     - 180.8 to 198.2
    * - Tile's own tree, from its view
-     - 160 to 200
-     - 113 to 141
-     - 86 to 109
+     - 159 to 188
+     - 113 to 133
+     - 86 to 103
    * - Tile registers, estimate
-     - 576 to 609
-     - 424 to 450
-     - 337 to 359
+     - 454 to 488
+     - 340 to 363
+     - 275 to 293
    * - SRAM clock pins (``wclk``, ``rclk``)
-     - 496.4 to 536.7
-     - 366.8 to 393.7
-     - 290.7 to 311.9
+     - 365.6 to 416.3
+     - 276.5 to 312.9
+     - 226.5 to 254.8
 
 .. list-table:: ``pclk`` and ``tck``
    :header-rows: 1
@@ -276,21 +269,21 @@ pin's slew), so the tile registers' arrival is an estimate.
      - TT
      - FF
    * - ``pclk`` registers (166), mean and range
-     - 162.0 (160.4 to 164.3)
-     - 113.8 (111.3 to 115.7)
-     - 87.1 (84.2 to 89.6)
+     - 98.5 (96.8 to 99.8)
+     - 73.9 (71.9 to 75.2)
+     - 60.7 (58.2 to 62.4)
    * - ``tck`` registers (50), mean and range
-     - 169.5 (166.1 to 170.4)
-     - 119.8 (116.9 to 120.6)
-     - 91.9 (89.3 to 93.1)
+     - 89.0 (87.1 to 89.4)
+     - 64.0 (62.3 to 64.4)
+     - 50.1 (48.4 to 50.6)
 
 The top's tree drives each tile's clock pin early by the tile's own insertion
-and the SRAM clock pins 40 to 110 ps ahead of the registers, for the SRAMs'
+and the SRAM clock pins 41 to 115 ps ahead of the registers, for the SRAMs'
 hold (an estimate on their typical-only view), so every register of the macro
-sees about one arrival. The register range at SS is mostly setup repair moving
-late registers' clocks. The registers on port paths stand within 23 ps of the
-mean at every corner (sign-off run top-11, port skew at most 44.4 ps), and
-these are the registers that face the chip.
+sees about one arrival. The 629 top registers on the rasterizer ports' paths
+stand within 10 ps of the mean at every corner (sign-off run top-13: port skew
+15.9 ps). These and the tiles' registers behind the dispatch ports are the
+registers that face the chip.
 
 What the chip's tree balances
 -----------------------------
@@ -299,16 +292,16 @@ Every port budget counts from the mean clock arrival at the macro's registers,
 not from the clock pin (section Port budgets). The chip's tree must therefore
 reach ``clk`` early by the macro's insertion delay, so that the chip's
 registers on the rasterizer and dispatch interfaces are clocked at the same
-time as that mean (603.7 ps after the pin at SS, 445.6 at TT, 353.6 at FF on
-run top-08's layout). The chip should take the figure from the
+time as that mean (480.3 ps after the pin at SS, 362.5 at TT, 296.0 at FF on
+run top-13's layout). The chip should take the figure from the
 ``clock_tree_path`` arcs of the Liberty views and balance at each corner,
-since the macro's insertion scales by 1.71 from FF to SS and a chip tree that
+since the macro's insertion scales by 1.62 from FF to SS and a chip tree that
 scales otherwise leaves skew at the other corners. Any skew between the chip's
 registers and the macro's mean comes out of the budgets. A chip clock that
 arrives late takes it from the input budgets and from the hold margin of the
 outputs, and one that arrives early from the output budgets and from the hold
 margin of the inputs. ``pclk`` and ``tck`` are balanced the same way, against
-162.0 and 169.5 ps at SS, but their budgets of 5 ns and 2 ns leave far more
+98.5 and 89.0 ps at SS, but their budgets of 5 ns and 2 ns leave far more
 room.
 
 Port budgets
@@ -412,9 +405,9 @@ The Liberty views carry no driver, so the chip times the ports with its own
 drivers and loads, and the budgets hold as long as its slews and loads stay
 near these.
 
-In run top-11 the worst port paths were ``rast0_data[2]`` into its first
-register at +3.3 ps of setup at SS and ``u_tile2`` to ``disp2_quad[13]`` at
-+153.1 ps of output setup at SS (*layout*).
+In sign-off run top-13 the worst port paths were ``rast3_valid`` into
+``u_neighbour.shift_q[2]`` at +37.4 ps of setup at SS and ``u_tile2`` to
+``disp2_quad[60]`` at +101.4 ps of output setup at SS (*layout*).
 
 Resets
 ======
@@ -555,21 +548,21 @@ land on these points, with these rails, for the IR figures below to hold.
      - Along rows
      - Cell rails
 
-The supply pins of the abstract include the M9 straps, which the chip's bump
-pads land on. This was seen on an abstract written the same way from run
-top-08's database, and the hand-off LEF of the signed-off layout is the one to
-read.
+The supply pins of the abstract include the M9 straps, 83 a rail, which the
+chip's bump pads land on. This was seen on the abstract that run top-13 built
+from its final database, and the hand-off LEF of the signed-off layout is the
+one to read.
 
 Current and IR drop
 -------------------
 
-The macro draws 67.2 mW at TT on the peak workload (sign-off run top-11, on
+The macro draws 65.6 mW at TT on the peak workload (sign-off run top-13, on
 the top bench's ``workload`` run with all four rasterizer ports saturated with
-failing 4x4-rate footprints). That is 96 mA at 0.7 V, about 4.6 mA a bump of
-each rail on average, and 120 mA at the 1.25 times peak power at which the
+failing 4x4-rate footprints). That is 94 mA at 0.7 V, about 4.5 mA a bump of
+each rail on average, and 117 mA at the 1.25 times peak power at which the
 drop limit is set. The power divides into 20.6 mW for the eight tiles (2.575
-mW each, run tile-05), 32 mW for the sixteen SRAMs at the specification's 2 mW
-each, and 14.6 mW for the top's own cells, 4.1 mW of it in the clock tree.
+mW each, run tile-08), 32 mW for the sixteen SRAMs at the specification's 2 mW
+each, and 13.0 mW for the top's own cells, 3.6 mW of it in the clock tree.
 
 The static IR-drop limit is 3% per rail at 1.25 times the peak-workload power,
 which is 2.4% at the simulated peak. The specification shares it out between
@@ -590,26 +583,26 @@ cells.
      - 0.6%
      - 0.146%
      - 0.159%
-     - tile-05, tile-06
+     - tile-05, tile-08
    * - Top
      - 1.8%
-     - 0.89% (6.2 mV)
-     - 1.08% (7.6 mV)
-     - top-11
-   * - Sum, worst rail
+     - 0.99% (6.95 mV)
+     - 1.00% (7.03 mV)
+     - top-13
+   * - Sum
      - 2.4%
-     -
-     - 1.24%
+     - 1.14%
+     - 1.16%
      -
 
-The top's worst points are the SRAM clock branch buffers over slots 2 and 3,
-at (324.2, 71.3) um on VDD and (454.0, 71.6) um on VSS. The analysis holds
+The top's worst points are the SRAM clock branch buffers over slots 4 and 0,
+at (625.9, 71.3) um on VDD and (63.9, 71.6) um on VSS. The analysis holds
 each bump as an ideal source at three points along each strap of its rail
 under its pad (126 points a rail), so the drop of the package and the chip's
 own distribution to the bumps is not in these figures and must be budgeted by
-the chip. The largest current in one segment of the grid was 1.24 mA on VDD
-and 1.49 mA on VSS (run top-11), and no electromigration limit was checked.
-*Layout*: the power and drop figures will change with the next layout.
+the chip. The largest current in one segment of the grid was 1.16 mA on VDD
+and 1.62 mA on VSS (run top-13), and no electromigration limit was checked.
+*Layout*: the power and drop figures change with every layout.
 
 Test
 ====
@@ -646,13 +639,11 @@ and the reset synchronizers and the TAP are left out of them.
      - k = 1 and 3
 
 *Layout*: the lengths and inversions of chains 0 to 6 come from the scan
-stitch of run top-08, whose next layout groups each clock gate's flops
-together, and those of the tiles from run tile-05. The project's scan flush
-check on the routed top of run top-08 passed all 40 chains (the top's sign-off
-record). The ASAP7 scan flop has only an
-inverted output, so a chain may invert, and the tester's patterns must take
-each chain's parity from the final netlist. The longest chain takes 1,166
-shift cycles, 11.7 us at 10 ns.
+stitch of run top-13, and those of the tiles from run tile-05. The project's
+scan flush check on the routed top of run top-13 passed all 40 chains. The
+ASAP7 scan flop has only an inverted output, so a chain may invert, and the
+tester's patterns must take each chain's parity from the final netlist. The
+longest chain takes 1,166 shift cycles, 11.7 us at 10 ns.
 
 ``scan_en`` and ``test_mode`` are static nets, buffered to their flops with
 no register on the way:
@@ -754,11 +745,12 @@ cycles for done to reach the TAP. At 888 ps the 1,293 cycles take 1.15 us,
 about 115 ``tck`` cycles at 10 ns. The top bench's ``mbist``
 test shows a passing run in mid-traffic, and ``mbist_fault`` exactly the fail
 bits of SRAMs with a stuck bit, both on RTL and on the synthesized and final
-netlists in sign-off run top-11. The bench polls ``MBIST_STATUS`` every 20
+netlists in sign-off run top-13. The bench polls ``MBIST_STATUS`` every 20
 idle ``tck`` cycles and prints no cycle count. ``make check-mbist
 LEVEL=srr_top`` runs MBIST through the TAP alone on the final netlist and
 reports the ``tck`` and ``clk`` cycles from the run bit's update to the status
-capture that shows done. No run record holds its figure yet.
+capture that shows done. In run top-13 it read 121 ``tck`` and 1,362
+``clk`` cycles.
 
 Caveats and open items
 ======================
@@ -778,9 +770,9 @@ abstract and a simulation model, and no layout:
   into the chip's GDS, and with its own views every figure above that touches
   an SRAM must be taken again.
 
-What sign-off run top-11 did not cover:
+What sign-off run top-13 did not cover:
 
-* DRC ran on 208 of the die's 1,040 windows. 166,145 markers lie in 17 rules
+* DRC ran on 208 of the die's 1,040 windows. 153,575 markers lie in 16 rules
   that stock blocks break too and were not judged.
 * ASAP7 has no LVS deck. The GDS's metal and vias were traced to the cells'
   and macros' pins, no device was extracted, and the tiles were traced to
@@ -788,26 +780,19 @@ What sign-off run top-11 did not cover:
 * The kit has no antenna rules, so no antenna check ran on the pins or inside.
 * Activity for power came from a simulation without cell delays, so glitch
   power is left out.
-* Timing ran on the tiles' Liberty views. The recorded flat timing across the
-  tile boundary, which checks the tile's own budgets, covers ``func`` mode
-  only (the top's sign-off record).
+* Timing ran on the tiles' Liberty views. The project's flat timing across
+  the tile boundary, which checks the tile's own budgets, passed in both
+  modes at SS and FF on the netlists and sign-off parasitics of runs top-13
+  and tile-08.
 
 Open items of the project:
 
-* ``make signoff`` has not yet run to its end in one go. Run top-09 stopped
-  at the top's sign-off and did not finish its routing, levels, goals and
-  record checks, and run top-11 ran the top's sign-off by itself in the same
-  clone.
-* Global routing of the top of run top-08 ended with 8,077 overflowed tracks
-  in the ingress rows at x 400 to 600 um, which detailed routing cleared with
-  no violation. The rule to route in detail only without overflow is not met.
-* The write-mask constant of the sixteen SRAMs hangs on one tie cell behind a
-  tree of 386 buffers in run top-08's layout. The next layout gives each run
-  of eight mask pins a tie cell of its own.
+* Global routing of the top of run top-13 ended with 226 overflowed tracks,
+  185 after the incremental route of the eco stage, which detailed routing
+  cleared with no violation (where they lie: the top closure record, section
+  Congestion after release 1.0). The rule to route in detail only without
+  overflow is not met.
 * Four mutants survive in the top and four in the tile, none visible at a
   port under the specification, and no test answers them.
 * The top's own logic is 2.6 times its planned 15,000 cells (within its
   limit), and the tile a third of its planned 23,000.
-* Flat timing across the hierarchy covers ``func`` mode only.
-  ``make check-flat-timing`` now times ``shift`` as well, and no run of it is
-  recorded yet.

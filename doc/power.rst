@@ -11,12 +11,14 @@ itself, the bump pattern and the limits are given in the Hatchetfish-SRR
 specification, section "Power grid and IR drop".
 
 Every figure here comes from the sign-off command's ``power`` and ``ir``
-checks: the tile's from run tile-06, the top's from run top-11, and the
+checks: the tile's from run tile-08, the top's from run top-13, and the
 placed tile's from the runs of ``make tile-placement-ir`` on the same
-layouts. Power is taken at the typical corner (TT, 0.7 V) in func mode, with
-the core clock at 888 ps, parasitics extracted from the routed layout and the
-activity of each level's ``workload`` bench run on its final netlist. Glitches
-are not counted, because the workload runs without cell delays.
+layouts. The tile's layout is that of run tile-05, which runs tile-06 to
+tile-08 signed off unchanged, and the top's is that of trial top-13k. Power
+is taken at the typical corner (TT, 0.7 V) in func mode, with the core clock
+at 888 ps, parasitics extracted from the routed layout and the activity of
+each level's ``workload`` bench run on its final netlist. Glitches are not
+counted, because the workload runs without cell delays.
 
 Power at the peak workload
 ==========================
@@ -36,32 +38,32 @@ view and on the specification's 2 mW, and are estimates.
    :widths: 40 30 30
 
    * - Power (mW)
-     - ``srr_tile`` (tile-06)
-     - ``srr_top`` (top-11)
+     - ``srr_tile`` (tile-08)
+     - ``srr_top`` (top-13)
    * - Total
      - 2.575
-     - 67.24
+     - 65.65
    * - Internal
      - 1.827
-     - 8.155
+     - 7.368
    * - Switching
      - 0.744
-     - 6.303
+     - 5.573
    * - Leakage
      - 0.004
-     - 0.188
+     - 0.108
    * - Macros
      - 0
      - 52.66
    * - Clock network
      - 0.942
-     - 4.093
+     - 3.567
    * - Sequential
      - 1.335
-     - 4.195
+     - 4.144
    * - Combinational
      - 0.297
-     - 6.301
+     - 5.279
    * - Workload window
      - 1,751 ns
      - 2,523 ns
@@ -71,7 +73,7 @@ level's total. Internal, switching and leakage power cover the cells and, at
 the top, the SRAMs' pins, but not the power that ``power.macro_mw`` or the
 tiles' own runs add. The top's macro power is the 16 SRAMs at 2 mW (32.0 mW), the
 eight tiles at 2.575 mW (20.60 mW) and 0.06 mW of switching on the SRAMs'
-pins. The top's own cells draw 14.59 mW.
+pins. The top's own cells draw 12.99 mW.
 
 Feed model
 ==========
@@ -127,7 +129,7 @@ from the bumps to the tiles' pins and the band's cells.
      - Drop (mV)
      - Worst pin (um)
      - Limit (%)
-   * - ``srr_tile``, pins fed along their length (tile-06)
+   * - ``srr_tile``, pins fed along their length (tile-08)
      - VDD
      - 0.146
      - 1.02
@@ -151,35 +153,36 @@ from the bumps to the tiles' pins and the band's cells.
      - 1.26
      - ``clkbuf_leaf_2_clk`` (61.56, 14.58), at u_tile5
      - 0.6
-   * - ``srr_top`` (top-11)
+   * - ``srr_top`` (top-13)
      - VDD
-     - 0.887
-     - 6.21
-     - ``sram_clock_2`` (324.162, 71.28)
+     - 0.993
+     - 6.95
+     - ``sram_clock_4`` (625.914, 71.28)
      - 1.8
    * - 
      - VSS
-     - 1.082
-     - 7.57
-     - ``sram_clock_3`` (453.978, 71.55)
+     - 1.004
+     - 7.03
+     - ``sram_clock_0`` (63.882, 71.55)
      - 1.8
 
 The tile's worst drop is at clock-tree leaf buffers near its centre, about
-midway between its east and west ends and between two M6 straps of each rail. The top's worst drop is at the clock buffers that feed
-the SRAM pairs of slots 2 and 3, each a large buffer switching every cycle in
-the gap between the pair's two SRAMs.
+midway between its east and west ends and between two M6 straps of each rail.
+The top's worst drop is at the clock buffers that feed the SRAM pairs of slot
+4 (VDD) and slot 0 (VSS), each a large buffer switching every cycle in the gap
+between the pair's two SRAMs.
 
 The levels' drops add. Taking the worst of each level, wherever it lies,
-gives at most 0.887% + 0.170% = 1.06% on VDD and 1.082% + 0.180% = 1.26% on
-VSS, against the 2.4% at the simulated power (1.32% and 1.58% at 1.25 times
+gives at most 0.993% + 0.170% = 1.16% on VDD and 1.004% + 0.180% = 1.18% on
+VSS, against the 2.4% at the simulated power (1.45% and 1.48% at 1.25 times
 it, against 3%). No analysis of both levels in one solution was run.
 
 Tile placements
 ---------------
 
 The eight runs of ``make tile-placement-ir`` feed the tile at the M7 vias of
-each placement in the top's layout of run top-11. Each runs the ``power`` and
-``ir`` checks alone on the tile's layout of run tile-06 (verdict SIGNOFF
+each placement in the top's layout of run top-13. Each runs the ``power`` and
+``ir`` checks alone on the tile's layout of run tile-08 (verdict SIGNOFF
 PARTIAL, since the other checks are left out), with the tile's own workload,
 2.575 mW at every placement. The worst pins are the same at every placement:
 ``clkbuf_leaf_14_clk`` (61.668, 14.31) on VDD and ``clkbuf_leaf_2_clk``
@@ -262,39 +265,39 @@ instance each.
 
 .. figure:: images/ir_srr_tile_VDD.png
 
-   VDD drop of ``srr_tile`` fed along its pins, run tile-06. Generated by
+   VDD drop of ``srr_tile`` fed along its pins, run tile-08. Generated by
    ``make ir-pictures`` (``scripts/ir_picture.py``) from the run's
    ``ir/VDD.voltage.csv``.
 
 .. figure:: images/ir_srr_tile_VSS.png
 
-   VSS drop of ``srr_tile`` fed along its pins, run tile-06. Generated by
+   VSS drop of ``srr_tile`` fed along its pins, run tile-08. Generated by
    ``make ir-pictures`` (``scripts/ir_picture.py``) from the run's
    ``ir/VSS.voltage.csv``.
 
 .. figure:: images/ir_srr_tile_placed_VDD.png
 
    VDD drop of ``srr_tile`` at placement u_tile5, fed at the top's M7 vias
-   (tile-06 layout, top-11 feed points), from the u_tile5 run of
+   (tile-08 layout, top-13 feed points), from the u_tile5 run of
    ``make tile-placement-ir``. Generated by ``make ir-pictures``
    (``scripts/ir_picture.py``).
 
 .. figure:: images/ir_srr_tile_placed_VSS.png
 
    VSS drop of ``srr_tile`` at placement u_tile5, its worst, fed at the top's
-   M7 vias (tile-06 layout, top-11 feed points), from the u_tile5 run of
+   M7 vias (tile-08 layout, top-13 feed points), from the u_tile5 run of
    ``make tile-placement-ir``. Generated by ``make ir-pictures``
    (``scripts/ir_picture.py``).
 
 .. figure:: images/ir_srr_top_VDD.png
 
-   VDD drop of ``srr_top``, run top-11, 2 um bins. Generated by
+   VDD drop of ``srr_top``, run top-13, 2 um bins. Generated by
    ``make ir-pictures`` (``scripts/ir_picture.py``) from the run's
    ``ir/VDD.voltage.csv``.
 
 .. figure:: images/ir_srr_top_VSS.png
 
-   VSS drop of ``srr_top``, run top-11, 2 um bins. Generated by
+   VSS drop of ``srr_top``, run top-13, 2 um bins. Generated by
    ``make ir-pictures`` (``scripts/ir_picture.py``) from the run's
    ``ir/VSS.voltage.csv``.
 
@@ -308,9 +311,9 @@ and IR at each placement on 4 cores, one after another, into
 ``table.rst`` there. It fails when a placement's run fails. The pictures are
 drawn again from given sign-off folders with::
 
-   make ir-pictures TILE_RUN=tile-06 TOP_RUN=top-11 \
+   make ir-pictures TILE_RUN=tile-08 TOP_RUN=top-13 \
        TILE_SIGNOFF=<tile folder> TOP_SIGNOFF=<top folder> \
-       PLACED_RUN="tile-06, top-11 feed" PLACED_SIGNOFF=<placement folder>
+       PLACED_RUN="tile-08, top-13 feed" PLACED_SIGNOFF=<placement folder>
 
 ``make tile-feed-cases`` shows the feed-point script stopping on a tile pin
 strap that no M7 via reaches.
@@ -329,12 +332,34 @@ Limits of the analysis
   the top's figures are estimates.
 - The placed-tile runs are ``--only power,ir`` runs and are no sign-off.
 
-Release 1.0
------------
+Earlier layouts
+===============
 
-Sign-off run top-12 (release 1.0, commit c0d6661) judged the top as laid out anew: 66.3 mW at
-peak workload, VDD 0.905% (6.34 mV at ``sram_clock_4``, 625.914, 71.82 um) and VSS 1.003%
-(7.02 mV at ``sram_clock_0``, 63.882, 71.55 um), both within 1.8%. The tile's layout and its
-figures did not change (tile-07 equals tile-06), and the top's M7 straps over the tiles did not
-move, so the table of the eight placements stands. The pictures above are of runs tile-06 and
-top-11; they were not drawn again for top-12.
+The top's earlier layouts read as follows in their sign-off runs, all on the
+same tile layout, feed points and SRAM power. The top's M7 straps over the
+tiles have not moved, so the table of the eight placements holds for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - top-11 (layout of top-08)
+     - top-12 (release 1.0)
+     - top-13
+   * - Power (mW)
+     - 67.24
+     - 66.33
+     - 65.65
+   * - Clock network (mW)
+     - 4.09
+     - 3.69
+     - 3.57
+   * - VDD drop (%)
+     - 0.887
+     - 0.905
+     - 0.993
+   * - VSS drop (%)
+     - 1.082
+     - 1.003
+     - 1.004

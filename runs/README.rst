@@ -29,6 +29,10 @@ top-12a routed        n/a      n/a      n/a       732      0     n/a        top_
 top-12i routed        n/a      n/a      n/a       499      0     n/a        top_closure.rst
 tile-07 sign-off      +137.9   0        +10.1     0        0     2111       top_signoff.rst
 top-12  sign-off      +18.7    0        +7.7      499      0     9006       top_signoff.rst
+top-13a routed        n/a      n/a      n/a       565      0     n/a        top_closure.rst
+top-13k routed        +37.2    0        +7.1      226      0     8722       top_closure.rst
+tile-08 sign-off      +137.9   0        +10.1     0        0     2111       top_signoff.rst
+top-13  sign-off      +37.2    0        +5.7      226      0     8722       top_signoff.rst
 ======= ============= ======== ======== ========= ======== ===== ========== ==================
 
 The tile's hold at placement is the ideal-clock figure on a scan input, before hold repair.
@@ -42,3 +46,8 @@ gives each one's overflow, clock spread and hold buffers; the table keeps the fi
 the flow keeps. Runs tile-07 and top-12 are one ``make signoff`` from a clean checkout of commit
 c0d6661 (release 1.0). The flow's own timing of the routed top is compared with sign-off's in the
 timing correlation record.
+
+Trials top-13a to top-13q (sixteen, each to detailed route) follow the congestion left after
+release 1.0; top-13k, which the flow keeps, was timed by sign-off's slack check alone. Runs tile-08
+and top-13 are one ``make signoff`` from a clean checkout of commit dcb3c72 (release 2.0). The hold
+figure of top-13 is shift mode's (the removal of ``rst_n``); func hold at FF is +7.1 ps.

@@ -1,10 +1,81 @@
 Top sign-off
 ============
 
-Three whole sign-off runs of the top stand here. Run top-07 judged the layout of run top-06; run
+Whole sign-off runs of the top stand here, the latest first. Run top-07 judged the layout of run top-06; run
 top-09 judged that layout with the slew patch (run top-08), built by ``make signoff`` in a fresh
 clone; run top-11 judged the same layout again with the queue SRAMs counted at the
 specification's 2 mW. Run top-10 is a power and IR run alone between them.
+
+Runs tile-08 and top-13: ``make signoff`` in one go (release 2.0)
+-------------------------------------------------------------------
+
+A fresh clone of commit dcb3c72 with an empty ``build/`` ran ``make signoff RECORD=srr_top`` to its
+end, exit status 0, on 8 cores, in 1 h 51 min: both levels from RTL to GDS, the sign-off command at
+each, then the project's own checks at both levels and flat timing in both modes. The top's layout
+is that of trial top-13k (top closure record, section Congestion after release 1.0), rebuilt the
+same: global route 226 overflowed tracks on 222 edges (185 after the incremental route), detailed
+route 0 violations. Its final DEF equals the one that sign-off's slack check judged alone in that
+trial.
+
+Lines from the run's output::
+
+    SIGNOFF PASS srr_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS srr_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    PASS  slack        45 of 45 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  ir           2 of 2 items passed
+        drop/VDD  0.99257 % (at most 1.8), 6.95 mV at sram_clock_4 (625.914, 71.28)
+        drop/VSS  1.0041 % (at most 1.8), 7.03 mV at sram_clock_0 (63.882, 71.55)
+    mutants all 93.333 % (at least 85), 28 of 30 caught
+    floorplan check srr_top routed: PASS (0 failed of 7860)
+    SLVT share srr_top: PASS (9.3% SLVT, limit 35%)
+    scan flush srr_top: PASS (0 of 40 chains failed)
+    reset state srr_top: PASS (0 unknown samples)
+    MBIST runs srr_top: PASS
+    flat timing srr_top: PASS
+
+The tile's layout did not change: setup +137.9 ps, hold +10.1 ps, IR 0.159%, die 3,967.8 um2.
+With the tests added after release 1.0 its mutant check caught 29 of 30 (control 20 of 20); the
+survivor, 0, is proved equivalent at the ports since (bench findings record). The top's survivors
+are 4 and 16, of which 16 is proved since and 4 stays listed.
+
+========== ====== ============ ===================================================
+Mode       Corner Slack (ps)   Note
+========== ====== ============ ===================================================
+func       SS     setup +37.2  ``u_neighbour.n1_up[5]`` to ``g_port[0].u_port.disc_q``
+func       SS     hold +25.5
+func       FF     hold +7.1    ``g_port[1].u_port.r1_data[68]`` to ``r1_data[73]``, a
+                               scan hop
+shift      SS     setup +2749
+shift      FF     hold +5.7    ``rst_n`` to the core reset synchronizer's first
+                               stage (removal)
+========== ====== ============ ===================================================
+
+Flat timing of the whole hierarchy in this run: func setup at SS +31.8 ps (its reference register
+for the port budgets is another one than sign-off's, flat timing record), func hold at FF +7.1 ps
+overall, +13.3 ps into a tile (``disp1_credit[1]``) and +26.8 ps out of one; shift hold at FF
++5.2 ps (``rst_n``, removal).
+
+Against release 1.0:
+
+================================ ================ ================
+Figure                           top-12            top-13
+================================ ================ ================
+func setup at SS                 +18.7 ps          +37.2 ps
+func hold at FF                  +7.7 ps           +7.1 ps
+shift hold at FF                 +7.7 ps           +5.7 ps
+mean clock arrival SS / FF       481.6 / 300.7 ps  480.3 / 296.0 ps
+clock skew (sign-off)            57.6 ps           31.2 ps
+port skew at SS (sign-off)       not recorded      9.5 ps (func), 15.9 ps (shift)
+hold buffers (routed netlist)    5,701             7,705
+placed cells                     68,553            66,950
+own cell area                    9,006 um2         8,722 um2
+wire length                      869,486 um        673,017 um
+power at peak workload           66.3 mW           65.6 mW
+IR VDD / VSS                     0.91% / 1.00%     0.99% / 1.00%
+SLVT share                       11.4%             9.3%
+global route overflow            499 tracks        226 tracks
+================================ ================ ================
 
 Runs tile-07 and top-12: ``make signoff`` in one go (release 1.0)
 ------------------------------------------------------------------

@@ -14,7 +14,7 @@ memory BIST.
 
 ![srr_top routed](doc/images/srr_top.png)
 
-The routed top of run top-12 (release 1.0), 1037.8 um wide and 96.0 um high: eight tiles along the
+The routed top of run top-13 (release 2.0), 1037.8 um wide and 96.0 um high: eight tiles along the
 south, each queue slot's SRAM pair above its tile (slots 3 and 4 at their tiles' outer ends), the
 ingress and control at the centre between them.
 
@@ -25,71 +25,78 @@ The routed tile of run tile-05, 125.6 x 31.6 um. Both pictures are drawn from th
 
 ## Targets and results
 
-Release 1.0 is commit c0d6661: a fresh clone of it with an empty `build/` ran `make signoff` to its
-end in one go (runs tile-07 and top-12, runs/top_signoff.rst), SIGNOFF PASS at both levels and
-every own check of that commit passing. Figures come from those runs unless another run is named
-(records in `runs/`). Timing is the sign-off command's on extracted parasitics, func mode, SS for
-setup and FF for hold, with 5% derates and 27 ps of setup uncertainty.
+Release 2.0 is commit dcb3c72: a fresh clone of it with an empty `build/` ran `make signoff` to its
+end in one go (runs tile-08 and top-13, runs/top_signoff.rst), SIGNOFF PASS at both levels and
+every own check of that commit passing, flat timing in both modes included. Figures come from those
+runs unless another run is named (records in `runs/`). Timing is the sign-off command's on
+extracted parasitics, func mode, SS for setup and FF for hold, with 5% derates and 27 ps of setup
+uncertainty. Release 1.0 (commit c0d6661, runs tile-07 and top-12) is recorded beside it.
 
 | Target | Specification | Tile | Top | Run |
 |---|---|---|---|---|
-| Core clock | 888 ps, setup at SS, hold at SS and FF | setup +137.9 ps, hold +10.1 ps | setup +18.7 ps, hold +7.7 ps | tile-07, top-12 |
-| Shift mode | 10 ns on every clock | setup +1.88 ns, hold +10.1 ps | setup +2.62 ns, hold +7.7 ps | tile-07, top-12 |
+| Core clock | 888 ps, setup at SS, hold at SS and FF | setup +137.9 ps, hold +10.1 ps | setup +37.2 ps, hold +7.1 ps | tile-08, top-13 |
+| Shift mode | 10 ns on every clock | setup +1.88 ns, hold +10.1 ps | setup +2.75 ns, hold +5.7 ps | tile-08, top-13 |
 | Fragments a cycle, peak workload | at least 64 | 8 a tile | 64.0 | top bench `workload` |
 | Footprints a cycle, no splits | at least 1.0 | 1.0 | | tile bench `nosplit` |
 | Accept to first quad | at most 12 cycles | 6 | | tile bench `latency` |
-| Tile outline | 4:1 at 58%, die at most 3,970 um2 | 3.99:1 at 58.5%, 3,967.8 um2 | | tile-07 |
-| Channels between tiles | at most 10 um | | 4.3 um | top-12, own check |
-| SLVT share | at most 35% a level | 0.2% | 11.4% | top-12, own check |
-| Static IR drop | tile 0.6%, top 1.8% | 0.159%; 0.180% at its worst placement | 0.91% VDD, 1.00% VSS at 66.3 mW (SRAMs at 2 mW) | tile-07, top-12, `make tile-placement-ir` |
-| Slew, capacitance | Liberty's limits | met | met (worst 126 ps of 320 at SS) | tile-07, top-12 |
-| Size | planned 16,000 / 78,000 cells (twice the first synthesis) | 8,116 synthesized | 38,903 of its own synthesized, 68,553 placed | tile-07, top-12 |
-| DRC, LVS | no error beyond a stock block's | clean | clean (SRAMs as black boxes) | tile-07, top-12 |
-| Coverage, mutants | 90% lines and branches; 85% / 70% mutants | 96.2% / 97.8%; 27 of 30, 19 of 20 | 98.3% / 98.0%; 28 of 30, 18 of 20 | tile-07, top-12 |
-| Scan | 4 chains a tile, 40 at the top, flushed | 4 flushed | 40 flushed | own check, top-12 |
-| MBIST | passes, and fails on a stuck bit | | through the TAP on the final netlist: 121 tck, 1,362 clk cycles to done; stuck bit read back | own check, top-12; runs/mbist.rst |
-| Flat timing across the tile boundary | met at SS and FF | | met in func and shift: whole hierarchy hold +7.7 ps at FF, hold into a tile +10.8 ps at FF | own check on the top-12 layout (runs/flat_timing.rst) |
-| Global route | no overflow before detailed routing | 0 | 499 tracks (was 8,077) | top-12 |
-| Sign-off verdict | SIGNOFF PASS at every level | SIGNOFF PASS | SIGNOFF PASS | tile-07, top-12 |
+| Tile outline | 4:1 at 58%, die at most 3,970 um2 | 3.99:1 at 58.5%, 3,967.8 um2 | | tile-08 |
+| Channels between tiles | at most 10 um | | 4.3 um | top-13, own check |
+| SLVT share | at most 35% a level | 0.2% | 9.3% | top-13, own check |
+| Static IR drop | tile 0.6%, top 1.8% | 0.159%; 0.180% at its worst placement | 0.99% VDD, 1.00% VSS at 65.6 mW (SRAMs at 2 mW) | tile-08, top-13, `make tile-placement-ir` |
+| Slew, capacitance | Liberty's limits | met | met (worst 126 ps of 320 at SS) | tile-08, top-13 |
+| Size | planned 16,000 / 78,000 cells (twice the first synthesis) | 8,116 synthesized | 38,903 of its own synthesized, 66,950 placed | tile-08, top-13 |
+| DRC, LVS | no error beyond a stock block's | clean | clean (SRAMs as black boxes) | tile-08, top-13 |
+| Coverage, mutants | 90% lines and branches; 85% / 70% mutants | 96.2% / 97.8%; 29 of 30, 20 of 20 | 98.3% / 98.0%; 28 of 30, 20 of 20 | tile-08, top-13 |
+| Scan | 4 chains a tile, 40 at the top, flushed | 4 flushed | 40 flushed | own check, top-13 |
+| MBIST | passes, and fails on a stuck bit | | through the TAP on the final netlist: 121 tck, 1,362 clk cycles to done; stuck bit read back | own check, top-13; runs/mbist.rst |
+| Flat timing across the tile boundary | met at SS and FF | | met in func and shift: whole hierarchy hold +7.1 ps (func) and +5.2 ps (shift) at FF, into a tile +13.3 ps | own check, top-13 (runs/flat_timing.rst) |
+| Global route | no overflow before detailed routing | 0 | 226 tracks, 185 after the incremental route (release 1.0: 499) | top-13 |
+| Sign-off verdict | SIGNOFF PASS at every level | SIGNOFF PASS | SIGNOFF PASS | tile-08, top-13 |
 
 ## Status
 
 RTL freeze is declared at commit d4a316f (specification, RTL freeze); no RTL changed since.
 
-Both levels are signed off in one `make signoff` from a clean checkout (release 1.0, commit
-c0d6661). The top was laid out again at the causes found in the closure work (runs/top_closure.rst):
-the SRAM pairs of slots 3 and 4 moved out of the ingress's way and the ingress held between them,
-which took global-route overflow from 8,077 to 499 tracks; LVT clock buffers, which took the mean
-clock arrival at SS from 604 to 482 ps; scan chains that keep each clock gate's flops together; and
-the write masks on 128 tie cells with no buffer tree. Hold buffers fell from 16,201 to 5,701, and
-setup at SS rose from +3.3 to +18.7 ps.
+Both levels are signed off in one `make signoff` from a clean checkout (release 2.0, commit
+dcb3c72). After release 1.0 the top's remaining congestion was traced to three causes
+(runs/top_closure.rst): the rasterizer pins' buffers stood beyond the ends of the port strip, the
+neighbour unit's compare chains, which the ingress's classing did not reach, spread over slot 3's
+and 4's SRAM pairs, and each queue's D1 registers spread over the whole ingress by bit, so that
+every queue bus crossed it. The buffers now stand in a taller strip with their registers, the
+ingress's logic is classed to any depth and held in its box from the SRAMs' lower edge up, and the
+D1 registers stand in columns at the ingress's edges by queue side. Global-route overflow fell from
+499 to 226 tracks; with the eco stage repairing setup to 20 ps, setup at SS rose from +18.7 to
++37.2 ps and sign-off's clock skew fell from 57.6 to 31.2 ps.
+
+Since release 2.0 (no change to the design, the layout or the benches): the surviving mutants
+tile 0 and top 16 are proved equivalent at the ports (`make mutant-proof`), and the records and
+documents carry the release's figures.
 
 Open:
 
-- Global route of the top still ends with 499 overflowed tracks (one each on 484 edges, in the slot
-  rows at the inner edges of slot 3's and slot 4's pairs and at the ends of the port strip), and
-  detailed routing starts with them; it ends with no violation.
-- Setup at SS is +18.7 ps, short of the +20 ps aimed at for ECO room.
-- The register clock spread after global route is 42 ps at SS (flow estimate), twice the tree's
-  20 ps target; sign-off reads 57.6 ps of skew.
-- Hold buffers that remain: 4,472 on the tile dispatch outputs and 1,026 on the input ports, where
-  the port budgets hold data from the mean clock arrival with 0 ps and the 5% derates on the
-  uncommon clock paths take more than the launch's clock-to-output; they follow the budgets.
+- Global route of the top still ends with 226 overflowed tracks (185 after the incremental route),
+  one on each edge, two thirds in the ingress's centre and the rest in the slot rows under the
+  inner SRAMs of slots 2 to 5, and detailed routing starts with them; it ends with no violation.
+  Trials that differ by a few um moved the figure between 185 and 835 tracks.
+- Sign-off reads 31.2 ps of clock skew on the top, above the tree's 20 ps target; the flow's
+  register spread after global route is 31 ps at SS.
+- Hold buffers: 7,705 in the routed top, 4,683 on the tile dispatch outputs and 2,585 on the input
+  ports, where the port budgets hold data from the mean clock arrival with 0 ps and the 5% derates
+  on the uncommon clock paths take more than the launch's clock-to-output; the input ports' class
+  grew by 1,559 once their buffers stood by their pins, in place of the wire that the detours had
+  given (runs/top_closure.rst).
 - Flat timing picks the register that the port budgets count from by the router's own clock
   arrivals, among the top's registers as sign-off does. Where several lie within a fraction of a
-  picosecond of the mean, its pick can differ from sign-off's: on the top-12 layout func setup at SS
-  reads +16.6 ps where sign-off reads +18.7 ps. Hold agrees with sign-off's.
-- The flow's timer against sign-off's (runs/timing_correlation.rst, on the top-11 layout): within
-  -18.5 to +12.8 ps on the 100 worst setup ends with the flow's extraction, -6.8 to +0.6 ps with
-  sign-off's parasitics; the proposed estimate and extraction settings are not yet in the flow.
-- Surviving mutants: sign-off counted four in the top and four in the tile in release 1.0. Tests
-  added since (tile runs check that an idle dispatch lane holds its quad, the new tile run `empty`,
-  new phases of the top's `full` and `reset_alone`) catch five of them in sign-off's mutant check
-  run alone (tile 29 of 30 and 20 of 20, top 28 of 30 and 20 of 20). Of the other three, tile 0
-  and top 16 are proved equivalent at the ports from reset by k-induction (`make mutant-proof`,
-  top 16 with the ingress, configuration and TAP compared at their pins); top 4 stays listed, its
-  proof undecided (runs/bench_findings.rst). These tests and proofs are not part of release 1.0's
-  run.
+  picosecond of the mean its pick can differ from sign-off's: in run top-13 func setup at SS reads
+  +31.8 ps where sign-off reads +37.2 ps. Hold agrees with sign-off's.
+- The flow's timer against sign-off's (runs/timing_correlation.rst): within -18.5 to +12.8 ps on
+  the 100 worst setup ends on the top-11 layout. Three proposed settings were built into the flow
+  on the top-12 layout and none brought the timers together, so none is applied; the eco stage's
+  rounds for the flow's own fanout limit cost sign-off's setup there, and OpenROAD's extraction at
+  the last stages was not tried.
+- Surviving mutants: top 4 (port 0's empty flag without its `!r1_valid` term) stays listed, its
+  equivalence proof undecided in 30 minutes (runs/bench_findings.rst). `make mutant-proofs` was
+  run proof by proof, not as one target.
 - The queue SRAM's platform views are typical-only placeholders: the SRAM's timing and power figures
   are estimates, and sign-off reads its power through `scripts/sram_power_view.py`'s copy.
 - The tile's dispatch output budget in `constraints/srr_tile.sdc` (300 ps outside) is looser than the
