@@ -140,14 +140,16 @@ The 499 overflowed tracks of top-12 stood at three places, and each had a cause 
 
 - The ends of the port strip (x 470 and 560 um, from the strip down to y 65 um). ``buffer_ports``
   gives every rasterizer pin a buffer after the strip's group is made, and the strip, full of the
-  ports' first registers, had no room for them: 568 of the 576 input buffers stood beyond its two
-  ends, so each way in ran from its pin out to an end and back to its register (``rast0_data[104]``:
-  pin at x 493 um, buffer at x 465 um, register at x 530 um).
-- The columns of slot 3's east SRAM and slot 4's west SRAM (x 420 to 432 and 600 to 612 um). Of the
-  984 nets through the overflowed edges there, 273 came from the neighbour unit's unnamed logic,
-  which the ingress's classing had not reached within its 8 levels: the compare chains (full
-  adders and majority cells, some 4,000 cells) spread over both pairs, outside the ingress's box.
-  Another 306 were queue buses from D1 to the western queues' D2.
+  ports' first registers, had no room for them: of the 502 buffers on the rasterizer pins' nets in
+  top-12, 83 stood in the strip, 286 beyond its two ends and 133 further south, so most ways in ran
+  from the pin out to an end and back to the register (``rast0_data[104]``: pin at x 493 um, buffers
+  at x 470 and 465 um, register at x 530 um).
+- The columns of slot 3's east SRAM and slot 4's west SRAM (x 420 to 432 and 600 to 612 um). In
+  trial top-13a, which had moved the buffers into the strip, 984 nets ran through the overflowed
+  edges of slot 3's column: 352 from the neighbour unit and its unnamed logic, which the ingress's
+  classing had not reached within its 8 levels, and 306 queue buses from D1 to the western queues'
+  D2. Some 6,300 cells of the neighbour unit's cone (full adders and majority cells among them, and
+  their repair buffers) stood outside the ingress's box, over and beside both pairs.
 - The slot rows under those two SRAMs, where the read data of slots 3 and 4 run along their tiles
   to pins spread over the whole tile, and which the ingress's box also covered.
 
