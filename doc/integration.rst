@@ -93,8 +93,10 @@ Outline
    * - Die
      - 1,037.772 x 96.012 um, lower-left corner at (0, 0)
    * - Core
-     - 1,035.180 x 93.420 um from (1.296, 1.296), 346 rows of 0.27 um on the
-       ``asap7sc7p5t`` site. No cell stands in the 1.296 um margin.
+     - 1,035.180 x 93.420 um from (1.296, 1.296), holding 345 rows of 0.27 um
+       on the ``asap7sc7p5t`` site from y = 1.35 um (93.15 um of rows, the
+       core height that sign-off reports). No cell stands in the 1.296 um
+       margin.
    * - Orientation
      - R0 only. The power analysis and the bump grid of section Power hold
        for R0 alone.

@@ -52,7 +52,7 @@ edit floorplan_pin_north srr_tile
 expect_failure floorplan_pin_north "pins: disp_valid\[0\] is on the north edge, not south" \
   $tile CHECK_DESIGN=$out/designs/cases/floorplan_pin_north.odb
 edit floorplan_clock_off_centre srr_tile
-expect_failure floorplan_clock_off_centre "pins: clk is 5.0" \
+expect_failure floorplan_clock_off_centre "pins: clk is 4.986 um from the centre of the edge" \
   $tile CHECK_DESIGN=$out/designs/cases/floorplan_clock_off_centre.odb
 edit floorplan_wire_m7 srr_tile
 expect_failure floorplan_wire_m7 "signal nets reach above M6, such as in_data\[0\]" \
@@ -61,7 +61,7 @@ edit floorplan_tile_flipped srr_top
 expect_failure floorplan_tile_flipped "macros: u_tile3 is MX, not R0" \
   $top CHECK_DESIGN=$out/designs/cases/floorplan_tile_flipped.odb
 edit floorplan_wide_channel srr_top
-expect_failure floorplan_wide_channel "channel: 12.338 um between u_tile6 and u_tile7" \
+expect_failure floorplan_wide_channel "um between u_tile6 and u_tile7, outside 0..10.0 um" \
   $top CHECK_DESIGN=$out/designs/cases/floorplan_wide_channel.odb
 edit floorplan_sram_turned srr_top
 expect_failure floorplan_sram_turned "macros: slot 2 SRAMs do not face each other" \
