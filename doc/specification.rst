@@ -1099,8 +1099,11 @@ closure record).
 
 The ingress (the rasterizer ports' FIFOs, the neighbour unit, the arbiter and
 every queue's D1) stays between the pairs of slots 3 and 4, about 170 um of
-band; the rasterizer ports' first registers stand in a strip 5.4 um high under
-their pins.
+band, from the SRAMs' lower edge up, so that the slot rows under it carry the
+read data of slots 3 and 4 along their tiles. The D1 registers of the four
+western queues stand in a column 12 um wide at its west edge, those of the
+eastern queues at its east edge. The rasterizer ports' first registers and
+their pins' buffers stand in a strip 8.1 um high under the pins.
 
 The rasterizer ports sit at the centre of the north edge, with the APB, TAP,
 clock, reset and test pins beside them. The scan ports of tile i's chains sit
