@@ -114,6 +114,7 @@ Open:
 | `make signoff` | both levels from a clean build to GDS, the sign-off command at each (8 cores; `RECORD=srr_top` writes that level's figures to `runs/signoff.csv`, the others are compared with it), then the project's own checks |
 | `make patch-cases LEVEL=srr_top` | the top's slew patch on two bad settings, from the routed top (not in `make test`: it needs the routed top) |
 | `make checks LEVEL=... CHECK_STAGE=placed\|routed` | floorplan and scan targets, SLVT share, scan flush, unknown outputs after reset, and at the top MBIST through the TAP with and without a stuck bit |
+| `make checks-cases` | the project's own checks on their bad inputs made from the built layouts of both levels and sign-off's exported netlists (19 cases; not in `make test`: it needs the routed levels) |
 | `make mutant-proof LEVEL=... MUTANT=tb/mutants/NAME.patch`, `make mutant-proofs` | a mutant against the RTL by k-induction (SBY with Yosys, ABC and yices), with the miter and invariants of `tests/mutant_proofs/NAME.sv`; `mutant-proofs` runs the three proofs and the tile's proof on a mutant that shows at the ports, which must fail (not in `make test`: top 4's proof does not finish, and each of its two runs stops at 30 minutes) |
 | `make check-flat-timing LEVEL=srr_top` | timing of the whole hierarchy and across the tile boundary from both levels' netlists and parasitics, func and shift at SS and FF, with the port budgets counted from the top's own registers |
 | `make tile-placement-ir`, `make ir-pictures` | the tile's IR drop at each of its eight placements, and the drop pictures of doc/power.rst |
@@ -123,7 +124,8 @@ inputs changes. The tools that the project needs are the sign-off command
 `signoff` (the project's sign-off: only SIGNOFF PASS counts), a synthesis
 tool, a place-and-route tool that takes OpenROAD's commands, a simulator and
 an equivalence checker, OpenROAD for pictures, KLayout for the GDS, Verilator,
-and the ASAP7 platform of OpenROAD-flow-scripts. tools/README.rst names the
+Yosys with SBY and yices for the mutant proofs, and the ASAP7 platform of
+OpenROAD-flow-scripts. tools/README.rst names the
 tools, their versions and the step that each runs.
 
 ## Layout of the repository
@@ -139,6 +141,7 @@ tools, their versions and the step that each runs.
 | `tools/` | the tool calls, the synthesis script and the tools' notes |
 | `scripts/` | the project's own checks, the landing script and the SRAM's power view for sign-off |
 | `tests/cases/` | bad inputs that each check must reject |
+| `tests/mutant_proofs/` | the miters, invariants and boxes of the mutant proofs |
 | `doc/` | specification, interface, design review |
 | `doc/integration.rst` | the integration notes for placing the top in a chip: views, outline, pins, clocks, port budgets, resets, power and test |
 | `runs/` | the table of runs and their records |
