@@ -219,6 +219,7 @@ The tables give the clock arrival from each clock pin, in ps, midway between
 the early (95%) and late (105%) arrivals, as the sign-off command takes it.
 *Layout*: they were measured with the router's timer on the final database of
 run top-13 and the parasitics of its sign-off run, one corner a session.
+``make clock-tables LEVEL=srr_top`` makes them again from a build.
 The means at the registers agree within 0.1 ps with the ``clock_arrival``
 figures of run top-13's sign-off report at every corner. The tile's own tree
 is taken from its Liberty view (``min_clock_tree_path`` and

@@ -91,6 +91,33 @@ sram-power-view: $(BUILD)/fakeregfile_128x64.power.lib
 $(BUILD)/power_sources.toml: $(BUILD)/3_pdn.odb flow/srr_top.sources.tcl $(SETTINGS)
 	$(call router,flow/srr_top.sources.tcl,$(BUILD)/power_sources.log)
 
-.PHONY: power-sources sram-power-view patch patch-cases
+# clock arrival at each kind of sink on the routed top and sign-off's parasitics, one corner a
+# session, as the tables of doc/integration.rst
+CLOCK_TABLE_DB ?= $(BUILD)/final/$(LEVEL).odb
+CLOCK_TABLE_SIGNOFF ?= $(SIGNOFF_OUT)/$(LEVEL)
+CLOCK_TABLE_OUT ?= build/clock_tables/$(LEVEL)
+
+# corner of the flow, sign-off's name for it and the tile's Liberty view
+clock_table_corners = slow:SS:$(filter %/srr_tile.slow.lib,$(MACRO_SLOW_LIBS)) \
+	typical:TT:$(filter %/srr_tile.typical.lib,$(MACRO_TYPICAL_LIBS)) \
+	fast:FF:$(filter %/srr_tile.fast.lib,$(MACRO_FAST_LIBS))
+
+clock-tables:
+	@mkdir -p $(CLOCK_TABLE_OUT)
+	@set -e; corners=; \
+	for run in $(clock_table_corners); do \
+		corner=$${run%%:*}; name=$${run#*:}; name=$${name%%:*}; liberty=$${run##*:}; \
+		rm -f $(CLOCK_TABLE_OUT)/$$name.tsv; \
+		CORNER=$$corner CLOCK_TABLE_DB=$(CLOCK_TABLE_DB) CLOCK_TABLE_SPEF=$(CLOCK_TABLE_SIGNOFF)/parasitics/$$name.spef \
+			CLOCK_TABLE_ROWS=$(CLOCK_TABLE_OUT)/$$name.tsv \
+			$(call router,scripts/clock_table.tcl,$(CLOCK_TABLE_OUT)/$$name.log) \
+			|| { tail -n 5 $(CLOCK_TABLE_OUT)/$$name.log; echo "clock table $$name: the timer stopped"; exit 1; }; \
+		corners="$$corners --corner $$name $(CLOCK_TABLE_OUT)/$$name.tsv $$liberty"; \
+	done; \
+	python3 scripts/clock_table.py $$corners --signoff-report $(CLOCK_TABLE_SIGNOFF)/report.json \
+		> $(CLOCK_TABLE_OUT)/clock_tables.rst; \
+	cat $(CLOCK_TABLE_OUT)/clock_tables.rst
+
+.PHONY: power-sources sram-power-view patch patch-cases clock-tables
 
 endif

@@ -117,6 +117,7 @@ Open:
 | `make checks-cases` | the project's own checks on their bad inputs made from the built layouts of both levels and sign-off's exported netlists (19 cases; not in `make test`: it needs the routed levels) |
 | `make mutant-proof LEVEL=... MUTANT=tb/mutants/NAME.patch`, `make mutant-proofs` | a mutant against the RTL by k-induction (SBY with Yosys, ABC and yices), with the miter and invariants of `tests/mutant_proofs/NAME.sv`; `mutant-proofs` runs the three proofs and the tile's proof on a mutant that shows at the ports, which must fail (not in `make test`: top 4's proof does not finish, and each of its two runs stops at 30 minutes) |
 | `make check-flat-timing LEVEL=srr_top` | timing of the whole hierarchy and across the tile boundary from both levels' netlists and parasitics, func and shift at SS and FF, with the port budgets counted from the top's own registers |
+| `make clock-tables LEVEL=srr_top` | the clock tables of the integration notes (section Clocks) at SS, TT and FF, from the routed top and sign-off's parasitics, under `build/clock_tables/srr_top/` |
 | `make tile-placement-ir`, `make ir-pictures` | the tile's IR drop at each of its eight placements, and the drop pictures of doc/power.rst |
 
 `build/` is a scratch folder; every stage is redone when the content of its
