@@ -69,7 +69,9 @@ D1 registers stand in columns at the ingress's edges by queue side. Global-route
 +37.2 ps and sign-off's clock skew fell from 57.6 to 31.2 ps.
 
 Since release 2.0 (no change to the design, the layout or the benches): the surviving mutants
-tile 0 and top 16 are proved equivalent at the ports (`make mutant-proof`), and the records and
+tile 0 and top 16 are proved equivalent at the ports (`make mutant-proof`), the integration notes'
+clock tables have their generator (`make clock-tables`), two cases of the own checks expect the
+checks' own messages (`make checks-cases`: 19 of 19 on the release layout), and the records and
 documents carry the release's figures.
 
 Open:
