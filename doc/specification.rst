@@ -1334,8 +1334,9 @@ Each mutant that survives sign-off's mutant check is answered in the record
 "Faults found by the benches" (section "Mutants") by a test, or by a
 sequential equivalence proof of the mutated RTL against the RTL at the
 level's ports from reset (``make mutant-equivalence``, or ``make mutant-proof``
-by k-induction with invariants that the same run proves). A mutant whose proof
-ends undecided is no answer and stays listed there as a survivor.
+by k-induction with invariants that the same run proves, and with module models
+that a run of their own proves). A mutant whose proof ends undecided is no
+answer and stays listed there as a survivor.
 
 The project's own checks cover what the sign-off command does not measure: a
 scan flush simulation through all 40 chains on the final netlist, a four-state

@@ -75,9 +75,11 @@ core leaves reset one edge early          fourth and one for the fifth
                                           rises; a tile must count only
                                           the second (Resets, Reset
                                           path)
-top 4: port 0's empty flag without its    proof by k-induction, patch    undecided: neither the base
-``!r1_valid`` term                        ``srr_top_port0_empty``, with  case nor the induction step
-                                          the invariants below           finished (below); stays listed
+top 4: port 0's empty flag without its    proof by k-induction, patch    proved equivalent at the ports
+``!r1_valid`` term                        ``srr_top_port0_empty``, with  from reset, boxes compared at
+                                          the invariants below and a     their pins; no longer a
+                                          model of the neighbour unit    survivor
+                                          checked on its own
 top 16: bit 0 of the MBIST march element  proof by k-induction, patch    proved equivalent at the ports
 cleared in the drain state                ``srr_top_mbist_element0_      from reset, boxes compared at
                                           drain``, with the invariants   their pins; no longer a
@@ -93,9 +95,10 @@ names (the multiplexer of line 106 whose output is the element's next value); th
 proved equal to sign-off's mutated netlist.
 
 The three were then given to proofs by k-induction (``make mutant-proof LEVEL=... MUTANT=...``,
-in ``tests/mutant_proofs``; ``make mutant-proofs`` runs all three and the failing case below).
-Tile 0 and top 16 are proved, top 4 is not. SBY reads a miter of the RTL and the patched copy
-through Yosys (``read_slang``), with the copy's modules renamed so that both elaborate together.
+in ``tests/mutant_proofs``; ``make mutant-proofs`` runs all three, the model check that top 4's
+proof rests on, and the failing cases below). All three are proved. SBY reads a miter of the RTL
+and the patched copy through Yosys (``read_slang``), with the copy's modules renamed so that both
+elaborate together.
 Both designs take the same inputs, ``rst_n`` is held low for the first two ``clk`` cycles, and
 from then on every output must be equal at every solver step, as must each invariant below. The invariants are assertions of the same run, so they are
 proved, not assumed. Every clock edge is a solver step, and each clock gate is the library cell's
@@ -117,8 +120,9 @@ tile 0  Every register and clock gate latch is equal in both          none
 top 4   Every register outside the boxes is equal, but the MBIST      the tiles, SRAMs,
         idle register and idle count. In each port R1 and the skid    APB, both configuration
         FIFO hold at most 4 footprints, at most 3 while ready is      halves, TAP, distribution
-        set; done is at most count, and count less done is the        stages and slots
-        neighbour unit's n1 valid bit of the port. The accept gate
+        set; done is at most count, and count less done is the        stages and slots; the
+        neighbour unit's n1 valid bit of the port. The accept gate    neighbour unit but for its
+                                                                      n1 valid register (a model)
         is set only in the idle state with the previous run level
         low. A footprint in R1 means the idle state, or the drain
         state with both idle counts 0. The idle registers differ
@@ -142,12 +146,22 @@ checker's runs (``unset_registers: fixed``), and ``clk``, ``pclk`` and ``tck`` r
 reset, so every order of their edges is covered. A box is compared at its pins: its inputs must
 be equal in both designs at every step, and its outputs are free values shared by both. That is a
 stronger claim than one at the top's ports, as it holds with any content of the boxes, and it is
-what made the top tractable. The neighbour unit stays in for top 4, because its n1 valid bit is
-what keeps port 0 from being popped while its footprint sits in R1 alone. With the unit boxed,
-free disc valid bits could pop that FIFO empty and let the mutant start the march a cycle early,
-so that proof would fail (read off the RTL, not run).
+what made the top tractable.
 
-The runs (``make mutant-proof``, one core each, in this order: base case, then induction):
+For top 4 the neighbour unit is a model (``srr_top_neighbour_model.sv``): a box whose disc bits are
+free values shared by both designs, and whose disc valid bits are its valid inputs a cycle late,
+cleared by the core reset, in a register of its own. That register is the n1 valid bit that keeps
+port 0 from being popped while its footprint sits in R1 alone. With the unit boxed whole, free disc
+valid bits could pop that FIFO empty and let the mutant start the march a cycle early, so that
+proof would fail (read off the RTL, not run). The model is shown to hold of the RTL by a check of
+its own (``make model-check MODULE=srr_top_neighbour``), k-induction on the unit beside the model:
+with their disc valid bits equal at power-up, the two stay equal on any clock, reset and inputs.
+In the miter the model's register powers up free, alike in both designs, so it covers the unit's
+power-up value. The unit's disc bits are equal in both designs because its registers power up
+alike and its inputs are equal at every step, which the box comparison asserts.
+
+The runs (``make mutant-proof`` and ``make model-check``, one core each, in this order: base case,
+then induction):
 
 ============================== ================================= =================================
 Proof                          Base case, 8 steps                Induction step, 8 steps
@@ -155,28 +169,32 @@ Proof                          Base case, 8 steps                Induction step,
 tile 0                         pass, 6 s (10,999 registers in    pass, 376 s
                                the model)
 top 16                         pass, 77 s (6,085 registers)      pass, 208 s
-top 4                          no answer: stopped after 13 min   no answer: stopped after 20 min
+top 4                          pass, 208 s (8,429 registers)     pass, 709 s
+top 4, neighbour unit whole    no answer: stopped after 13 min   no answer: stopped after 20 min
                                on the first checked step         on the query of length 4, in an
                                (14,629 registers)                earlier run with the same
                                                                  invariants
+neighbour unit model check     pass, under 1 s, 4 steps          pass, under 1 s, 4 steps
 tile 0's proof on              fail at step 6, at the latch of   not run
 ``srr_tile_quad_gate0_always`` lane 0's quad clock gate; with
                                the ports' assertions alone
                                (``PORTS_ONLY=1``) at step 7, on
                                ``disp_quad``
+model check on a model whose   fail at step 1                    not run
+disc valid bits come a cycle
+early
 ============================== ================================= =================================
 
-The last row is the check on a mutant that a port shows: the same proof fails on it (exit 1), so
-the miter and its assumptions let a difference at the ports show. The top's proofs have no such
-case of their own.
+The last two rows are checks on bad inputs. Tile 0's proof fails (exit 1) on a mutant that a port
+shows, so the miter and its assumptions let a difference at the ports show; the top's proofs have
+no such case of their own. The model check fails (exit 1) on a model that lets the disc valid bits
+through a cycle early. ``make mutant-proofs`` ran all seven end to end in 28 minutes and closed
+with ``7 passed, 0 failed``.
 
-Top 4 stays a survivor. Its model keeps the four ports and the neighbour unit in both designs,
-and the solvers did not show in the times above that the two designs' unreset datapath
-registers (R1, the skid FIFO entries, the neighbour unit's history and n1 stage), which power up
-alike, stay equal; the invariants themselves were not found wrong, and none failed. A next step
-is to box the neighbour unit as well and assume of it only that its disc valid bits are the R1
-valid bits a cycle late, cleared by the core reset, which a small proof of the unit alone would
-show. That was not done.
+Top 4's first runs kept the neighbour unit whole in both designs, and the solvers did not show
+in 30 minutes that the two designs' unreset datapath registers (R1, the skid FIFO entries, the
+neighbour unit's history and n1 stage) stay equal. With the unit reduced to its model and the same
+invariants, both runs pass.
 
 Sign-off's mutant check with the new tests, on the same draw (runs with ``--only mutants``):
 

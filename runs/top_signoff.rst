@@ -37,7 +37,7 @@ Lines from the run's output::
 The tile's layout did not change: setup +137.9 ps, hold +10.1 ps, IR 0.159%, die 3,967.8 um2.
 With the tests added after release 1.0 its mutant check caught 29 of 30 (control 20 of 20); the
 survivor, 0, is proved equivalent at the ports since (bench findings record). The top's survivors
-are 4 and 16, of which 16 is proved since and 4 stays listed.
+are 4 and 16, both proved since.
 
 ========== ====== ============ ===================================================
 Mode       Corner Slack (ps)   Note

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # usage: tests/mutant_proofs/run_proof.sh LEVEL PATCH PROOF OUT
-# needs RTL from the Makefile's environment; BOXES, DEPTH (induction length in solver steps, two a clock
-# cycle), BASE_ENGINE, STEP_ENGINE, TIMEOUT_S and PORTS_ONLY (1: the ports' assertions alone) are optional.
+# needs RTL from the Makefile's environment; BOXES, MODELS, DEPTH (induction length in solver steps, two
+# a clock cycle), BASE_ENGINE, STEP_ENGINE, TIMEOUT_S and PORTS_ONLY (1: the ports' assertions alone) are
+# optional.
 # Exit: 0 proved, 1 a counterexample, 2 undecided (unknown, time-out), 4 a step failed.
 # The designs' modules are renamed in the mutant's copy, so a patch may not change a package.
 set -euo pipefail
@@ -21,7 +22,8 @@ fi
 here=$(dirname "$(realpath "$0")")
 
 # modules compared at their pins, each stubbed by MODULE_box.sv here in place of its RTL: at the top
-# the tile, the SRAMs, the configuration and the TAP, and those named in BOXES
+# the tile, the SRAMs, the configuration and the TAP, and those named in BOXES; those named in MODELS
+# are stubbed by MODULE_model.sv, which run_model_check.sh shows to hold of the RTL
 case "$level" in
   srr_tile)
     box_modules=""
@@ -37,9 +39,10 @@ case "$level" in
     ;;
 esac
 box_modules="$box_modules ${BOXES:-}"
+model_modules=${MODELS:-}
 sources=""
 for file in $RTL; do
-  case " $box_modules " in
+  case " $box_modules $model_modules " in
     *" $(basename "$file" .sv) "*) continue ;;
   esac
   sources="$sources $file"
@@ -47,6 +50,9 @@ done
 boxes=""
 for box in $box_modules; do
   boxes="$boxes $here/${box}_box.sv"
+done
+for model in $model_modules; do
+  boxes="$boxes $here/${model}_model.sv"
 done
 
 rm -rf "$out"

@@ -1,9 +1,11 @@
 `include "srr_top_miter.svh"
 
-  // the queue slots as boxes; the ingress and the march controller stay
+  // the queue slots and the neighbour unit as boxes, the unit's disc valid pipeline kept; the ports,
+  // the arbiter and the march controller stay
   always_comb begin
     `BOX(u_slot0) `BOX(u_slot1) `BOX(u_slot2) `BOX(u_slot3)
     `BOX(u_slot4) `BOX(u_slot5) `BOX(u_slot6) `BOX(u_slot7)
+    `BOX(u_neighbour)
   end
 
   for (genvar q = 0; q < QUEUES; q++) begin : g_queue_box
@@ -16,11 +18,7 @@
 
   // the ingress and the memory test bus are unchanged
   always_comb begin
-    `SAME(u_neighbour.shift_q) `SAME(u_neighbour.insert_q) `SAME(u_neighbour.entry)
-    `SAME(u_neighbour.entry_valid) `SAME(u_neighbour.n1_valid) `SAME(u_neighbour.n1_left_found)
-    `SAME(u_neighbour.n1_up_found) `SAME(u_neighbour.n1_current) `SAME(u_neighbour.n1_left)
-    `SAME(u_neighbour.n1_up)
-    `LATCH(u_neighbour.u_history_gate) `LATCH(u_neighbour.u_stage_gate)
+    `SAME(u_neighbour.n1_valid)
     `SAME(u_arbiter.credit_return_q) `SAME(u_arbiter.credit) `SAME(u_arbiter.credit_available)
     `SAME(u_arbiter.pointer)
     `SAME(u_mbist.element) `SAME(slot_test_data)
