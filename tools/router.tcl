@@ -29,6 +29,11 @@ proc keep_nets_on_layers {layers nets} {
   set_net_routing -layers $layers $nets
 }
 
+# setup repair by steps that change a few cells at a time, each timed
+proc repair_setup_in_steps {setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin -few_cells
+}
+
 # routed repair
 proc repair_routed_design {setup_margin hold_margin hold_buffer_percent} {
   repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
