@@ -29,7 +29,10 @@ foreach {layer strap} [list M5 $strap_m5 M6 $strap_m6 M7 $strap_m7 M8 $strap_m8]
 }
 add_pdn_stripe -grid core -layer M9 -width $strap_m9_width -spacing $m9_spacing -pitch $m9_pitch -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
+# The rail-to-strap stacks put an M4 pad at every rail under every M5 strap, so each strap column
+# lost M4 tracks over the whole band and global routing overflowed there first (trial top-14d).
+# With the pads on the M4 tracks each takes one track, not two.
+add_pdn_connect -grid core -layers {M2 M5} -ongrid M4
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
 add_pdn_connect -grid core -layers {M7 M8}

@@ -306,7 +306,10 @@ foreach bterm [$block getBTerms] {
 }
 puts "place: $strip_buffers input buffers in the strip with their registers"
 
-global_placement -timing_driven -density $place_density
+# Routability-driven placement swells the cells where the global routes crowd. With the rail vias
+# on the M4 tracks it took the first global route's overflow at four placement seeds from 226 to
+# 525 tracks down to 69 to 282 (trials top-14a and top-14h).
+global_placement -timing_driven -routability_driven -density $place_density
 
 # Slot registers that the placer left outside their slot are brought back over it. A register
 # with one net in and one out, such as a collar's fail flag, has no pull toward either end and

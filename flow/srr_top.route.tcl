@@ -23,8 +23,10 @@ report_clock_offsets $build/reports/10_route.clocks.even.rpt
 
 # Setup and hold only: slew and load were repaired on the placement, and a second repair_design
 # on the global routes buffered some 6,800 long queue and port wires again, which took setup from
-# -154 to -893 ps.
-repair_timing -setup -setup_margin $setup_margin
+# -154 to -893 ps. Setup repair changes a few cells at a time here: sizing the whole design
+# together once put in 3,015 buffers and took the incremental route's overflow from 103 to 1,878
+# tracks (trial top-14h).
+repair_setup_in_steps $setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 estimate_parasitics -global_routing

@@ -216,3 +216,59 @@ output ports, slots  6                4
 neighbour unit       3                1
 total                5,701            7,705
 ==================== ================ ================
+
+Congestion after release 2.0
+----------------------------
+
+The 226 overflowed tracks of top-13k stood on a few gcell columns each, and 26 of the 29 columns
+lay at one phase of the 5.4 um M5 strap pitch. The grid joins the M2 rails to each M5 strap with
+a stack of vias at every rail, and each stack has an M4 pad of 0.104 by 0.024 um that sat between
+two M4 tracks and closed both. Every strap column therefore lost M4 tracks over the whole height
+of the band, and every east-west net had to cross some 30 such columns in the ingress. Leaving
+the straps out of the band (trial top-14d, a measurement only, since the rails then have no
+feed) gave 3.7% more M4 capacity and halved the overflow. Moving the straps to M3 did not help,
+and it closed pins of the SRAMs.
+
+The rest follows the placement. Release 2.0's flow at four placement seeds overflowed by 226 to
+525 tracks, so one trial at one seed says little. Routability-driven placement, which swells the
+cells where the global routes crowd, lowered the overflow at both seeds that it was run at. The
+neighbour unit in a box of its own under the rest of the ingress doubled it. A taller band (12,
+24 or 48 more rows over the SRAMs, the die up to 109 um) helped less than the two placement
+changes together and would have grown the footprint, so the outline stays.
+
+With the rail vias placed on the M4 tracks (``-ongrid M4``) each pad closes one track, and M4
+gained 1.7% of capacity. In one trial the setup repair at global route then sized the whole
+design together and put in 3,015 buffers, and the incremental route ended with 1,878 overflowed
+tracks; repair in small steps removed that. Sign-off's DRC passed a tile laid out with the
+same vias (deck on 36 of 52 windows).
+
+Trials top-14a to top-14j ran from the floorplan to detailed route from the synthesized netlist
+of commit ceb1b2e, with the tile of release 2.0. Overflow is the first global route's, then the
+incremental one's after hold repair, in tracks against the capacity left by the 0.25 adjustment,
+at placement seeds 1 to 4. Every trial that reached detailed route routed with no violation.
+
+========= ============================================================ ===============================
+Trial     Change                                                       Overflow, seeds 1 / 2 / 3 / 4
+========= ============================================================ ===============================
+top-14a   as release 2.0                                               226/185, 467/522, 289/264,
+                                                                       525/567
+top-14b   M5 straps in the band at 10.8 um in place of 5.4             210/602
+top-14c   rails joined by M3 straps to the M6 straps, no M5 straps     233/227, 34 SRAM pins without
+                                                                       access
+top-14d   almost no M5 straps in the band (measurement)                98/113
+top-14e   routability-driven placement                                 161/149, 353/410
+top-14f   14e with the neighbour unit in a box under the ingress       367/365, 382/355
+top-14g   14e with 12, 24 or 48 more rows over the SRAMs               seed 1: 106/360, 56/37, 38/27;
+                                                                       seed 2: -, 159/149, 174/156
+top-14h   14e with rail vias on the M3 and M4 tracks                   103/1,878, 282/230, 100/129,
+                                                                       69/65
+top-14i   14h with setup repair in steps at global route (seeds 3      103/97, 282/230, 83/75, 140/125
+          and 4 with the vias on the M4 tracks alone)
+top-14j   14i with 20 slot rows under the SRAMs and 76 over them       125/115, 46/36, 59/51, 177/177
+========= ============================================================ ===============================
+
+The flow keeps top-14i with the vias on the M4 tracks alone, at seed 1. Global route still
+overflows, by about a third of release 2.0's figure over the four seeds, so the rule to route in
+detail only without overflow is still not met. What is left stands in the ingress's centre, where
+the crossbar from the four ports to both D1 columns and the neighbour unit's history and compares
+cross, and in the slot rows under the inner SRAMs of slots 2 to 5.
