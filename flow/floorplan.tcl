@@ -46,6 +46,12 @@ set height [expr {(-2 * $margin * ($aspect - 1) + sqrt(4 * $margin * $margin * (
 set rows [expr {int(round($height / $row_height))}]
 set core_height [expr {$rows * $row_height}]
 set sites [expr {int(ceil($core_area / $core_height / $site_width))}]
+
+# a frozen outline no longer follows the netlist's area
+if {[info exists floorplan_frozen_core]} {
+  lassign $floorplan_frozen_core sites rows
+  set core_height [expr {$rows * $row_height}]
+}
 set core_width [expr {$sites * $site_width}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]

@@ -5,6 +5,9 @@ set floorplan_utilization 0.58
 set floorplan_growth 0.15
 set floorplan_aspect 4.0
 set floorplan_margin 1.08
+# The outline was frozen at RTL freeze as 125.604 x 31.590 um, this core in sites and rows. Sized
+# from the netlist, it grew to 126.792 um once the dispatch budgets changed synthesis.
+set floorplan_frozen_core {2286 109}
 set floorplan_site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
