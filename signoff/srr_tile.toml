@@ -24,14 +24,6 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
-name = ["disp_*"]
-modes = ["func"]
-input_ns = [0.0, 0.588]
-output_ns = [0.0, 0.588]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 5.0
-
-[[timing.port]]
 name = ["*"]
 modes = ["shift"]
 input_ns = [0.0, 4.0]
