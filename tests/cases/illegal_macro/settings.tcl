@@ -1,5 +1,8 @@
 source flow/srr_tile.settings.tcl
 
+# an outline of its own, sized from the case's netlist
+unset floorplan_frozen_core
+
 # a memory that reaches past the top of the core
 set floorplan_aspect 0.25
 set pins_north_west {a}
