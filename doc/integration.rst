@@ -17,11 +17,11 @@ manual gives what the chip needs to place, clock, power, constrain and test
 the macro.
 
 Figures name the run that made them (records in ``runs/``). Unless stated
-otherwise they come from run top-13, the whole sign-off run of the top as
-laid out by commit dcb3c72 (trial top-13k of the top closure record, section
-Congestion after release 1.0), which passed in both modes at SS, TT and FF.
-The tile is that of run tile-05, whose layout runs tile-06 to tile-08 signed
-off unchanged. Figures marked *layout* change whenever the top is laid out
+otherwise they come from run top-14, the whole sign-off run of the top as
+laid out by commit 0aca067 (release 3.0, trial top-14i of the top closure
+record, section Congestion after release 2.0), which passed in both modes at
+SS, TT and FF. The tile is that of run tile-05, whose layout runs tile-06 to
+tile-09 signed off unchanged. Figures marked *layout* change whenever the top is laid out
 again and must then be taken again from its sign-off run and views. The die,
 the pin order and the bump grid have stayed the same in every layout.
 
@@ -114,7 +114,7 @@ Pins
 
 Every signal pin is a 0.024 x 0.084 um rectangle on M5 on the north or south
 edge of the die, on the M5 track grid (pitch 0.048 um). The figures below are
-the pin centres of the final DEF of run top-13. The centre group is placed by
+the pin centres of the final DEF of run top-14. The centre group is placed by
 the floorplan in list order at a pitch of 0.144 um outwards from ``clk``, and
 the tile and dispatch pins straight over or under the tile pins on their nets,
 so these positions stay the same from one layout to the next except where
@@ -165,7 +165,7 @@ Keep-outs
 ---------
 
 The macro uses every routing layer. Its signals and clocks route on M2 to M7
-(sign-off run top-13: no net above M7, no wire on M1 outside the cells). Over
+(sign-off run top-14: no net above M7, no wire on M1 outside the cells). Over
 the tiles only M7 is open to the top, and it carries the straps that feed
 them. M8 and M9 carry the supply mesh over the whole die (section Power). The
 abstract obstructs M1 to M9 over the die, so the chip routes nothing across
@@ -218,10 +218,10 @@ Insertion delay
 The tables give the clock arrival from each clock pin, in ps, midway between
 the early (95%) and late (105%) arrivals, as the sign-off command takes it.
 *Layout*: they were measured with the router's timer on the final database of
-run top-13 and the parasitics of its sign-off run, one corner a session.
+run top-14 and the parasitics of its sign-off run, one corner a session.
 ``make clock-tables LEVEL=srr_top`` makes them again from a build.
 The means at the registers agree within 0.1 ps with the ``clock_arrival``
-figures of run top-13's sign-off report at every corner. The tile's own tree
+figures of run top-14's sign-off report at every corner. The tile's own tree
 is taken from its Liberty view (``min_clock_tree_path`` and
 ``max_clock_tree_path`` at the pin's rising slew), and the tile registers'
 arrival is the pin's plus the middle of the two, so it is an estimate.
@@ -235,33 +235,33 @@ arrival is the pin's plus the middle of the two, so it is an estimate.
      - TT
      - FF
    * - Top's registers (8,162), mean
-     - 480.3
-     - 362.5
-     - 296.0
+     - 495.9
+     - 371.4
+     - 301.2
    * - Top's registers, range
-     - 464.1 to 495.4
-     - 349.8 to 371.9
-     - 284.9 to 303.3
+     - 477.7 to 519.2
+     - 355.5 to 388.2
+     - 286.7 to 312.9
    * - Top's registers, earliest early and latest late
-     - 433.1, 529.8
-     - 326.7, 397.4
-     - 266.2, 323.8
+     - 443.7, 553.5
+     - 331.3, 413.5
+     - 267.5, 333.0
    * - Tile clock pins
-     - 281.7 to 314.1
-     - 217.2 to 240.1
-     - 180.8 to 198.2
+     - 297.2 to 323.8
+     - 227.9 to 246.7
+     - 188.8 to 203.2
    * - Tile's own tree, from its view
-     - 159 to 188
-     - 113 to 133
-     - 86 to 103
+     - 159 to 191
+     - 113 to 135
+     - 86 to 105
    * - Tile registers, estimate
-     - 454 to 488
-     - 340 to 363
-     - 275 to 293
+     - 474 to 500
+     - 352 to 371
+     - 283 to 299
    * - SRAM clock pins (``wclk``, ``rclk``)
-     - 365.6 to 416.3
-     - 276.5 to 312.9
-     - 226.5 to 254.8
+     - 369.4 to 422.1
+     - 278.4 to 317.0
+     - 227.2 to 257.6
 
 .. list-table:: ``pclk`` and ``tck``
    :header-rows: 1
@@ -272,20 +272,20 @@ arrival is the pin's plus the middle of the two, so it is an estimate.
      - TT
      - FF
    * - ``pclk`` registers (166), mean and range
-     - 98.5 (96.8 to 99.8)
-     - 73.9 (71.9 to 75.2)
-     - 60.7 (58.2 to 62.4)
+     - 155.9 (153.4 to 159.9)
+     - 114.2 (111.4 to 117.5)
+     - 91.1 (87.9 to 94.3)
    * - ``tck`` registers (50), mean and range
-     - 89.0 (87.1 to 89.4)
-     - 64.0 (62.3 to 64.4)
-     - 50.1 (48.4 to 50.6)
+     - 117.3 (113.8 to 119.0)
+     - 85.6 (82.1 to 87.6)
+     - 68.0 (64.5 to 70.2)
 
 The top's tree drives each tile's clock pin early by the tile's own insertion
-and the SRAM clock pins 41 to 115 ps ahead of the registers, for the SRAMs'
+and the SRAM clock pins 44 to 127 ps ahead of the registers, for the SRAMs'
 hold (an estimate on their typical-only view), so every register of the macro
 sees about one arrival. The 629 top registers on the rasterizer ports' paths
-stand within 10 ps of the mean at every corner (sign-off run top-13: port skew
-15.9 ps). These and the tiles' registers behind the dispatch ports are the
+stand within 17 ps of the mean at every corner (sign-off run top-14: port skew
+16.8 ps in func at SS). These and the tiles' registers behind the dispatch ports are the
 registers that face the chip.
 
 What the chip's tree balances
@@ -295,16 +295,16 @@ Every port budget counts from the mean clock arrival at the macro's registers,
 not from the clock pin (section Port budgets). The chip's tree must therefore
 reach ``clk`` early by the macro's insertion delay, so that the chip's
 registers on the rasterizer and dispatch interfaces are clocked at the same
-time as that mean (480.3 ps after the pin at SS, 362.5 at TT, 296.0 at FF on
-run top-13's layout). The chip should take the figure from the
+time as that mean (495.9 ps after the pin at SS, 371.4 at TT, 301.2 at FF on
+run top-14's layout). The chip should take the figure from the
 ``clock_tree_path`` arcs of the Liberty views and balance at each corner,
-since the macro's insertion scales by 1.62 from FF to SS and a chip tree that
+since the macro's insertion scales by 1.65 from FF to SS and a chip tree that
 scales otherwise leaves skew at the other corners. Any skew between the chip's
 registers and the macro's mean comes out of the budgets. A chip clock that
 arrives late takes it from the input budgets and from the hold margin of the
 outputs, and one that arrives early from the output budgets and from the hold
 margin of the inputs. ``pclk`` and ``tck`` are balanced the same way, against
-98.5 and 89.0 ps at SS, but their budgets of 5 ns and 2 ns leave far more
+155.9 and 117.3 ps at SS, but their budgets of 5 ns and 2 ns leave far more
 room.
 
 Port budgets
@@ -408,9 +408,9 @@ The Liberty views carry no driver, so the chip times the ports with its own
 drivers and loads, and the budgets hold as long as its slews and loads stay
 near these.
 
-In sign-off run top-13 the worst port paths were ``rast3_valid`` into
-``u_neighbour.shift_q[2]`` at +37.4 ps of setup at SS and ``u_tile2`` to
-``disp2_quad[60]`` at +101.4 ps of output setup at SS (*layout*).
+In sign-off run top-14 the worst port paths were ``rast2_data[120]`` into
+``g_port[2].u_port.r1_up_y[9]`` at +31.2 ps of setup at SS and ``u_tile2`` to
+``disp2_quad[58]`` at +106.2 ps of output setup at SS (*layout*).
 
 Resets
 ======
@@ -559,13 +559,13 @@ one to read.
 Current and IR drop
 -------------------
 
-The macro draws 65.6 mW at TT on the peak workload (sign-off run top-13, on
+The macro draws 65.9 mW at TT on the peak workload (sign-off run top-14, on
 the top bench's ``workload`` run with all four rasterizer ports saturated with
 failing 4x4-rate footprints). That is 94 mA at 0.7 V, about 4.5 mA a bump of
-each rail on average, and 117 mA at the 1.25 times peak power at which the
+each rail on average, and 118 mA at the 1.25 times peak power at which the
 drop limit is set. The power divides into 20.6 mW for the eight tiles (2.575
 mW each, run tile-08), 32 mW for the sixteen SRAMs at the specification's 2 mW
-each, and 13.0 mW for the top's own cells, 3.6 mW of it in the clock tree.
+each, and 13.3 mW for the top's own cells, 3.9 mW of it in the clock tree.
 
 The static IR-drop limit is 3% per rail at 1.25 times the peak-workload power,
 which is 2.4% at the simulated peak. The specification shares it out between
@@ -589,12 +589,12 @@ cells.
      - tile-05, tile-08
    * - Top
      - 1.8%
-     - 0.99% (6.95 mV)
+     - 0.95% (6.63 mV)
      - 1.00% (7.03 mV)
-     - top-13
+     - top-14
    * - Sum
      - 2.4%
-     - 1.14%
+     - 1.09%
      - 1.16%
      -
 
@@ -604,7 +604,8 @@ each bump as an ideal source at three points along each strap of its rail
 under its pad (126 points a rail), so the drop of the package and the chip's
 own distribution to the bumps is not in these figures and must be budgeted by
 the chip. The largest current in one segment of the grid was 1.16 mA on VDD
-and 1.62 mA on VSS (run top-13), and no electromigration limit was checked.
+and 1.62 mA on VSS (run top-13, not taken again for top-14), and no
+electromigration limit was checked.
 *Layout*: the power and drop figures change with every layout.
 
 Test
@@ -642,8 +643,9 @@ and the reset synchronizers and the TAP are left out of them.
      - k = 1 and 3
 
 *Layout*: the lengths and inversions of chains 0 to 6 come from the scan
-stitch of run top-13, and those of the tiles from run tile-05. The project's
-scan flush check on the routed top of run top-13 passed all 40 chains. The
+stitch of run top-13, and those of the tiles from run tile-05; the inversions
+were not taken again for run top-14's layout. The project's scan flush check
+on the routed top of run top-14 passed all 40 chains. The
 ASAP7 scan flop has only an inverted output, so a chain may invert, and the
 tester's patterns must take each chain's parity from the final netlist. The
 longest chain takes 1,166 shift cycles, 11.7 us at 10 ns.
@@ -748,11 +750,11 @@ cycles for done to reach the TAP. At 888 ps the 1,293 cycles take 1.15 us,
 about 115 ``tck`` cycles at 10 ns. The top bench's ``mbist``
 test shows a passing run in mid-traffic, and ``mbist_fault`` exactly the fail
 bits of SRAMs with a stuck bit, both on RTL and on the synthesized and final
-netlists in sign-off run top-13. The bench polls ``MBIST_STATUS`` every 20
+netlists in sign-off runs top-13 and top-14. The bench polls ``MBIST_STATUS`` every 20
 idle ``tck`` cycles and prints no cycle count. ``make check-mbist
 LEVEL=srr_top`` runs MBIST through the TAP alone on the final netlist and
 reports the ``tck`` and ``clk`` cycles from the run bit's update to the status
-capture that shows done. In run top-13 it read 121 ``tck`` and 1,362
+capture that shows done. In runs top-13 and top-14 it read 121 ``tck`` and 1,362
 ``clk`` cycles.
 
 Caveats and open items
@@ -773,9 +775,9 @@ abstract and a simulation model, and no layout:
   into the chip's GDS, and with its own views every figure above that touches
   an SRAM must be taken again.
 
-What sign-off run top-13 did not cover:
+What sign-off run top-14 did not cover:
 
-* DRC ran on 208 of the die's 1,040 windows. 153,575 markers lie in 16 rules
+* DRC ran on 208 of the die's 1,040 windows. 151,728 markers lie in 16 rules
   that stock blocks break too and were not judged.
 * ASAP7 has no LVS deck. The GDS's metal and vias were traced to the cells'
   and macros' pins, no device was extracted, and the tiles were traced to
@@ -785,17 +787,18 @@ What sign-off run top-13 did not cover:
   power is left out.
 * Timing ran on the tiles' Liberty views. The project's flat timing across
   the tile boundary, which checks the tile's own budgets, passed in both
-  modes at SS and FF on the netlists and sign-off parasitics of runs top-13
-  and tile-08.
+  modes at SS and FF on the netlists and sign-off parasitics of runs top-14
+  and tile-09.
 
 Open items of the project:
 
-* Global routing of the top of run top-13 ended with 226 overflowed tracks,
-  185 after the incremental route of the eco stage, which detailed routing
-  cleared with no violation (where they lie: the top closure record, section
-  Congestion after release 1.0). The rule to route in detail only without
+* Global routing of the top of run top-14 ended with 89 overflowed tracks,
+  84 after the incremental route, which detailed routing cleared with no
+  violation (where they lie: the top closure record, section Congestion after
+  release 2.0). The rule to route in detail only without
   overflow is not met.
-* Four mutants survive in the top and four in the tile, none visible at a
-  port under the specification, and no test answers them.
+* Two mutants survive in the top (4 and 16) and one in the tile (0). Each is
+  proved equivalent at the ports from reset by k-induction (``make
+  mutant-proofs``), so no test can catch it.
 * The top's own logic is 2.6 times its planned 15,000 cells (within its
   limit), and the tile a third of its planned 23,000.

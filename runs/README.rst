@@ -33,6 +33,10 @@ top-13a routed        n/a      n/a      n/a       565      0     n/a        top_
 top-13k routed        +37.2    0        +7.1      226      0     8722       top_closure.rst
 tile-08 sign-off      +137.9   0        +10.1     0        0     2111       top_signoff.rst
 top-13  sign-off      +37.2    0        +5.7      226      0     8722       top_signoff.rst
+top-14a routed        n/a      n/a      n/a       226-525  0     n/a        top_closure.rst
+top-14i routed        n/a      n/a      n/a       83-282   0     n/a        top_closure.rst
+tile-09 sign-off      +137.9   0        +10.1     0        0     2111       top_signoff.rst
+top-14  sign-off      +31.2    0        +9.0      89       0     8723       top_signoff.rst
 ======= ============= ======== ======== ========= ======== ===== ========== ==================
 
 The tile's hold at placement is the ideal-clock figure on a scan input, before hold repair.
@@ -51,3 +55,8 @@ Trials top-13a to top-13q (sixteen, each to detailed route) follow the congestio
 release 1.0; top-13k, which the flow keeps, was timed by sign-off's slack check alone. Runs tile-08
 and top-13 are one ``make signoff`` from a clean checkout of commit dcb3c72 (release 2.0). The hold
 figure of top-13 is shift mode's (the removal of ``rst_n``); func hold at FF is +7.1 ps.
+
+Trials top-14a to top-14j (each to detailed route, most at several placement seeds) follow the
+congestion left after release 2.0; their overflow is given over seeds 1 to 4, and top-14i is the
+flow that is kept. Runs tile-09 and top-14 are one ``make signoff`` from a clean
+checkout of commit 0aca067 (release 3.0).

@@ -164,3 +164,14 @@ Not covered
 - The reference register is the router's pick among the top's registers. Where several lie within
   a fraction of a picosecond of the mean, it can differ from sign-off's, and the port setup
   figures then differ by up to the registers' spread between early and late arrival (2.1 ps here).
+
+Release 3.0 (runs top-14 and tile-09)
+-------------------------------------
+
+The release run's check passed in both modes at SS and FF, on the netlists and sign-off parasitics
+of runs top-14 and tile-09. At SS in func the budgets of ``clk`` counted from
+``u_neighbour.n1_up[151]``, and the worst setup was +30.7 ps (``rast2_data[120]`` into
+``g_port[2].u_port.r1_up_y[9]``), where sign-off read +31.2 ps on the same path. At FF hold was
++9.0 ps overall (a scan hop in the neighbour unit), +17.6 ps into a tile (``disp5_credit[0]``) and
++23.2 ps out of one (``disp4_quad[196]``), the same in shift mode. Setup out of the tiles at SS was
++49.0 ps (``disp2_quad[58]``) and into them +151.5 ps.

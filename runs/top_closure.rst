@@ -267,8 +267,10 @@ top-14i   14h with setup repair in steps at global route (seeds 3      103/97, 2
 top-14j   14i with 20 slot rows under the SRAMs and 76 over them       125/115, 46/36, 59/51, 177/177
 ========= ============================================================ ===============================
 
-The flow keeps top-14i with the vias on the M4 tracks alone, at seed 1. Global route still
-overflows, by about a third of release 2.0's figure over the four seeds, so the rule to route in
-detail only without overflow is still not met. What is left stands in the ingress's centre, where
-the crossbar from the four ports to both D1 columns and the neighbour unit's history and compares
-cross, and in the slot rows under the inner SRAMs of slots 2 to 5.
+The flow keeps top-14i with the vias on the M4 tracks alone, at seed 1. Laid out by the release
+run (run top-14, with release 2.0's tile), the top's global route ends with 89 overflowed tracks
+on 89 edges, 84 after the incremental route: 32 in the slot rows under slot 3's east SRAM, 29 in
+the ingress's centre, and the rest in the slot rows under the inner SRAMs of slots 2, 4 and 5 and
+under slot 6. Global route still overflows, by less than half of release 2.0's figure, so the rule
+to route in detail only without overflow is still not met. The routed top holds 7,409 hold buffers
+(release 2.0: 7,705), 3,944 of them on the tiles' dispatch outputs and 2,694 on the input ports.

@@ -6,6 +6,75 @@ top-09 judged that layout with the slew patch (run top-08), built by ``make sign
 clone; run top-11 judged the same layout again with the queue SRAMs counted at the
 specification's 2 mW. Run top-10 is a power and IR run alone between them.
 
+Runs tile-09 and top-14: ``make signoff`` in one go (release 3.0)
+-------------------------------------------------------------------
+
+A fresh clone of commit 0aca067 with an empty ``build/`` ran ``make signoff RECORD=srr_top`` to its
+end, exit status 0, on 8 cores, in 1 h 58 min: both levels from RTL to GDS, the sign-off command at
+each, then the project's own checks at both levels and flat timing in both modes. The top's flow is
+that of trial top-14i (top closure record, section Congestion after release 2.0): global route 89
+overflowed tracks on 89 edges (84 after the incremental route), detailed route 0 violations. The
+tile's layout is release 2.0's, and run tile-09's record check matched all 17 figures of tile-08.
+
+Two release runs came before it and are not signed off. The first, of commit 12c28cd, had the
+tile's dispatch budgets at the specification's 588 ps outside. Synthesis then grew the tile, its
+outline followed the netlist to 4,005.4 um2 against the goal of 3,970 um2, and the tile failed the
+goals and record checks. The second, of commit df7ceb0, froze the outline. Its tile passed sign-off
+(setup +82.3 ps, hold +6.6 ps), but the run was stopped in the top's sign-off once the tile's own
+floorplan check was seen to fail on that layout (routed utilization 58.67%, outside 57.5 to
+58.5%). The dispatch budgets went back to release 2.0's.
+
+Lines from the run's output::
+
+    SIGNOFF PASS srr_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS srr_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    PASS  slack        45 of 45 items passed
+    PASS  drc          3 of 3 items passed
+    ir drop/VDD 0.94786 % (at most 1.8), 6.63 mV at sram_clock_4 (625.914, 71.28)
+    ir drop/VSS 1.0046 % (at most 1.8), 7.03 mV at sram_clock_0 (63.882, 71.55)
+    mutants all 93.333 % (at least 85), 28 of 30 caught
+    floorplan check srr_top routed: PASS (0 failed of 7860)
+    SLVT share srr_top: PASS (9.5% SLVT, limit 35%)
+    scan flush srr_top: PASS (0 of 40 chains failed)
+    MBIST runs srr_top: PASS
+    flat timing srr_top: PASS
+
+========== ====== ============ ===================================================
+Mode       Corner Slack (ps)   Note
+========== ====== ============ ===================================================
+func       SS     setup +31.2  ``rast2_data[120]`` to ``g_port[2].u_port.r1_up_y[9]``
+func       SS     hold +24.6
+func       FF     hold +9.0    ``u_neighbour.n1_current[60]`` to ``n1_left[73]``, a
+                               scan hop
+shift      SS     setup +2685  ``u_tap.tdo`` to ``tap_tdo``
+shift      FF     hold +9.0    as func; removal +11.6 (``presetn``)
+========== ====== ============ ===================================================
+
+Flat timing of the whole hierarchy: func setup at SS +30.7 ps, hold at FF +9.0 ps overall, +17.6
+ps into a tile (``disp5_credit[0]``) and +23.2 ps out of one; the same hold figures in shift mode.
+
+================================ ================ ================
+Figure                           top-13            top-14
+================================ ================ ================
+func setup at SS                 +37.2 ps          +31.2 ps
+func hold at FF                  +7.1 ps           +9.0 ps
+shift hold at FF                 +5.7 ps           +9.0 ps
+mean clock arrival SS / FF       480.3 / 296.0 ps  495.9 / 301.2 ps
+clock skew (sign-off)            31.2 ps           41.6 ps
+port skew at SS, func            9.5 ps            16.8 ps
+hold buffers (routed)            7,705             7,409
+placed cells                     66,950            66,963
+own cell area                    8,722 um2         8,723 um2
+wire length                      673,017 um        686,950 um
+power at peak workload           65.6 mW          65.9 mW
+IR VDD / VSS                     0.99% / 1.00%     0.95% / 1.00%
+SLVT share                       9.3%              9.5%
+global route overflow            226 / 185 tracks  89 / 84 tracks
+================================ ================ ================
+
+Setup margin fell by 6 ps and sign-off's clock skew rose by 10 ps with the new placement; the
+cause of either was not traced.
+
 Runs tile-08 and top-13: ``make signoff`` in one go (release 2.0)
 -------------------------------------------------------------------
 

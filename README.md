@@ -14,7 +14,7 @@ memory BIST.
 
 ![srr_top routed](doc/images/srr_top.png)
 
-The routed top of run top-13 (release 2.0), 1037.8 um wide and 96.0 um high: eight tiles along the
+The routed top of run top-14 (release 3.0), 1037.8 um wide and 96.0 um high: eight tiles along the
 south, each queue slot's SRAM pair above its tile (slots 3 and 4 at their tiles' outer ends), the
 ingress and control at the centre between them.
 
@@ -25,40 +25,40 @@ The routed tile of run tile-05, 125.6 x 31.6 um. Both pictures are drawn from th
 
 ## Targets and results
 
-Release 2.0 is commit dcb3c72: a fresh clone of it with an empty `build/` ran `make signoff` to its
-end in one go (runs tile-08 and top-13, runs/top_signoff.rst), SIGNOFF PASS at both levels and
-every own check of that commit passing, flat timing in both modes included. Figures come from those
+Release 3.0 is commit 0aca067: a fresh clone of it with an empty `build/` ran `make signoff` to its
+end in one go in 1 h 58 min (runs tile-09 and top-14, runs/top_signoff.rst), SIGNOFF PASS at both
+levels and every own check of that commit passing, flat timing in both modes included. Figures come from those
 runs unless another run is named (records in `runs/`). Timing is the sign-off command's on
 extracted parasitics, func mode, SS for setup and FF for hold, with 5% derates and 27 ps of setup
-uncertainty. Release 1.0 (commit c0d6661, runs tile-07 and top-12) is recorded beside it.
+uncertainty. Release 2.0 (commit dcb3c72, runs tile-08 and top-13) and release 1.0 (commit c0d6661, runs tile-07 and top-12) are recorded beside it. The tile's layout is the same in releases 2.0 and 3.0.
 
 | Target | Specification | Tile | Top | Run |
 |---|---|---|---|---|
-| Core clock | 888 ps, setup at SS, hold at SS and FF | setup +137.9 ps, hold +10.1 ps | setup +37.2 ps, hold +7.1 ps | tile-08, top-13 |
-| Shift mode | 10 ns on every clock | setup +1.88 ns, hold +10.1 ps | setup +2.75 ns, hold +5.7 ps | tile-08, top-13 |
+| Core clock | 888 ps, setup at SS, hold at SS and FF | setup +137.9 ps, hold +10.1 ps | setup +31.2 ps, hold +9.0 ps | tile-09, top-14 |
+| Shift mode | 10 ns on every clock | setup +1.88 ns, hold +10.1 ps | setup +2.68 ns, hold +9.0 ps | tile-09, top-14 |
 | Fragments a cycle, peak workload | at least 64 | 8 a tile | 64.0 | top bench `workload` |
 | Footprints a cycle, no splits | at least 1.0 | 1.0 | | tile bench `nosplit` |
 | Accept to first quad | at most 12 cycles | 6 | | tile bench `latency` |
-| Tile outline | 4:1 at 58%, die at most 3,970 um2 | 3.99:1 at 58.5%, 3,967.8 um2 | | tile-08 |
-| Channels between tiles | at most 10 um | | 4.3 um | top-13, own check |
-| SLVT share | at most 35% a level | 0.2% | 9.3% | top-13, own check |
-| Static IR drop | tile 0.6%, top 1.8% | 0.159%; 0.180% at its worst placement | 0.99% VDD, 1.00% VSS at 65.6 mW (SRAMs at 2 mW) | tile-08, top-13, `make tile-placement-ir` |
-| Slew, capacitance | Liberty's limits | met | met (worst 126 ps of 320 at SS) | tile-08, top-13 |
-| Size | planned 16,000 / 78,000 cells (twice the first synthesis) | 8,116 synthesized | 38,903 of its own synthesized, 66,950 placed | tile-08, top-13 |
-| DRC, LVS | no error beyond a stock block's | clean | clean (SRAMs as black boxes) | tile-08, top-13 |
-| Coverage, mutants | 90% lines and branches; 85% / 70% mutants | 96.2% / 97.8%; 29 of 30, 20 of 20 | 98.3% / 98.0%; 28 of 30, 20 of 20 | tile-08, top-13 |
-| Scan | 4 chains a tile, 40 at the top, flushed | 4 flushed | 40 flushed | own check, top-13 |
-| MBIST | passes, and fails on a stuck bit | | through the TAP on the final netlist: 121 tck, 1,362 clk cycles to done; stuck bit read back | own check, top-13; runs/mbist.rst |
-| Flat timing across the tile boundary | met at SS and FF | | met in func and shift: whole hierarchy hold +7.1 ps (func) and +5.2 ps (shift) at FF, into a tile +13.3 ps | own check, top-13 (runs/flat_timing.rst) |
-| Global route | no overflow before detailed routing | 0 | 226 tracks, 185 after the incremental route (release 1.0: 499) | top-13 |
-| Sign-off verdict | SIGNOFF PASS at every level | SIGNOFF PASS | SIGNOFF PASS | tile-08, top-13 |
+| Tile outline | 4:1 at 58%, die at most 3,970 um2 | 3.99:1 at 58.5%, 3,967.8 um2 | | tile-09 |
+| Channels between tiles | at most 10 um | | 4.3 um | top-14, own check |
+| SLVT share | at most 35% a level | 0.2% | 9.5% | top-14, own check |
+| Static IR drop | tile 0.6%, top 1.8% | 0.159%; 0.180% at its worst placement | 0.95% VDD, 1.00% VSS at 65.9 mW (SRAMs at 2 mW) | tile-09, top-14, `make tile-placement-ir` |
+| Slew, capacitance | Liberty's limits | met | met (worst 125 ps of 320 at SS) | tile-09, top-14 |
+| Size | planned 16,000 / 78,000 cells (twice the first synthesis) | 8,116 synthesized | 38,903 of its own synthesized, 66,963 placed | tile-09, top-14 |
+| DRC, LVS | no error beyond a stock block's | clean | clean (SRAMs as black boxes) | tile-09, top-14 |
+| Coverage, mutants | 90% lines and branches; 85% / 70% mutants | 96.2% / 97.8%; 29 of 30, 20 of 20 | 98.3% / 98.0%; 28 of 30, 20 of 20 | tile-09, top-14 |
+| Scan | 4 chains a tile, 40 at the top, flushed | 4 flushed | 40 flushed | own check, top-14 |
+| MBIST | passes, and fails on a stuck bit | | through the TAP on the final netlist: 121 tck, 1,362 clk cycles to done; stuck bit read back | own check, top-13 and top-14; runs/mbist.rst |
+| Flat timing across the tile boundary | met at SS and FF | | met in func and shift: whole hierarchy setup +30.7 ps at SS, hold +9.0 ps at FF in both modes, into a tile +17.6 ps | own check, top-14 (runs/flat_timing.rst) |
+| Global route | no overflow before detailed routing | 0 | 89 tracks, 84 after the incremental route (release 2.0: 226, release 1.0: 499) | top-14 |
+| Sign-off verdict | SIGNOFF PASS at every level | SIGNOFF PASS | SIGNOFF PASS | tile-09, top-14 |
 
 ## Status
 
 RTL freeze is declared at commit d4a316f (specification, RTL freeze); no RTL changed since.
 
-Both levels are signed off in one `make signoff` from a clean checkout (release 2.0, commit
-dcb3c72). After release 1.0 the top's remaining congestion was traced to three causes
+Both levels are signed off in one `make signoff` from a clean checkout (release 3.0, commit
+0aca067). After release 1.0 the top's remaining congestion was traced to three causes
 (runs/top_closure.rst): the rasterizer pins' buffers stood beyond the ends of the port strip, the
 neighbour unit's compare chains, which the ingress's classing did not reach, spread over slot 3's
 and 4's SRAM pairs, and each queue's D1 registers spread over the whole ingress by bit, so that
@@ -66,33 +66,39 @@ every queue bus crossed it. The buffers now stand in a taller strip with their r
 ingress's logic is classed to any depth and held in its box from the SRAMs' lower edge up, and the
 D1 registers stand in columns at the ingress's edges by queue side. Global-route overflow fell from
 499 to 226 tracks; with the eco stage repairing setup to 20 ps, setup at SS rose from +18.7 to
-+37.2 ps and sign-off's clock skew fell from 57.6 to 31.2 ps.
++37.2 ps and sign-off's clock skew fell from 57.6 to 31.2 ps (release 2.0).
 
-Since release 2.0 (no change to the design, the layout or the benches): the surviving mutants
-tile 0, top 4 and top 16 are proved equivalent at the ports (`make mutant-proof`; top 4's proof
-takes the neighbour unit as a model that `make model-check` shows to hold of its RTL, and
-`make mutant-proofs` ran end to end in 28 minutes, 7 passed, 0 failed), the integration notes'
-clock tables have their generator (`make clock-tables`), two cases of the own checks expect the
-checks' own messages (`make checks-cases`: 19 of 19 on the release layout), and the records and
-documents carry the release's figures.
+Release 3.0 changes the top's flow alone; the design, the tile's layout and the benches are those
+of release 2.0. The top's remaining overflow stood on the columns of the band's M5 straps: the
+grid joined the rails to each strap with a via stack whose M4 pad closed two M4 tracks at every
+rail, so each strap column lost M4 capacity over the whole band. The rail vias now sit on the M4
+tracks, placement is routability-driven, and setup repair at global route works in small steps
+(runs/top_closure.rst, trials top-14a to top-14j, judged over four placement seeds). Global-route
+overflow fell from 226 to 89 tracks (84 after the incremental route). Also since release 2.0 the
+surviving mutants tile 0, top 4 and top 16 are proved equivalent at the ports
+(`make mutant-proof`; top 4's proof takes the neighbour unit as a model that `make model-check`
+shows to hold of its RTL, and `make mutant-proofs` ran end to end in 28 minutes, 7 passed, 0
+failed), the integration notes' clock tables have their generator (`make clock-tables`), two
+cases of the own checks expect the checks' own messages (`make checks-cases`: 19 of 19 on the
+release 2.0 layout), and the tile's outline is frozen in its settings (125.604 x 31.590 um), so
+that it no longer follows the netlist's area.
 
 Open:
 
-- Global route of the top still ends with 226 overflowed tracks (185 after the incremental route),
-  one on each edge, two thirds in the ingress's centre and the rest in the slot rows under the
-  inner SRAMs of slots 2 to 5, and detailed routing starts with them; it ends with no violation.
-  Trials that differ by a few um moved the figure between 185 and 835 tracks.
-- Sign-off reads 31.2 ps of clock skew on the top, above the tree's 20 ps target; the flow's
-  register spread after global route is 31 ps at SS.
-- Hold buffers: 7,705 in the routed top, 4,683 on the tile dispatch outputs and 2,585 on the input
+- Global route of the top still ends with 89 overflowed tracks (84 after the incremental route),
+  one on each edge: 32 in the slot rows under slot 3's east SRAM, 29 in the ingress's centre and
+  the rest in the slot rows under the inner SRAMs of slots 2, 4 and 5 and under slot 6. Detailed
+  routing starts with them and ends with no violation. The same flow at four placement seeds
+  gave 83 to 282 tracks (runs/top_closure.rst).
+- Sign-off reads 41.6 ps of clock skew on the top in run top-14 (31.2 ps in top-13), above the
+  tree's 20 ps target; port skew is 16.8 ps at SS in func, within its limit of 44.4 ps.
+- Hold buffers: 7,409 in the routed top, 3,944 on the tile dispatch outputs and 2,694 on the input
   ports, where the port budgets hold data from the mean clock arrival with 0 ps and the 5% derates
-  on the uncommon clock paths take more than the launch's clock-to-output; the input ports' class
-  grew by 1,559 once their buffers stood by their pins, in place of the wire that the detours had
-  given (runs/top_closure.rst).
+  on the uncommon clock paths take more than the launch's clock-to-output (runs/top_closure.rst).
 - Flat timing picks the register that the port budgets count from by the router's own clock
   arrivals, among the top's registers as sign-off does. Where several lie within a fraction of a
-  picosecond of the mean its pick can differ from sign-off's: in run top-13 func setup at SS reads
-  +31.8 ps where sign-off reads +37.2 ps. Hold agrees with sign-off's.
+  picosecond of the mean its pick can differ from sign-off's: in run top-13 func setup at SS read
+  +31.8 ps where sign-off read +37.2 ps; in run top-14 they read +30.7 and +31.2 ps. Hold agrees with sign-off's.
 - The flow's timer against sign-off's (runs/timing_correlation.rst): within -18.5 to +12.8 ps on
   the 100 worst setup ends on the top-11 layout. Three proposed settings were built into the flow
   on the top-12 layout and none brought the timers together, so none is applied; the eco stage's
@@ -103,8 +109,10 @@ Open:
   are written from sign-off's text and were not proved equal to sign-off's mutated netlists.
 - The queue SRAM's platform views are typical-only placeholders: the SRAM's timing and power figures
   are estimates, and sign-off reads its power through `scripts/sram_power_view.py`'s copy.
-- The tile's dispatch output budget in `constraints/srr_tile.sdc` (300 ps outside) is looser than the
-  specification's split (273 ps inside); the tile's Liberty reads about 283 ps inside.
+- The tile's dispatch budgets in `constraints/srr_tile.sdc` (300 ps outside) are looser than the
+  specification's split (588 ps outside, 273 ps inside). At 588 ps synthesis grew the tile, and on
+  the frozen outline its routed utilization came to 58.67%, outside the window of the 58% target
+  (release run of commit df7ceb0, runs/top_signoff.rst), so the change was taken back.
 
 ## Building and checking
 
