@@ -27,7 +27,7 @@ The routed tile of run tile-05, 125.6 x 31.6 um. Both pictures are drawn from th
 
 Release 3.0 is commit 0aca067: a fresh clone of it with an empty `build/` ran `make signoff` to its
 end in one go in 1 h 58 min (runs tile-09 and top-14, runs/top_signoff.rst), SIGNOFF PASS at both
-levels and every own check of that commit passing, flat timing in both modes included. Figures come from those
+levels and every own check of that commit passing, flat timing in both modes included. Later commits change only a test case of the flow and the records. Figures come from those
 runs unless another run is named (records in `runs/`). Timing is the sign-off command's on
 extracted parasitics, func mode, SS for setup and FF for hold, with 5% derates and 27 ps of setup
 uncertainty. Release 2.0 (commit dcb3c72, runs tile-08 and top-13) and release 1.0 (commit c0d6661, runs tile-07 and top-12) are recorded beside it. The tile's layout is the same in releases 2.0 and 3.0.
