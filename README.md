@@ -74,7 +74,9 @@ grid joined the rails to each strap with a via stack whose M4 pad closed two M4 
 rail, so each strap column lost M4 capacity over the whole band. The rail vias now sit on the M4
 tracks, placement is routability-driven, and setup repair at global route works in small steps
 (runs/top_closure.rst, trials top-14a to top-14j, judged over four placement seeds). Global-route
-overflow fell from 226 to 89 tracks (84 after the incremental route). Also since release 2.0 the
+overflow fell from 226 to 89 tracks (84 after the incremental route), hold buffers from 7,705 to
+7,409; setup at SS fell from +37.2 to +31.2 ps and sign-off's clock skew rose from 31.2 to 41.6 ps.
+Also since release 2.0 the
 surviving mutants tile 0, top 4 and top 16 are proved equivalent at the ports
 (`make mutant-proof`; top 4's proof takes the neighbour unit as a model that `make model-check`
 shows to hold of its RTL, and `make mutant-proofs` ran end to end in 28 minutes, 7 passed, 0
