@@ -1080,25 +1080,33 @@ the channels are 4.332 um (whole M5 tracks, below the 10 um limit), the tile
 pitch is 129.936 um, and tile i's lower-left corner is at (1.296 + 129.936*i,
 3.456) um. Routing the ingress's nets across the band needed 80 rows above the
 SRAMs, in place of the 32 first planned, so the die of run top-06 is 1,037.772
-x 96.012 um and its core 1,035.180 x 93.420 um. The table above gives the
-first plan of the band's height.
+x 96.012 um and its core 1,035.180 x 93.420 um. The layouts from run top-15 on
+take 8 of those rows under the SRAMs, 24 slot rows and 72 rows over the SRAMs,
+in the same outline. The table above gives the first plan of the band's
+height.
 
 Each SRAM (``fakeregfile_128x64``) is 8.36 um wide and 33.6 um tall, with all
 its signal pins on one long edge on M4. The two SRAMs of a slot stand about
 21.6 um apart over the tile, with their pins facing inward. ``u_lo``
-is on the west side, mirrored (MY), and ``u_hi`` on the east side in R0.
-The gap holds the slot's write registers, its read address logic and the hold
+is on the west side, mirrored (MY), and ``u_hi`` on the east side in R0,
+but for the inner SRAM of slots 3 and 4 (below). The gap holds the slot's write registers, its read address logic and the hold
 buffers that the SRAM inputs need, about five an input (an estimate on the
 SRAM's typical-only model), and the tie cells that hold the write masks at one,
 one for each run of eight mask pins. The pairs of slots 0 to 2 and 5 to 7 stand
 over their tiles' centres. Those of slots 3 and 4, on either side of the
-ingress, stand 42 um off their tiles' centres towards the die's edges, so that
-no SRAM stands in the ingress: an SRAM closes M1 to M4 over its outline, and the
-ingress's own wires across the pairs overflowed global routing (runs/, top
-closure record).
+ingress, stand 60 um off their tiles' centres towards the die's edges (42 um
+up to run top-14), so that no SRAM stands in the ingress: an SRAM closes M1 to
+M4 over its outline, and the ingress's own wires across the pairs overflowed
+global routing (runs/, top closure record). With the pair at the tile's end,
+the inner SRAM's read data ran back through the gap and under that SRAM to the
+tile's pins along the rest of the tile, and the slot rows under it overflowed.
+From run top-15 on, the inner SRAM of each of these two slots is turned to
+face the ingress (slot 3's ``u_hi`` in MY, slot 4's ``u_lo`` in R0): its read
+data run straight along its tile, its write data come from the ingress on that
+side, and the ingress keeps 10.8 um clear beside its pins.
 
 The ingress (the rasterizer ports' FIFOs, the neighbour unit, the arbiter and
-every queue's D1) stays between the pairs of slots 3 and 4, about 170 um of
+every queue's D1) stays between the pairs of slots 3 and 4, about 180 um of
 band, from the SRAMs' lower edge up, so that the slot rows under it carry the
 read data of slots 3 and 4 along their tiles. The D1 registers of the four
 western queues stand in a column 12 um wide at its west edge, those of the

@@ -99,7 +99,8 @@ proc track_inset {x orientation} {
   return [expr {($track - $centre) * $inward}]
 }
 
-# slot SRAMs over their tile, pin edges facing each other across the gap
+# slot SRAMs over their tile, pin edges facing each other across the gap unless listed as turned
+# outward
 set sram_y [expr {$tile_y + $tile_rows * $row_height + $slot_rows_under_sram * $row_height}]
 foreach sram $srams {
   if {![regexp {u_slot(\d+)\.u_ram\.(\w+)$} [$sram getName] -> slot half]} {
@@ -117,6 +118,10 @@ foreach sram $srams {
     set orientation R0
   } else {
     error "SRAM [$sram getName] is neither $sram_west nor $sram_east"
+  }
+  # an SRAM listed as turned outward faces its pins away from the gap, towards the ingress
+  if {[dict exists $sram_pins_outward $slot] && [dict get $sram_pins_outward $slot] eq $half} {
+    set orientation [expr {$orientation eq "MY" ? "R0" : "MY"}]
   }
   set x [expr {round($x / $site_width) * $site_width}]
   set best {}

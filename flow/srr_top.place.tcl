@@ -185,10 +185,13 @@ set ingress_east [[$block getCoreArea] xMax]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $sram_cell} continue
   set box [$inst getBBox]
+  # an SRAM whose pin edge faces the ingress keeps room beside it for its pins' wires and registers
+  set room [expr {round($sram_pin_room * $dbu)}]
+  set faces_east [expr {[$inst getOrient] eq "MY"}]
   if {[$box xMax] <= $die_centre} {
-    set ingress_west [expr {max($ingress_west, [$box xMax])}]
+    set ingress_west [expr {max($ingress_west, [$box xMax] + ($faces_east ? $room : 0))}]
   } elseif {[$box xMin] >= $die_centre} {
-    set ingress_east [expr {min($ingress_east, [$box xMin])}]
+    set ingress_east [expr {min($ingress_east, [$box xMin] - ($faces_east ? 0 : $room))}]
   }
 }
 set margin [expr {round($ingress_margin * $dbu)}]
@@ -309,7 +312,12 @@ puts "place: $strip_buffers input buffers in the strip with their registers"
 # Routability-driven placement swells the cells where the global routes crowd. With the rail vias
 # on the M4 tracks it took the first global route's overflow at four placement seeds from 226 to
 # 525 tracks down to 69 to 282 (trials top-14a and top-14h).
-global_placement -timing_driven -routability_driven -density $place_density
+# place_seed, where the settings give one, draws another placement, for trials over several draws
+set seed_options {}
+if {[info exists place_seed]} {
+  set seed_options [list -random_seed $place_seed]
+}
+global_placement -timing_driven -routability_driven -density $place_density {*}$seed_options
 
 # Slot registers that the placer left outside their slot are brought back over it. A register
 # with one net in and one out, such as a collar's fail flag, has no pull toward either end and

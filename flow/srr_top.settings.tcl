@@ -14,12 +14,19 @@ set tile_count 8
 set tile_channel 4.32
 set dispatch_rows 8
 set sram_cell fakeregfile_128x64
-set slot_rows_under_sram 16
+# The slot rows under the SRAMs carry each slot's read data from its pair to the tile's input pins,
+# which spread over the whole tile, and every wire that passes under an SRAM has these rows alone
+# on M2 and M4. At 16 rows the rows under slot 3's and slot 4's inner SRAMs overflowed at global
+# route. 24 rows alone (trial top-15a) moved the first global route's overflow at placement seeds
+# 1 to 3 from 89, 139 and 83 tracks to 96, 84 and 77; with the turned SRAMs below as well (trial
+# top-15c) it was 29, 43, 90 and 77 at seeds 1 to 4, against 89, 139, 83 and 140.
+set slot_rows_under_sram 24
 # The rows over the SRAMs carry the queue buses east and west of the ingress and the rasterizer
 # inputs as they spread from the north centre. At 32 rows global routing found 2,002 tracks for
 # 2,882 nets across the edges of the ingress, and each row adds about 26 tracks there. Eight of
-# the 80 moved under the SRAMs (trial top-12j) overflowed at the port strip instead.
-set bus_rows_over_sram 80
+# the 80 moved under the SRAMs (trial top-12j) overflowed at the port strip instead; the band's
+# height stays, so the 8 rows that the slot rows took come from here.
+set bus_rows_over_sram 72
 
 # The two SRAMs of a slot stand side by side about the tile's centre line, the west one mirrored,
 # so that both pin edges face the write and read registers in the gap between them.
@@ -27,12 +34,18 @@ set sram_gap 21.6
 # The pairs of slots 3 and 4, on either side of the ingress, move to the outer ends of their
 # tiles. An SRAM closes M2 to M4 over its 33.6 um, so a pair in the ingress's way left the nets
 # between the ports, the neighbour unit, the arbiter and D1 only M6 across it: global routing of
-# run top-06 overflowed on 6,426 gcell edges, all about these two pairs. Moved out, they leave the
-# ingress 176 um of band with no SRAM between slot 3's pair and slot 4's. The pair's centre moves
-# by this much from its tile's centre (west negative); the pair stays over its tile.
-set sram_pair_shift {3 -42.0 4 42.0}
+# run top-06 overflowed on 6,426 gcell edges, all about these two pairs. The pair's centre moves
+# by this much from its tile's centre (west negative); the pair's middle stays over its tile.
+set sram_pair_shift {3 -60.0 4 60.0}
 set sram_west u_lo
 set sram_east u_hi
+# With the pair at the tile's end, the inner SRAM's 64 bits ran back through the gap and under
+# that SRAM to the pins along the rest of the tile: about 100 wires under an SRAM 8.4 um wide,
+# where the slot rows are the only way on M2 and M4. Turned outward, the inner SRAM of slots 3 and
+# 4 faces the ingress and sends its read data straight along its tile; its write data come from
+# the ingress on that side. The ingress keeps this much room beside an SRAM whose pins face it.
+set sram_pins_outward {3 u_hi 4 u_lo}
+set sram_pin_room 10.8
 set sram_track_layer M5
 set sram_track_pin wdata_in[0]
 

@@ -45,6 +45,7 @@ set targets {
     north {^(rast[0-3]_(valid|data|ready)|apb_\w+|tap_(tms|tdi|tdo)|clk|pclk|tck|rst_n|presetn|trst_n|scan_en|test_mode|scan_in|scan_out)(\[|$)}
     south {^disp([0-7])_(valid|quad|credit)(\[|$)}
     central {^rast[0-3]_} central_share 0.1
+    sram_outward {3 hi 4 lo}
   }
 }
 if {![dict exists $targets $level]} {
@@ -235,7 +236,8 @@ if {$level eq "srr_top"} {
   }
   check {$tile_channel <= [dict get $target channel]} "channel: settings ask for $tile_channel um"
 
-  # SRAM pairs: each over its tile, pin edges facing each other
+  # SRAM pairs: each over its tile, pin edges facing each other, but for the inner SRAMs of the
+  # slots beside the ingress, which face the ingress
   set sram_total 0
   dict for {index halves} $srams {
     foreach half {lo hi} {
@@ -264,8 +266,18 @@ if {$level eq "srr_top"} {
     lassign [dict get $sram_box $index [expr {$lo_west < $hi_west ? "hi" : "lo"}]] east_min east_max
     set west_half [expr {$lo_west < $hi_west ? "lo" : "hi"}]
     set east_half [expr {$lo_west < $hi_west ? "hi" : "lo"}]
-    check {[dict get $sram_edge $index $west_half] eq "east" && [dict get $sram_edge $index $east_half] eq "west"} \
-      "macros: slot $index SRAMs do not face each other (west u_$west_half pins [dict get $sram_edge $index $west_half], east u_$east_half pins [dict get $sram_edge $index $east_half])"
+    set west_face east
+    set east_face west
+    if {[dict exists $target sram_outward $index]} {
+      set turned [dict get $target sram_outward $index]
+      if {$turned eq $west_half} {
+        set west_face west
+      } elseif {$turned eq $east_half} {
+        set east_face east
+      }
+    }
+    check {[dict get $sram_edge $index $west_half] eq $west_face && [dict get $sram_edge $index $east_half] eq $east_face} \
+      "macros: slot $index SRAMs face the wrong way (west u_$west_half pins [dict get $sram_edge $index $west_half], east u_$east_half pins [dict get $sram_edge $index $east_half]; the plan has $west_face and $east_face)"
     if {[dict exists $tile_span $index]} {
       lassign [dict get $tile_span $index] tile_min tile_max
       set middle [expr {($west_max + $east_min) / 2}]

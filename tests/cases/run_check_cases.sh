@@ -64,8 +64,11 @@ edit floorplan_wide_channel srr_top
 expect_failure floorplan_wide_channel "um between u_tile6 and u_tile7, outside 0..10.0 um" \
   $top CHECK_DESIGN=$out/designs/cases/floorplan_wide_channel.odb
 edit floorplan_sram_turned srr_top
-expect_failure floorplan_sram_turned "macros: slot 2 SRAMs do not face each other" \
+expect_failure floorplan_sram_turned "macros: slot 2 SRAMs face the wrong way" \
   $top CHECK_DESIGN=$out/designs/cases/floorplan_sram_turned.odb
+edit floorplan_sram_outward_back srr_top
+expect_failure floorplan_sram_outward_back "macros: slot 3 SRAMs face the wrong way" \
+  $top CHECK_DESIGN=$out/designs/cases/floorplan_sram_outward_back.odb
 edit floorplan_cell_in_halo srr_top
 expect_failure floorplan_cell_in_halo "lies within the halo of u_tile4" \
   $top CHECK_DESIGN=$out/designs/cases/floorplan_cell_in_halo.odb
