@@ -37,6 +37,9 @@ top-14a routed        n/a      n/a      n/a       226-525  0     n/a        top_
 top-14i routed        n/a      n/a      n/a       83-282   0     n/a        top_closure.rst
 tile-09 sign-off      +137.9   0        +10.1     0        0     2111       top_signoff.rst
 top-14  sign-off      +31.2    0        +9.0      89       0     8723       top_signoff.rst
+top-15a routed        n/a      n/a      n/a       77-96    n/a   n/a        top_closure.rst
+top-15c routed        n/a      n/a      n/a       29-90    n/a   n/a        top_closure.rst
+top-15  sign-off      +40.0    0        +5.6      29       0     n/a        top_closure.rst
 ======= ============= ======== ======== ========= ======== ===== ========== ==================
 
 The tile's hold at placement is the ideal-clock figure on a scan input, before hold repair.
@@ -60,3 +63,8 @@ Trials top-14a to top-14j (each to detailed route, most at several placement see
 congestion left after release 2.0; their overflow is given over seeds 1 to 4, and top-14i is the
 flow that is kept. Runs tile-09 and top-14 are one ``make signoff`` from a clean
 checkout of commit 0aca067 (release 3.0).
+
+Trials top-15a to top-15j (most at several placement seeds, each stopped after the incremental
+global route) follow the congestion left after release 3.0; top-15c is the floorplan that is
+kept. Run top-15 is sign-off's slack and electrical checks alone on the layout that ``make all``
+built from commit 9ff3219 (the top-15c floorplan at seed 1, routed in detail with no violation).

@@ -246,6 +246,33 @@ and repairs setup to 20 ps in the eco stage (top closure record, trial top-13k).
 stage's rounds for a flow-only limit can cost sign-off's setup is open; OpenROAD's extraction at
 the patch and final stages, the fourth proposal, was not tried on a layout.
 
+On the top-15 layout
+--------------------
+
+The same comparison ran on the layout of commit 9ff3219 (the turned SRAMs and 24 slot rows),
+against run top-15's timing facts (sign-off's slack check alone, func at SS and FF), with
+``CORRELATION_SIGNOFF`` naming that run's folder. Differences are the flow's slack minus
+sign-off's, in ps.
+
+========================================== ========== ================ ============== ==========
+Timing of the top-15 layout                Worst (ps) Mean, deviation  Range          All ends
+                                                      (worst 100)      (worst 100)    (mean)
+========================================== ========== ================ ============== ==========
+sign-off, SS setup                         +40.0
+flow extraction, SS setup                  +27.1      -10.2, 11.0      -21.1 to +10.5 -8.4
+sign-off's parasitics, SS setup            +40.2      -2.9, 2.6        -6.6 to +0.3   -5.1
+sign-off, FF hold                          +5.6
+flow extraction, FF hold                   +4.9       -0.8, 0.5        -1.5 to +0.9   -2.7
+sign-off's parasitics, FF hold             +5.8       +0.1, 0.1        -0.3 to +0.2   -3.4
+========================================== ========== ================ ============== ==========
+
+The flow's own extraction reads setup 12.9 ps worse than sign-off at the worst end, and its worst
+end is another register (``u_neighbour.n1_up[14]``, where sign-off's is port 1's
+``r1_up_y[11]``); on sign-off's parasitics the flow's timer is within 0.2 ps of sign-off's worst
+setup and hold. The residual is the flow's extraction, as on the top-11 layout, and it leans to
+the safe side at setup on this layout; hold agrees within 1.5 ps over the worst 100. No extraction
+setting is changed.
+
 Not done
 --------
 

@@ -274,3 +274,69 @@ the ingress's centre, and the rest in the slot rows under the inner SRAMs of slo
 under slot 6. Global route still overflows, by less than half of release 2.0's figure, so the rule
 to route in detail only without overflow is still not met. The routed top holds 7,409 hold buffers
 (release 2.0: 7,705), 3,944 of them on the tiles' dispatch outputs and 2,694 on the input ports.
+
+Congestion after release 3.0
+----------------------------
+
+On the release 3.0 layout (run top-14) most of the overflow stood in the slot rows under the
+inner SRAM of slots 3 and 4. Those two pairs stand at their tiles' outer ends, so that no SRAM
+stands in the ingress, and each slot's 128 read-data wires run from the gap between the two SRAMs
+to the tile's input pins, which spread over the whole tile. Under slot 3's east SRAM about 100
+such wires, and some 25 of the distribution's wires into the slot, shared the 16 slot rows
+(4.3 um) with the slot's own cells: an SRAM closes M1 to M4 over its outline, so under it the
+slot rows are the only way on M2 and M4. The gcell edges there held 16 to 26 tracks and were
+asked for 2 or 3 more.
+
+Two changes act on that cause. The inner SRAM of slots 3 and 4 is turned to face the ingress
+(slot 3's ``u_hi`` in MY, slot 4's ``u_lo`` in R0): its 64 read-data wires then run straight along
+its tile, and only the part of the other SRAM's data that lies beyond it passes under it. The
+pairs move to 60 um off their tiles' centres (42 before) and the ingress keeps 10.8 um clear beside
+the turned SRAM's pins, so the ingress keeps its width. And the slot rows grow from 16 to 24,
+taken from the 80 rows over the SRAMs, in the same outline.
+
+Trials top-15a to top-15j ran from the synthesized netlist of commit b101b07 with the tile of
+release 3.0, each at one or more placement seeds, up to the first global route and the
+incremental one after hold repair, and were stopped there; the figures are those two overflows in
+tracks against the capacity left by the 0.25 adjustment. The release 3.0 flow at seeds 1 and 2 was
+run again for the comparison (89/84 and 139/150); its seeds 3 and 4 are top-14i's (83/75 and
+140/125). Global route of the CTS database of seed 1 with 50 or 150 rounds of rip-up in place of
+the default end gave the same overflow, so the router's effort does not move it.
+
+========= ============================================================ ===============================
+Trial     Change from release 3.0                                      Overflow, seeds 1 / 2 / 3 / 4
+========= ============================================================ ===============================
+top-15a   24 slot rows, 72 rows over the SRAMs                         96/89, 84/73, 77/68, -
+top-15b   inner SRAMs of slots 3 and 4 turned, pairs 60 um off centre  122/105, 88/84, -, -
+top-15c   top-15a and top-15b together                                 29/25, 43/35, 90/78, 77/61
+                                                                       (seed 5: 85/81)
+top-15d   top-15c with two sites of padding in the ingress             -, -, 126/114, 112/103
+top-15e   top-15c with placement aiming at 90% of routing capacity     -, -, 144/143, 120/113
+top-15f   top-15c with 20 slot rows and 76 over                        98/92, 78/69, 108/89, 112/99
+top-15g   top-15c with 28 slot rows and 68 over                        62/62, 119/100, 136/129, 102/94
+top-15h   each slot's tile data registers in the slot rows over their  145/124, 440/431, 364/305,
+          tile pins, by eighths of the tile                            152/122
+top-15i   turned SRAMs with the pairs 52.8 um off centre, 16 slot rows 54/69, 274/303, 107/115,
+                                                                       149/196
+top-15j   placement aiming at 90% of routing capacity (80% at seed 1)  109/86, 165/155, 107/94,
+                                                                       104/90 (80%: 117/116)
+========= ============================================================ ===============================
+
+Top-15h, which moves each register next to the tile pin that it drives, only moved the long wire
+to the SRAM's side of the register: the data still passed under the inner SRAM, now with the
+memory test's compare logic in the gap as a second load. Padding the ingress and a lower target
+for the placer's routability swelling spread cells that the routes did not need spread. With fewer
+slot rows the channels under the centred pairs crowded again; with more, the queue buses over the
+SRAMs did.
+
+The flow keeps top-15c at seed 1 (commit 9ff3219). Its first global route ends with 29 tracks
+over on 29 edges and the incremental one with 25 on 25 edges, each edge one track over: 16 of
+the 25 lie over the SRAMs of slots 1 to 6 at the SRAMs' height, where M6 is the only layer that
+runs east and west and an edge holds 6 tracks; 2 in the slot rows under slot 4's turned SRAM;
+7 in the ingress, 4 of them at the columns of the band's M5 straps, whose rail vias each close one
+M4 track. Detailed routing ended with no violation. Global route still overflows, so the rule to route in detail only without
+overflow is still not met.
+
+Sign-off's slack and electrical checks alone (run top-15, on the layout that ``make all`` built
+from commit 9ff3219) passed: func setup +40.0 ps at SS (``rast1_data[108]`` into
+``g_port[1].u_port.r1_up_y[11]``), func hold +5.6 ps at FF (``rast2_data[102]`` into
+``g_port[2].u_port.r1_left_x[6]``), shift setup +2.65 ns, 13 of 13 electrical items.
