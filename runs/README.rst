@@ -40,6 +40,8 @@ top-14  sign-off      +31.2    0        +9.0      89       0     8723       top_
 top-15a routed        n/a      n/a      n/a       77-96    n/a   n/a        top_closure.rst
 top-15c routed        n/a      n/a      n/a       29-90    n/a   n/a        top_closure.rst
 top-15  sign-off      +40.0    0        +5.6      29       0     n/a        top_closure.rst
+tile-10 sign-off      +137.9   0        +10.1     0        0     2111       top_signoff.rst
+top-16  sign-off      +40.0    0        +5.6      29       0     8757       top_signoff.rst
 ======= ============= ======== ======== ========= ======== ===== ========== ==================
 
 The tile's hold at placement is the ideal-clock figure on a scan input, before hold repair.
@@ -67,4 +69,5 @@ checkout of commit 0aca067 (release 3.0).
 Trials top-15a to top-15j (most at several placement seeds, each stopped after the incremental
 global route) follow the congestion left after release 3.0; top-15c is the floorplan that is
 kept. Run top-15 is sign-off's slack and electrical checks alone on the layout that ``make all``
-built from commit 9ff3219 (the top-15c floorplan at seed 1, routed in detail with no violation).
+built from commit 9ff3219 (the top-15c floorplan at seed 1, routed in detail with no violation). Runs tile-10 and top-16 are one ``make signoff`` from a clean checkout of
+commit 9ff3219 (release 4.0).

@@ -6,6 +6,77 @@ top-09 judged that layout with the slew patch (run top-08), built by ``make sign
 clone; run top-11 judged the same layout again with the queue SRAMs counted at the
 specification's 2 mW. Run top-10 is a power and IR run alone between them.
 
+Runs tile-10 and top-16: ``make signoff`` in one go (release 4.0)
+-------------------------------------------------------------------
+
+A fresh clone of commit 9ff3219 with an empty ``build/`` ran ``make signoff RECORD=srr_top`` to its
+end, exit status 0, on 8 cores, in 1 h 52 min: both levels from RTL to GDS, the sign-off command at
+each, then the project's own checks at both levels and flat timing in both modes. The top's
+floorplan is that of trial top-15c (top closure record, section Congestion after release 3.0):
+24 slot rows, and the inner SRAMs of slots 3 and 4 turned to face the ingress. Global route ended
+with 29 overflowed tracks on 29 edges (25 after the incremental route), detailed route with 0
+violations. The top's final DEF equals the one that run top-15 judged (MD5
+f920013da2af290e9b56a16333bde7f7). The tile's layout is release 2.0's, and run tile-10's record
+check matched all 17 figures of tile-09.
+
+The clone stood where sign-off finds no copy of the locked limits beside it, so its lock check at
+both levels was not applicable and did not run; ``signoff lock`` in the working tree of the same
+commit passed (0 of 2 locked files missing or changed).
+
+Lines from the run's output::
+
+    SIGNOFF PASS srr_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS srr_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    PASS  slack        45 of 45 items passed
+    PASS  drc          3 of 3 items passed
+    ir drop/VDD 0.924 % (at most 1.8), 6.47 mV at sram_clock_3 (398.52, 73.44)
+    ir drop/VSS 1.0306 % (at most 1.8), 7.21 mV at sram_clock_0 (63.882, 73.71)
+    clocks port_skew/func/SS/clk 0.014703 ns (at most 0.0444)
+    floorplan check srr_top routed: PASS (0 failed of 7860)
+    SLVT share srr_top: PASS (8.6% SLVT, limit 35%)
+    scan flush srr_top: PASS (0 of 40 chains failed)
+    MBIST runs srr_top: PASS
+    flat timing srr_top: PASS
+
+========== ====== ============ ===================================================
+Mode       Corner Slack (ps)   Note
+========== ====== ============ ===================================================
+func       SS     setup +40.0  ``rast1_data[108]`` to ``g_port[1].u_port.r1_up_y[11]``
+func       SS     hold +22.8   ``u_slot7.u_ram.expect_data`` to ``u_slot7.local_data``
+                               (scan input)
+func       FF     hold +5.6    ``rast2_data[102]`` to ``g_port[2].u_port.r1_left_x[6]``
+shift      SS     setup +2655  ``u_tap.tdo`` to ``tap_tdo``
+shift      FF     hold +5.6    as func
+========== ====== ============ ===================================================
+
+Flat timing of the whole hierarchy: func setup at SS +40.2 ps and hold at FF +5.8 ps overall,
+hold +14.8 ps into a tile (``disp3_credit[1]``) and setup +72.6 ps out of one at SS; the same
+hold figures in shift mode.
+
+================================ ================= =================
+Figure                           top-14            top-16
+================================ ================= =================
+func setup at SS                 +31.2 ps          +40.0 ps
+func hold at FF                  +9.0 ps           +5.6 ps
+shift hold at FF                 +9.0 ps           +5.6 ps
+mean clock arrival SS / FF       495.9 / 301.2 ps  480.9 / 300.7 ps
+clock skew (sign-off)            41.6 ps           25.9 ps
+port skew at SS, func            16.8 ps           14.7 ps
+placed cells                     66,963            66,959
+own cell area                    8,723 um2         8,757 um2
+wire length                      686,950 um        701,085 um
+power at peak workload           65.9 mW           66.2 mW
+IR VDD / VSS                     0.95% / 1.00%     0.92% / 1.03%
+SLVT share                       9.5%              8.6%
+global route overflow            89 / 84 tracks    29 / 25 tracks
+================================ ================= =================
+
+The routed top of run top-16 holds 7,331 cells that hold repair named (counted by name in the
+final netlist); release 3.0's 7,409 came from the hold class script, which was not run again on
+this layout. Setup margin rose by 9 ps and sign-off's clock skew fell from 41.6 to 25.9 ps with
+the new floorplan; which part of the change moved the skew was not traced. Hold at FF fell to
++5.6 ps, on an input port's way into its first register.
+
 Runs tile-09 and top-14: ``make signoff`` in one go (release 3.0)
 -------------------------------------------------------------------
 

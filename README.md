@@ -14,9 +14,9 @@ memory BIST.
 
 ![srr_top routed](doc/images/srr_top.png)
 
-The routed top of run top-14 (release 3.0), 1037.8 um wide and 96.0 um high: eight tiles along the
-south, each queue slot's SRAM pair above its tile (slots 3 and 4 at their tiles' outer ends), the
-ingress and control at the centre between them.
+The routed top of run top-16 (release 4.0), 1037.8 um wide and 96.0 um high: eight tiles along the
+south, each queue slot's SRAM pair above its tile (slots 3 and 4 at their tiles' outer ends, their
+inner SRAMs facing the ingress), the ingress and control at the centre between them.
 
 ![srr_tile routed](doc/images/srr_tile.png)
 
@@ -25,40 +25,40 @@ The routed tile of run tile-05, 125.6 x 31.6 um. Both pictures are drawn from th
 
 ## Targets and results
 
-Release 3.0 is commit 0aca067: a fresh clone of it with an empty `build/` ran `make signoff` to its
-end in one go in 1 h 58 min (runs tile-09 and top-14, runs/top_signoff.rst), SIGNOFF PASS at both
-levels and every own check of that commit passing, flat timing in both modes included. Later commits change only a test case of the flow and the records. Figures come from those
+Release 4.0 is commit 9ff3219: a fresh clone of it with an empty `build/` ran `make signoff` to its
+end in one go in 1 h 52 min (runs tile-10 and top-16, runs/top_signoff.rst), SIGNOFF PASS at both
+levels and every own check of that commit passing, flat timing in both modes included. Later commits change only the records and this file. Figures come from those
 runs unless another run is named (records in `runs/`). Timing is the sign-off command's on
 extracted parasitics, func mode, SS for setup and FF for hold, with 5% derates and 27 ps of setup
-uncertainty. Release 2.0 (commit dcb3c72, runs tile-08 and top-13) and release 1.0 (commit c0d6661, runs tile-07 and top-12) are recorded beside it. The tile's layout is the same in releases 2.0 and 3.0.
+uncertainty. Release 3.0 (commit 0aca067, runs tile-09 and top-14), release 2.0 (commit dcb3c72, runs tile-08 and top-13) and release 1.0 (commit c0d6661, runs tile-07 and top-12) are recorded beside it. The tile's layout is the same in releases 2.0, 3.0 and 4.0.
 
 | Target | Specification | Tile | Top | Run |
 |---|---|---|---|---|
-| Core clock | 888 ps, setup at SS, hold at SS and FF | setup +137.9 ps, hold +10.1 ps | setup +31.2 ps, hold +9.0 ps | tile-09, top-14 |
-| Shift mode | 10 ns on every clock | setup +1.88 ns, hold +10.1 ps | setup +2.68 ns, hold +9.0 ps | tile-09, top-14 |
+| Core clock | 888 ps, setup at SS, hold at SS and FF | setup +137.9 ps, hold +10.1 ps | setup +40.0 ps, hold +5.6 ps | tile-10, top-16 |
+| Shift mode | 10 ns on every clock | setup +1.88 ns, hold +10.1 ps | setup +2.65 ns, hold +5.6 ps | tile-10, top-16 |
 | Fragments a cycle, peak workload | at least 64 | 8 a tile | 64.0 | top bench `workload` |
 | Footprints a cycle, no splits | at least 1.0 | 1.0 | | tile bench `nosplit` |
 | Accept to first quad | at most 12 cycles | 6 | | tile bench `latency` |
-| Tile outline | 4:1 at 58%, die at most 3,970 um2 | 3.99:1 at 58.5%, 3,967.8 um2 | | tile-09 |
-| Channels between tiles | at most 10 um | | 4.3 um | top-14, own check |
-| SLVT share | at most 35% a level | 0.2% | 9.5% | top-14, own check |
-| Static IR drop | tile 0.6%, top 1.8% | 0.159%; 0.180% at its worst placement | 0.95% VDD, 1.00% VSS at 65.9 mW (SRAMs at 2 mW) | tile-09, top-14, `make tile-placement-ir` |
-| Slew, capacitance | Liberty's limits | met | met (worst 125 ps of 320 at SS) | tile-09, top-14 |
-| Size | planned 16,000 / 78,000 cells (twice the first synthesis) | 8,116 synthesized | 38,903 of its own synthesized, 66,963 placed | tile-09, top-14 |
-| DRC, LVS | no error beyond a stock block's | clean | clean (SRAMs as black boxes) | tile-09, top-14 |
-| Coverage, mutants | 90% lines and branches; 85% / 70% mutants | 96.2% / 97.8%; 29 of 30, 20 of 20 | 98.3% / 98.0%; 28 of 30, 20 of 20 | tile-09, top-14 |
-| Scan | 4 chains a tile, 40 at the top, flushed | 4 flushed | 40 flushed | own check, top-14 |
-| MBIST | passes, and fails on a stuck bit | | through the TAP on the final netlist: 121 tck, 1,362 clk cycles to done; stuck bit read back | own check, top-13 and top-14; runs/mbist.rst |
-| Flat timing across the tile boundary | met at SS and FF | | met in func and shift: whole hierarchy setup +30.7 ps at SS, hold +9.0 ps at FF in both modes, into a tile +17.6 ps | own check, top-14 (runs/flat_timing.rst) |
-| Global route | no overflow before detailed routing | 0 | 89 tracks, 84 after the incremental route (release 2.0: 226, release 1.0: 499) | top-14 |
-| Sign-off verdict | SIGNOFF PASS at every level | SIGNOFF PASS | SIGNOFF PASS | tile-09, top-14 |
+| Tile outline | 4:1 at 58%, die at most 3,970 um2 | 3.99:1 at 58.5%, 3,967.8 um2 | | tile-10 |
+| Channels between tiles | at most 10 um | | 4.3 um | top-16, own check |
+| SLVT share | at most 35% a level | 0.2% | 8.6% | top-16, own check |
+| Static IR drop | tile 0.6%, top 1.8% | 0.159%; 0.180% at its worst placement | 0.92% VDD, 1.03% VSS at 66.2 mW (SRAMs at 2 mW) | tile-10, top-16; tile placements on top-14's feeds, `make tile-placement-ir` |
+| Slew, capacitance | Liberty's limits | met | met | tile-10, top-16 |
+| Size | planned 16,000 / 78,000 cells (twice the first synthesis) | 8,116 synthesized | 38,903 of its own synthesized, 66,959 placed | tile-10, top-16 |
+| DRC, LVS | no error beyond a stock block's | clean | clean (SRAMs as black boxes) | tile-10, top-16 |
+| Coverage, mutants | 90% lines and branches; 85% / 70% mutants | 96.2% / 97.8%; 29 of 30, 20 of 20 | 98.3% / 98.0%; 28 of 30, 20 of 20 | tile-10, top-16 |
+| Scan | 4 chains a tile, 40 at the top, flushed | 4 flushed | 40 flushed | own check, top-16 |
+| MBIST | passes, and fails on a stuck bit | | through the TAP on the final netlist: 121 tck, 1,362 clk cycles to done; stuck bit read back | own check, top-13, top-14 and top-16; runs/mbist.rst |
+| Flat timing across the tile boundary | met at SS and FF | | met in func and shift: whole hierarchy setup +40.2 ps at SS, hold +5.8 ps at FF in both modes, hold into a tile +14.8 ps | own check, top-16 (runs/top_signoff.rst) |
+| Global route | no overflow before detailed routing | 0 | 29 tracks, 25 after the incremental route (release 3.0: 89, release 2.0: 226, release 1.0: 499) | top-16 |
+| Sign-off verdict | SIGNOFF PASS at every level | SIGNOFF PASS | SIGNOFF PASS | tile-10, top-16 |
 
 ## Status
 
 RTL freeze is declared at commit d4a316f (specification, RTL freeze); no RTL changed since.
 
-Both levels are signed off in one `make signoff` from a clean checkout (release 3.0, commit
-0aca067). After release 1.0 the top's remaining congestion was traced to three causes
+Both levels are signed off in one `make signoff` from a clean checkout (release 4.0, commit
+9ff3219). After release 1.0 the top's remaining congestion was traced to three causes
 (runs/top_closure.rst): the rasterizer pins' buffers stood beyond the ends of the port strip, the
 neighbour unit's compare chains, which the ingress's classing did not reach, spread over slot 3's
 and 4's SRAM pairs, and each queue's D1 registers spread over the whole ingress by bit, so that
@@ -85,24 +85,40 @@ cases of the own checks expect the checks' own messages (`make checks-cases`: 19
 release 2.0 layout), and the tile's outline is frozen in its settings (125.604 x 31.590 um), so
 that it no longer follows the netlist's area.
 
+Release 4.0 changes the top's floorplan alone. Most of release 3.0's overflow stood in the slot
+rows under the inner SRAM of slots 3 and 4, whose pairs stand at their tiles' outer ends: about 100
+read-data wires a slot ran from the pair's gap under that SRAM to the tile's pins. That SRAM now
+faces the ingress and sends its data straight along its tile, the pairs stand 60 um off their
+tiles' centres, and the slot rows grew from 16 to 24 (72 rows over the SRAMs, same outline;
+runs/top_closure.rst, trials top-15a to top-15j over up to five placement seeds). Global-route
+overflow fell from 89 to 29 tracks (25 after the incremental route), setup at SS rose from +31.2 to
++40.0 ps and sign-off's clock skew fell from 41.6 to 25.9 ps; hold at FF fell from +9.0 to +5.6 ps.
+The floorplan check takes the turned SRAMs from its targets, and a new bad case (slot 3's SRAM
+turned back) fails it.
+
 Open:
 
-- Global route of the top still ends with 89 overflowed tracks (84 after the incremental route),
-  one on each edge: 32 in the slot rows under slot 3's east SRAM, 29 in the ingress's centre and
-  the rest in the slot rows under the inner SRAMs of slots 2, 4 and 5 and under slot 6. Detailed
-  routing starts with them and ends with no violation. The same flow at four placement seeds
-  gave 83 to 282 tracks (runs/top_closure.rst).
-- Sign-off reads 41.6 ps of clock skew on the top in run top-14 (31.2 ps in top-13), above the
-  tree's 20 ps target; port skew is 16.8 ps at SS in func, within its limit of 44.4 ps.
-- Hold buffers: 7,409 in the routed top, 3,944 on the tile dispatch outputs and 2,694 on the input
+- The integration notes (clock tables, port paths, power, IR) and the power document still give
+  run top-14's figures; they were not taken again on the release 4.0 layout.
+- Global route of the top still ends with 29 overflowed tracks (25 after the incremental route),
+  one on each edge: 16 over the SRAMs of slots 1 to 6, where M6 alone runs east and west, 2 in the
+  slot rows under slot 4's turned SRAM and 7 in the ingress, 4 of them at M5 strap columns.
+  Detailed routing starts with them and ends with no violation. The same floorplan at five
+  placement seeds gave 29 to 90 tracks (runs/top_closure.rst).
+- Sign-off reads 25.9 ps of clock skew on the top in run top-16 (41.6 ps in top-14), above the
+  tree's 20 ps target; port skew is 14.7 ps at SS in func, within its limit of 44.4 ps.
+- Hold buffers: the routed top of run top-16 holds 7,331 cells that hold repair named (counted by
+  name; their classes were not taken again). In run top-14: 7,409 in the routed top, 3,944 on the tile dispatch outputs and 2,694 on the input
   ports, where the port budgets hold data from the mean clock arrival with 0 ps and the 5% derates
   on the uncommon clock paths take more than the launch's clock-to-output (runs/top_closure.rst).
 - Flat timing picks the register that the port budgets count from by the router's own clock
   arrivals, among the top's registers as sign-off does. Where several lie within a fraction of a
   picosecond of the mean its pick can differ from sign-off's: in run top-13 func setup at SS read
-  +31.8 ps where sign-off read +37.2 ps; in run top-14 they read +30.7 and +31.2 ps. Hold agrees with sign-off's.
-- The flow's timer against sign-off's (runs/timing_correlation.rst): within -18.5 to +12.8 ps on
-  the 100 worst setup ends on the top-11 layout. Three proposed settings were built into the flow
+  +31.8 ps where sign-off read +37.2 ps; in run top-14 they read +30.7 and +31.2 ps, in run top-16 +40.2 and +40.0 ps. Hold agrees with sign-off's within 0.2 ps.
+- The flow's timer against sign-off's (runs/timing_correlation.rst): on the top-15 layout (the
+  release 4.0 layout) the flow's extraction reads the 100 worst setup ends 10.2 ps worse on average
+  (-21.1 to +10.5 ps), hold within 1.5 ps, and on sign-off's parasitics within 0.2 ps at the worst
+  ends; on the top-11 layout it was within -18.5 to +12.8 ps. Three proposed settings were built into the flow
   on the top-12 layout and none brought the timers together, so none is applied; the eco stage's
   rounds for the flow's own fanout limit cost sign-off's setup there, and OpenROAD's extraction at
   the last stages was not tried.
