@@ -545,7 +545,7 @@ land on these points, with these rails, for the IR figures below to hold.
        supply pins
    * - M5
      - North-south
-     - 0.12 um straps at a pitch of 5.4 um in the band, and at 1.536 um over
+     - 0.12 um straps at a pitch of 10.8 um in the band, and at 1.536 um over
        each SRAM to its M4 supply stripes
    * - M1, M2
      - Along rows

@@ -1111,7 +1111,15 @@ band, from the SRAMs' lower edge up, so that the slot rows under it carry the
 read data of slots 3 and 4 along their tiles. The D1 registers of the four
 western queues stand in a column 12 um wide at its west edge, those of the
 eastern queues at its east edge. The rasterizer ports' first registers and
-their pins' buffers stand in a strip 8.1 um high under the pins.
+their pins' buffers stand in a strip 8.1 um high under the pins, and beside
+that strip the ingress reaches the north edge.
+
+The D2 registers of the far queues (0, 1, 2, 5, 6 and 7) stand in boxes 16 um
+wide, 60% of the way from the die's centre to their slot, in the rows over the
+SRAMs. Over a pair only M6 runs east and west, and with the boxes over the
+band's whole height half of each queue bus ran at the SRAMs' height and
+overflowed there. A box that would fall on an SRAM pair moves to the pair's
+side towards its own slot.
 
 The rasterizer ports sit at the centre of the north edge, with the APB, TAP,
 clock, reset and test pins beside them. The scan ports of tile i's chains sit
@@ -1143,8 +1151,8 @@ routed die of run top-08 holds 21 columns (x = 25 to 1,025 um) and two rows
      - Cell rails, in the tile and in the band
    * - M5
      - North-south
-     - Straps in the tile and the band. Over each SRAM they join the SRAM's M4
-       supply stripes.
+     - Straps in the tile (5.4 um pitch) and the band (10.8 um). Over each SRAM
+       they join the SRAM's M4 supply stripes.
    * - M6
      - East-west
      - Straps in the tile and the band. The tile's M6 straps are its supply
@@ -1160,6 +1168,11 @@ routed die of run top-08 holds 21 columns (x = 25 to 1,025 um) and two rows
      - Top mesh under the bumps. Each bump column carries a VDD and a VSS
        strap under its pads, so every bump has a strap of its own rail under
        it.
+
+The band's M5 straps stand twice the tile's pitch apart. Each joins every rail
+of its net through a via whose M4 pad closes one M4 track, and at 5.4 um the
+last overflow of the top's global routing stood on those columns in the
+ingress alone (runs/, top closure record).
 
 The static IR-drop limit is 3% per rail at 1.25 times the peak-workload
 power. Drop scales with current, so the limit at the simulated peak power is

@@ -227,7 +227,7 @@ report_stage 9_cts
 # shift mode in place of the layout constraints
 read_sdc -mode shift $shift_sdc
 estimate_parasitics -placement
-pad_removal $hold_margin $removal_cell $removal_rounds {estimate_parasitics -placement}
+pad_removal $removal_margin $removal_cell $removal_rounds {estimate_parasitics -placement}
 report_stage 9_cts.shift
 set_dont_use $dont_use_cells
 detailed_placement -max_displacement $max_displacement

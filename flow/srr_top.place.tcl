@@ -11,6 +11,7 @@ set_max_fanout $max_fanout [current_design]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set band_bottom 0
+set sram_top 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set box [$inst getBBox]
@@ -19,6 +20,7 @@ foreach inst [$block getInsts] {
   }
   if {[[$inst getMaster] getName] eq $sram_cell && [regexp {^u_slot(\d+)\.} $name -> queue]} {
     dict lappend slot_edges $queue [$box xMin] [$box xMax]
+    set sram_top [expr {max($sram_top, [$box yMax])}]
   }
   if {[regexp {^g_distribution\\?\[(\d+)\\?\]\.u_distribution\.(out_|u_d2_gate)} $name -> queue]} {
     dict lappend bus_registers $queue $inst
@@ -32,16 +34,19 @@ dict for {queue members} $bus_registers {
   if {abs($slot - $ingress) < $bus_register_reach * $dbu} continue
   set x [expr {$ingress + $bus_register_place * ($slot - $ingress)}]
   set half [expr {$bus_register_width * $dbu / 2}]
-  # a guide box over an SRAM pair would crowd that slot's gap: it moves to the nearer side
+  # a guide box over an SRAM pair would crowd that slot's gap: it moves to the pair's side
+  # towards its own slot, since on the ingress's side it would stand among the D1 registers
   dict for {other pair} $slot_edges {
     set west [expr {[tcl::mathfunc::min {*}$pair] - $bus_register_clearance * $dbu - $half}]
     set east [expr {[tcl::mathfunc::max {*}$pair] + $bus_register_clearance * $dbu + $half}]
     if {$x > $west && $x < $east} {
-      set x [expr {$x - $west < $east - $x ? $west : $east}]
+      set x [expr {$slot < $ingress ? $west : $east}]
     }
   }
+  # The box takes the rows over the SRAMs alone. Spread over the band's whole height, half of
+  # each bus ran at the SRAMs' height, where M6 is the only east-west layer over a pair.
   set region [odb::dbRegion_create $block "queue${queue}_d2"]
-  odb::dbBox_create $region [expr {round($x - $half)}] $band_bottom [expr {round($x + $half)}] $band_top
+  odb::dbBox_create $region [expr {round($x - $half)}] $sram_top [expr {round($x + $half)}] $band_top
   set group [odb::dbGroup_create $region "queue${queue}_d2"]
   foreach inst $members {
     $group addInst $inst
@@ -283,6 +288,11 @@ if {[llength $ports]} {
   }
   puts [format "place: %d first registers of %d ports under their pins in x %.1f to %.1f um" $members \
     [llength $ports] [expr {double($west) / $dbu}] [expr {double($east) / $dbu}]]
+
+  # the ingress also takes the rows beside the strip
+  set ingress_region [$block findRegion ingress]
+  odb::dbBox_create $ingress_region [expr {$ingress_west + $margin}] $strip_bottom $west $band_top
+  odb::dbBox_create $ingress_region $east $strip_bottom [expr {$ingress_east - $margin}] $band_top
 }
 
 # A buffer on every port that switches, so each port sees one known cell. The dispatch port

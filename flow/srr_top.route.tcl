@@ -36,7 +36,7 @@ report_stage 10_route.repaired
 # shift mode in place of the layout constraints
 read_sdc -mode shift $shift_sdc
 estimate_parasitics -global_routing
-pad_removal $hold_margin $removal_cell $removal_rounds {estimate_parasitics -global_routing}
+pad_removal $removal_margin $removal_cell $removal_rounds {estimate_parasitics -global_routing}
 report_stage 10_route.shift
 set_dont_use $dont_use_cells
 detailed_placement -max_displacement $max_displacement

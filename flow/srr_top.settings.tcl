@@ -73,13 +73,16 @@ set pins_centre_east {
 }
 
 # power grid
-# Rails and the M5 and M6 straps repeat the tile's own pattern in the band. M7 straps cross the
+# Rails and the M6 straps repeat the tile's own pattern in the band. M7 straps cross the
 # whole core and drop onto the tiles' M6 pins, M5 straps over each SRAM reach its M4 stripes, and
 # M8 and M9 meshes carry the supply from the bumps.
 set supply_connections {VDD {^VDD$} power VSS {^VSS$} ground}
 set rail_width 0.018
 set rail_pitch 0.54
-set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+# The band's M5 straps stand twice the tile's pitch apart. Each joins every rail of its net with a
+# via whose M4 pad closes one M4 track, so the ingress's last global-route overflow stood on the
+# strap columns alone (trials top-17l and top-17m).
+set strap_m5 {width 0.12 spacing 0.072 pitch 10.8 offset 0.3}
 set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set strap_m5_sram {width 0.12 spacing 0.264 pitch 1.536 offset 0.3}
 set strap_m7 {width 0.544 spacing 4.856 pitch 10.8 offset 1.35}
@@ -131,9 +134,9 @@ set long_net_length 60.0
 set long_net_layers M4-M7
 
 # The D2 register of each far queue stands 60% of the way from the ingress at the die's centre
-# to its slot, which leaves D1 free to settle between the arbiter and D2. Queues whose slot lies
-# within 150 um of the ingress, and every D1, are left to the placer, because guide boxes in the
-# ingress close its rows to the other cells.
+# to its slot, in the rows over the SRAMs, which leaves D1 free to settle between the arbiter and
+# D2. Queues whose slot lies within 150 um of the ingress, and every D1, are left to the placer,
+# because guide boxes in the ingress close its rows to the other cells.
 set bus_register_place 0.6
 set bus_register_reach 150.0
 set bus_register_width 16.0
@@ -143,10 +146,10 @@ set bus_register_clearance 4.0
 
 # The ingress (the rasterizer ports' entry buffers, the neighbour unit, the arbiter and every
 # queue's D1) stands in the band between slot 3's and slot 4's SRAM pairs, from the SRAMs' lower
-# edge to the port strip under the north edge, so that only the queue buses cross the pairs. Its
-# cells are found by name and, for the unnamed logic, by the nearest named cell that each drives,
-# up to this many levels back. At 8 levels the neighbour unit's compare chains were left out and
-# spread over both pairs (trial top-13a).
+# edge to the port strip under the north edge and beside the strip up to that edge, so that only
+# the queue buses cross the pairs. Its cells are found by name and, for the unnamed logic, by the
+# nearest named cell that each drives, up to this many levels back. At 8 levels the neighbour
+# unit's compare chains were left out and spread over both pairs (trial top-13a).
 set ingress_patterns {{^g_port\[} {^u_neighbour\.} {^u_arbiter\.} {^g_distribution\[\d+\]\.u_distribution\.d1_}}
 set ingress_margin 3.0
 set ingress_depth 64
@@ -228,6 +231,9 @@ set hold_buffer_percent 30
 set shift_sdc constraints/srr_top_shift.sdc
 set removal_cell HB1xp67_ASAP7_75t_R
 set removal_rounds 8
+# Sign-off read 1.9 ps of removal slack from presetn at the pclk reset synchronizer at FF, where
+# the estimate at global route had it above 5 ps (run top-17), so these pins are padded to 10 ps.
+set removal_margin 10
 
 # routing
 # signals and clocks stay on M2 to M7, under the M8 and M9 supply meshes

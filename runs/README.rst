@@ -42,6 +42,11 @@ top-15c routed        n/a      n/a      n/a       29-90    n/a   n/a        top_
 top-15  sign-off      +40.0    0        +5.6      29       0     n/a        top_closure.rst
 tile-10 sign-off      +137.9   0        +10.1     0        0     2111       top_signoff.rst
 top-16  sign-off      +40.0    0        +5.6      29       0     8757       top_signoff.rst
+top-17a global route  n/a      n/a      n/a       52-111   n/a   n/a        top_closure.rst
+top-17e global route  n/a      n/a      n/a       31-78    n/a   n/a        top_closure.rst
+top-17g global route  n/a      n/a      n/a       37-44    n/a   n/a        top_closure.rst
+top-17l global route  n/a      n/a      n/a       24-34    n/a   n/a        top_closure.rst
+top-17  sign-off      +29.8    0        +1.9      32       0     n/a        top_closure.rst
 ======= ============= ======== ======== ========= ======== ===== ========== ==================
 
 The tile's hold at placement is the ideal-clock figure on a scan input, before hold repair.
@@ -71,3 +76,9 @@ global route) follow the congestion left after release 3.0; top-15c is the floor
 kept. Run top-15 is sign-off's slack and electrical checks alone on the layout that ``make all``
 built from commit 9ff3219 (the top-15c floorplan at seed 1, routed in detail with no violation). Runs tile-10 and top-16 are one ``make signoff`` from a clean checkout of
 commit 9ff3219 (release 4.0).
+
+Trials top-17a to top-17m (at up to four placement seeds, each stopped after the incremental
+global route) follow the congestion left after release 4.0;
+top-17l is the flow that is kept. Run top-17 is sign-off's slack and electrical checks alone on
+the top-17l layout at seed 1, routed in detail with no violation; its hold figure is shift mode's
+removal of ``presetn``, and func hold at FF is +8.0 ps.

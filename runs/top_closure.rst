@@ -340,3 +340,72 @@ Sign-off's slack and electrical checks alone (run top-15, on the layout that ``m
 from commit 9ff3219) passed: func setup +40.0 ps at SS (``rast1_data[108]`` into
 ``g_port[1].u_port.r1_up_y[11]``), func hold +5.6 ps at FF (``rast2_data[102]`` into
 ``g_port[2].u_port.r1_left_x[6]``), shift setup +2.65 ns, 13 of 13 electrical items.
+
+Congestion after release 4.0
+----------------------------
+
+The release 4.0 layout (top-16) ended global route with 25 tracks over, two kinds of edge. At
+the SRAMs of slots 1 to 6, counting the routed wires that cross a pair showed where the buses
+run: over slot 2's east SRAM (x = 338 um) 311 wires crossed on M6 at the SRAMs' height, against
+78 on M2, M4 and M6 in the 72 rows over the SRAMs that are there for them. 162 of the 311 were
+D1 to D2 wires of the western queues. Each D2 guide box spanned the band's whole height, so half
+of every bus landed between the pairs at the SRAMs' height and ran straight along it, where M6 is
+the only east-west layer over a pair (6 tracks an edge). The rest of the overflow stood in the
+ingress at x = 480 to 560 um. There the cells fill about 65 to 75% of the rows evenly, and some
+1,585 wires cross the ingress's centre line: about 530 of the crossbar from each port to the D1
+columns at both edges, about 400 inside the neighbour unit, and the rest. Of the overflowed
+edges in the ingress at seeds 1 to 3, 61 of 76 lay on a column of the band's M5 straps, which
+stand every 5.4 um; the others gathered at x = 502, 512 and 528 um. Each strap joins every rail
+of its net with a via whose M4 pad closes an M4 track, so those columns held 22 or 23 tracks an
+edge where the others held 24.
+
+Trials top-17a to top-17m ran like top-15a to top-15j, from the synthesized netlist of commit
+5168806 with the tile of release 4.0, up to the first global route and the incremental one, at up
+to four placement seeds. Figures are tracks over the adjusted capacity, first / incremental.
+
+========= ============================================================ =========================
+Trial     Change from release 4.0 (top-15c)                            Overflow, seeds 1 to 4
+========= ============================================================ =========================
+top-15c   none                                                         29/25, 43/35, 90/78, 77/61
+top-17a   D2 boxes in the rows over the SRAMs                          76/61, 66/62, 52/41,
+                                                                       111/103
+top-17b   17a with the long-net layer range from 150 um (60)           46/38, 90/80, 36/32, 105/97
+top-17c   long-net layer range from 150 um alone                       40/32, -, -, -
+top-17d   17a with the D1 columns 24 um wide over the SRAMs only       1843/1288, -, -, -
+top-17e   17a with a box on a pair moving towards its slot             41/30, 64/54, 31/29, 78/74
+top-17f   17e with the long-net layer range from 150 um                48/40, -, -, -
+top-17g   17e with the ingress beside the port strip                   37/33, 44/39, 41/30, -
+top-17h   17g with D1 columns 8 um wide                                54/44, -, 72/63, -
+top-17i   17g without ingress padding                                  129/111, -, -, -
+top-17j   17g with 88 rows over the SRAMs (die 100.3 um tall)          85/76, -, 40/33, -
+top-17k   17g with 80 rows over the SRAMs (die 98.2 um tall)           49/43, -, 44/39, -
+top-17l   17g with the band's M5 straps at 10.8 um                     32/21, 24/12, 24/14, 34/29
+top-17m   the band's M5 straps at 10.8 um alone                        41/21, -, -, -
+========= ============================================================ =========================
+
+Top-17a took the overflow off the SRAMs at every seed (0 to 1 track there), but the D2 box of
+queues 2 and 5 had been moved off slot 3's and slot 4's pairs to the nearer side, which is the
+ingress's edge, and with the box now only over the SRAMs those registers crowded the D1 columns'
+upper end. Moved to the pair's side towards their slot (top-17e) they stand between two slots'
+pairs. Letting the crossbar's wires onto M2 (the long-net range) and a taller die or wider
+ingress did not move the ingress's overflow: the placer spreads the ingress over whatever room it
+gets at the same density, and the wires across its centre stay at the height of their ends. The
+ingress taking the rows beside the port strip (top-17g) evened the seeds out. Halving the band's
+M5 strap columns (top-17l) halved the edges where the ingress's crossing wires lose a track, and
+with it the overflow.
+
+The flow keeps top-17l. Its incremental global route ends with 21, 12, 14 and 29 tracks over at
+seeds 1 to 4 (release 4.0: 25, 35, 78, 61), each edge one track over. At seed 1, 14 of the 20
+edges in the ingress lie on the remaining strap columns at its centre (x = 509, 520 and 531 um),
+the others at x = 463, 528 and 547 um. Detailed routing of seed 1 ended with no violation. Global route still overflows, so the rule to route in detail only
+without overflow is still not met.
+
+Sign-off's slack and electrical checks alone (run top-17, on the layout that ``make all`` built
+with the top-17l floorplan at seed 1) passed: func setup +29.8 ps at SS (``rast0_data[120]`` into
+``g_port[0].u_port.r1_up_y[11]``, the same class of path as before), func hold +8.0 ps at FF (a
+scan hop inside the neighbour unit), and 13 of 13 electrical items. The least hold was shift
+mode's removal of ``presetn`` at the pclk reset synchronizer, +1.9 ps at FF, where the estimate
+at global route had it above the 5 ps margin and padded nothing. The reset pins are now padded to
+10 ps at the tree and at global route: 18 delay cells at the tree, and the layout that ``make
+all`` builds with them ends its global routes at seed 1 with 28 and 24 tracks over, detailed
+routing with no violation.
