@@ -257,19 +257,21 @@ equivalence-placed: $(BUILD)/5_place.odb
 	@$(call equivalence,$(BUILD)/5_place.v,$(BUILD)/equivalence/5_place)
 
 # a mutant of the RTL against the RTL by k-induction, with the invariants of the proof named after it
-# (BOXES_NAME lists modules of that proof compared at their pins, MODELS_NAME those reduced to a model
-# that make model-check shows to hold)
+# or given as PROOF (BOXES_NAME lists modules of proof NAME compared at their pins, MODELS_NAME those
+# reduced to a model that make model-check shows to hold)
 MUTANT_PROOF_DEPTH ?= 8
 MUTANT_PROOF_TIMEOUT_S ?= 1800
 BOXES_srr_top_port0_empty = srr_top_distribution srr_top_slot
 MODELS_srr_top_port0_empty = srr_top_neighbour
 BOXES_srr_top_mbist_element0_drain = srr_top_port srr_top_neighbour srr_top_arbiter srr_top_distribution
 mutant_name = $(basename $(notdir $(MUTANT)))
+proof_file = $(or $(PROOF),tests/mutant_proofs/$(mutant_name).sv)
+proof_name = $(basename $(notdir $(proof_file)))
 # the script's own exit code (0 proved, 1 a counterexample, 2 undecided) is kept in the folder's exit
 mutant_proof_out = $(BUILD)/mutant_proofs/$(mutant_name)
 mutant-proof:
-	BOXES='$(BOXES_$(mutant_name))' MODELS='$(MODELS_$(mutant_name))' DEPTH=$(MUTANT_PROOF_DEPTH) TIMEOUT_S=$(MUTANT_PROOF_TIMEOUT_S) tests/mutant_proofs/run_proof.sh $(LEVEL) $(MUTANT) \
-		$(or $(PROOF),tests/mutant_proofs/$(mutant_name).sv) $(mutant_proof_out); \
+	BOXES='$(BOXES_$(proof_name))' MODELS='$(MODELS_$(proof_name))' DEPTH=$(MUTANT_PROOF_DEPTH) TIMEOUT_S=$(MUTANT_PROOF_TIMEOUT_S) tests/mutant_proofs/run_proof.sh $(LEVEL) $(MUTANT) \
+		$(proof_file) $(mutant_proof_out); \
 		status=$$?; mkdir -p $(mutant_proof_out); echo $$status > $(mutant_proof_out)/exit; exit $$status
 
 # a module's model in tests/mutant_proofs against its RTL by k-induction, with the exit code kept as above
@@ -278,8 +280,8 @@ model-check:
 	MODEL='$(MODEL)' TIMEOUT_S=$(MUTANT_PROOF_TIMEOUT_S) tests/mutant_proofs/run_model_check.sh $(MODULE) $(model_check_out); \
 		status=$$?; mkdir -p $(model_check_out); echo $$status > $(model_check_out)/exit; exit $$status
 
-# the three proofs and the model check that top 4's proof needs, then the tile's proof and the model
-# check on bad inputs, which must fail
+# the three proofs and the model check that top 4's proof needs, then each proof's miter and the
+# model check on bad inputs, which must fail
 mutant-proofs:
 	$(clean_environment) tests/mutant_proofs/run_all.sh
 

@@ -180,16 +180,45 @@ tile 0's proof on              fail at step 6, at the latch of   not run
                                the ports' assertions alone
                                (``PORTS_ONLY=1``) at step 7, on
                                ``disp_quad``
+top 4's proof on               fail at step 5, on the four       not run
+``srr_top_port_ready_full``    ``rastN_ready`` outputs and each
+                               port's ready register; with the
+                               ports' assertions alone at step
+                               5, on the same outputs
+top 16's proof on              fail at step 5, at the accept     not run
+``srr_top_mbist_block_never``  gate register; with the ports'
+                               assertions alone at step 5, on
+                               ``accept_enable`` at the four
+                               port boxes
 model check on a model whose   fail at step 1                    not run
 disc valid bits come a cycle
 early
 ============================== ================================= =================================
 
-The last two rows are checks on bad inputs. Tile 0's proof fails (exit 1) on a mutant that a port
-shows, so the miter and its assumptions let a difference at the ports show; the top's proofs have
-no such case of their own. The model check fails (exit 1) on a model that lets the disc valid bits
-through a cycle early. ``make mutant-proofs`` ran all seven end to end in 28 minutes and closed
-with ``7 passed, 0 failed``.
+The last four rows are checks on bad inputs. Each proof's miter fails (exit 1) on a mutant that a
+port shows, so the miter and its assumptions let a difference at the ports show. The mutants are
+lane 0's quad clock gate held on (tile 0's miter), a port whose ready register is set only when
+its FIFO is full (top 4's) and a march controller whose block output stays low, so that the ports
+keep taking footprints through the march (top 16's). The model check fails (exit 1) on a model
+that lets the disc valid bits through a cycle early. The base case reaches two ``clk`` cycles
+after the reset, so a mutant that shows only later ends undecided (exit 2), not with a
+counterexample.
+
+The top's two cases needed two changes to the scripts. ABC found both counterexamples, but SBY
+could not replay them on its SMT model and the runs ended in an error (exit 4): the AIGER witness
+names each box's free values after the wire of the flattened design, which the hierarchical model
+does not hold. The base case's model is now flattened before SBY writes it. The induction's model
+stays hierarchical, because on the flat model top 4's step had not ended after 20 minutes and was
+stopped. Also, with ``PORTS_ONLY=1`` the top's miters dropped the registers' power-up assumptions
+along with their assertions, so they failed at power-up even on a patch that changes no logic (the
+pclk reset synchronizer powered up differently in the two designs). They now keep the assumptions
+and drop the assertions alone. On that patch both base cases then pass (top 4's miter in 204 s,
+top 16's in 94 s), and top 4's induction ends undecided, as it must without the invariants (top
+16's was stopped).
+
+``make mutant-proofs`` ran all eleven end to end in 34 minutes and closed with ``11 passed, 0
+failed``. The three proofs took 380 s (tile 0), 986 s (top 4) and 351 s (top 16) there, base case
+and induction together.
 
 Top 4's first runs kept the neighbour unit whole in both designs, and the solvers did not show
 in 30 minutes that the two designs' unreset datapath registers (R1, the skid FIFO entries, the

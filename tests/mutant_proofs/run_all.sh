@@ -40,6 +40,17 @@ proof srr_tile_quad_gate0_always srr_tile 1 mutant-proof MUTANT=tb/mutants/srr_t
 PORTS_ONLY=1 proof srr_tile_quad_gate0_always srr_tile 1 mutant-proof \
   MUTANT=tb/mutants/srr_tile_quad_gate0_always.patch PROOF=tests/mutant_proofs/srr_tile_recirc_entry4_reset.sv
 
+# and top 4's and top 16's miters likewise: a port ready only when its fifo is full, and a march
+# that never blocks the ports
+proof srr_top_port_ready_full srr_top 1 mutant-proof MUTANT=tb/mutants/srr_top_port_ready_full.patch \
+  PROOF=tests/mutant_proofs/srr_top_port0_empty.sv
+PORTS_ONLY=1 proof srr_top_port_ready_full srr_top 1 mutant-proof \
+  MUTANT=tb/mutants/srr_top_port_ready_full.patch PROOF=tests/mutant_proofs/srr_top_port0_empty.sv
+proof srr_top_mbist_block_never srr_top 1 mutant-proof MUTANT=tb/mutants/srr_top_mbist_block_never.patch \
+  PROOF=tests/mutant_proofs/srr_top_mbist_element0_drain.sv
+PORTS_ONLY=1 proof srr_top_mbist_block_never srr_top 1 mutant-proof \
+  MUTANT=tb/mutants/srr_top_mbist_block_never.patch PROOF=tests/mutant_proofs/srr_top_mbist_element0_drain.sv
+
 # a neighbour model whose disc valid bits come a cycle early must fail its check
 mkdir -p build/srr_top/mutant_proofs
 early_model=build/srr_top/mutant_proofs/srr_top_neighbour_model_early.sv

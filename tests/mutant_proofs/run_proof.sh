@@ -92,6 +92,10 @@ top=${level}_miter
 
 # the base case by bounded model checking from reset, the step by induction over as many steps;
 # the proof holds when both pass
+# the base case's model is flat, or its counterexample at the top does not replay on the SMT model:
+# the AIGER witness names each box's free values after the flattened wire, and the run ends in an
+# error (exit 4); the induction keeps the hierarchy, as top 4's step did not end in 18 minutes on
+# the flat model
 cat > "$out/proof.sby" <<SBY
 [tasks]
 basecase
@@ -112,6 +116,7 @@ induction: $step_engine
 read_verilog -formal $here/formal_clock.v
 read_slang -I $here $golden_sources $mutant_sources $shared $here/clock_gate_model.sv $proof $defines --top $top
 prep -top $top
+basecase: flatten
 
 [files]
 SBY

@@ -25,13 +25,11 @@
     `SLOT(u_slot4) `SLOT(u_slot5) `SLOT(u_slot6) `SLOT(u_slot7)
   end
 
-`ifndef PORTS_ONLY
-
   // the march element and what it drives are equal while the march or its tail runs
   always_comb begin
     `SAME(u_mbist.idle_q) `SAME(u_mbist.idle_count)
     `ALIKE(u_mbist.element)
-    if (checked && gold.u_mbist.test_active) begin
+    if (invariants && gold.u_mbist.test_active) begin
       assert (gold.u_mbist.element == mutant.u_mbist.element);
     end
     `ALIKE(slot_test_data)
@@ -40,7 +38,7 @@
   for (genvar q = 0; q < QUEUES; q++) begin : g_test_bus
     always_comb begin
       `ALIKE(slot_test_address[q])
-      if (checked && gold.slot_test_active[q]) begin
+      if (invariants && gold.slot_test_active[q]) begin
         assert (gold.slot_test_address[q] == mutant.slot_test_address[q]);
         assert (gold.slot_test_data[q] == mutant.slot_test_data[q]);
       end
@@ -49,11 +47,11 @@
 
 `define SLOT_TEST(name) \
   `ALIKE(name.local_address) `ALIKE(name.local_data) `ALIKE(name.u_ram.expect_data) \
-  if (checked && gold.name.local_active) begin \
+  if (invariants && gold.name.local_active) begin \
     assert (gold.name.local_address == mutant.name.local_address); \
     assert (gold.name.local_data == mutant.name.local_data); \
   end \
-  if (checked && gold.name.u_ram.compare) begin \
+  if (invariants && gold.name.u_ram.compare) begin \
     assert (gold.name.u_ram.expect_data == mutant.name.u_ram.expect_data); \
   end
 
@@ -61,7 +59,5 @@
     `SLOT_TEST(u_slot0) `SLOT_TEST(u_slot1) `SLOT_TEST(u_slot2) `SLOT_TEST(u_slot3)
     `SLOT_TEST(u_slot4) `SLOT_TEST(u_slot5) `SLOT_TEST(u_slot6) `SLOT_TEST(u_slot7)
   end
-
-`endif
 
 endmodule

@@ -1,7 +1,7 @@
 // both designs power up alike; a register in SAME is equal at every step after the reset
 `define SAME(path) \
   if (first) assume (gold.path == mutant.path); \
-  if (checked) assert (gold.path == mutant.path);
+  if (invariants) assert (gold.path == mutant.path);
 `define ALIKE(path) \
   if (first) assume (gold.path == mutant.path);
 `define LATCH(path) `SAME(path.u_icg.enable_latch)
@@ -49,6 +49,16 @@ module srr_top_miter
   logic checked;
 
   formal_clock u_clock (.phase, .first, .checked);
+
+  // PORTS_ONLY keeps the assertions at the ports and the boxes alone; the registers still power up
+  // alike, or the unreset ones would differ from the first step
+  logic invariants;
+
+`ifdef PORTS_ONLY
+  assign invariants = 1'b0;
+`else
+  assign invariants = checked;
+`endif
 
   always_comb begin
     if (!checked) begin
@@ -123,8 +133,6 @@ module srr_top_miter
     `BOX(u_apb) `BOX(u_config_pclk) `BOX(u_config_core) `BOX(u_tap)
   end
 
-`ifndef PORTS_ONLY
-
   // registers of the top's own that neither mutant touches
   always_comb begin
     `SAME(u_core_reset_sync.stage1) `SAME(u_core_reset_sync.stage2)
@@ -138,5 +146,3 @@ module srr_top_miter
     `SAME(u_mbist.write_phase) `SAME(u_mbist.tail_count) `SAME(u_mbist.done) `SAME(u_mbist.fail)
     `SAME(u_mbist.u_run_sync.stage1) `SAME(u_mbist.u_run_sync.stage2)
   end
-
-`endif

@@ -14,8 +14,6 @@
     end
   end
 
-`ifndef PORTS_ONLY
-
   // the ingress and the memory test bus are unchanged
   always_comb begin
     `SAME(u_neighbour.n1_valid)
@@ -60,7 +58,7 @@
     assign held = 5'(count) + 5'(gold.g_port[p].u_port.r1_valid);
 
     always_comb begin
-      if (checked) begin
+      if (invariants) begin
         assert (held <= 5'd4);
         assert (!gold.g_port[p].u_port.ready_q || held <= 5'd3);
         assert (done <= count);
@@ -83,7 +81,7 @@
 
   always_comb begin
     `ALIKE(u_mbist.idle_q) `ALIKE(u_mbist.idle_count)
-    if (checked) begin
+    if (invariants) begin
       if (gold.accept_gate) begin
         assert (!gold.u_mbist.run_previous && state == IDLE);
       end
@@ -101,7 +99,5 @@
       end
     end
   end
-
-`endif
 
 endmodule

@@ -122,9 +122,11 @@ Open:
   on the top-12 layout and none brought the timers together, so none is applied; the eco stage's
   rounds for the flow's own fanout limit cost sign-off's setup there, and OpenROAD's extraction at
   the last stages was not tried.
-- The mutant proofs were seen to fail on a tile mutant that shows at the ports and on a bad
-  neighbour unit model, but the top's miters have no failing case of their own; the mutant patches
-  are written from sign-off's text and were not proved equal to sign-off's mutated netlists.
+- Each miter of the mutant proofs was seen to fail on a mutant that shows at the ports (the tile's,
+  top 4's and top 16's), as was the model check on a bad neighbour unit model. The base case reaches
+  only the first two `clk` cycles after the reset, so a mutant that shows later ends undecided
+  (exit 2) and not with a counterexample. The mutant patches are written from sign-off's text and
+  were not proved equal to sign-off's mutated netlists.
 - The queue SRAM's platform views are typical-only placeholders: the SRAM's timing and power figures
   are estimates, and sign-off reads its power through `scripts/sram_power_view.py`'s copy.
 - The tile's dispatch budgets in `constraints/srr_tile.sdc` (300 ps outside) are looser than the
@@ -145,7 +147,7 @@ Open:
 | `make patch-cases LEVEL=srr_top` | the top's slew patch on two bad settings, from the routed top (not in `make test`: it needs the routed top) |
 | `make checks LEVEL=... CHECK_STAGE=placed\|routed` | floorplan and scan targets, SLVT share, scan flush, unknown outputs after reset, and at the top MBIST through the TAP with and without a stuck bit |
 | `make checks-cases` | the project's own checks on their bad inputs made from the built layouts of both levels and sign-off's exported netlists (19 cases; not in `make test`: it needs the routed levels) |
-| `make mutant-proof LEVEL=... MUTANT=tb/mutants/NAME.patch`, `make model-check LEVEL=srr_top MODULE=...`, `make mutant-proofs` | a mutant against the RTL by k-induction (SBY with Yosys, ABC and yices), with the miter and invariants of `tests/mutant_proofs/NAME.sv`; a module's model in `tests/mutant_proofs/MODULE_model.sv` against its RTL; `mutant-proofs` runs the three proofs and the neighbour unit's model check, then the tile's proof on a mutant that shows at the ports and the model check on a bad model, which must fail (not in `make test`: it takes about 28 minutes on one core) |
+| `make mutant-proof LEVEL=... MUTANT=tb/mutants/NAME.patch`, `make model-check LEVEL=srr_top MODULE=...`, `make mutant-proofs` | a mutant against the RTL by k-induction (SBY with Yosys, ABC and yices), with the miter and invariants of `tests/mutant_proofs/NAME.sv` (or of the file that `PROOF=` names); a module's model in `tests/mutant_proofs/MODULE_model.sv` against its RTL; `mutant-proofs` runs the three proofs and the neighbour unit's model check, then each of the three miters on a mutant that shows at the ports and the model check on a bad model, which must fail (not in `make test`: it takes about 34 minutes on one core) |
 | `make check-flat-timing LEVEL=srr_top` | timing of the whole hierarchy and across the tile boundary from both levels' netlists and parasitics, func and shift at SS and FF, with the port budgets counted from the top's own registers |
 | `make clock-tables LEVEL=srr_top` | the clock tables of the integration notes (section Clocks) at SS, TT and FF, from the routed top and sign-off's parasitics, under `build/clock_tables/srr_top/` |
 | `make tile-placement-ir`, `make ir-pictures` | the tile's IR drop at each of its eight placements, and the drop pictures of doc/power.rst |
