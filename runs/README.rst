@@ -47,6 +47,8 @@ top-17e global route  n/a      n/a      n/a       31-78    n/a   n/a        top_
 top-17g global route  n/a      n/a      n/a       37-44    n/a   n/a        top_closure.rst
 top-17l global route  n/a      n/a      n/a       24-34    n/a   n/a        top_closure.rst
 top-17  sign-off      +29.8    0        +1.9      32       0     n/a        top_closure.rst
+tile-11 sign-off      +137.9   0        +10.1     0        0     2111       top_signoff.rst
+top-18  sign-off      +25.7    0        +7.0      28       0     8862       top_signoff.rst
 ======= ============= ======== ======== ========= ======== ===== ========== ==================
 
 The tile's hold at placement is the ideal-clock figure on a scan input, before hold repair.
@@ -77,8 +79,9 @@ kept. Run top-15 is sign-off's slack and electrical checks alone on the layout t
 built from commit 9ff3219 (the top-15c floorplan at seed 1, routed in detail with no violation). Runs tile-10 and top-16 are one ``make signoff`` from a clean checkout of
 commit 9ff3219 (release 4.0).
 
-Trials top-17a to top-17m (at up to four placement seeds, each stopped after the incremental
-global route) follow the congestion left after release 4.0;
-top-17l is the flow that is kept. Run top-17 is sign-off's slack and electrical checks alone on
-the top-17l layout at seed 1, routed in detail with no violation; its hold figure is shift mode's
-removal of ``presetn``, and func hold at FF is +8.0 ps.
+Trials top-17a to top-17o (at up to four placement seeds, each stopped after the incremental
+global route) follow the congestion left after release 4.0; top-17l is the flow that is kept.
+Run top-17 is sign-off's slack and electrical checks alone on the top-17l layout at seed 1,
+routed in detail with no violation. Runs tile-11 and top-18 are one ``make signoff`` from a clean
+checkout of commit 74d3566 (release 5.0). The hold figures of top-17 and top-18 are shift mode's
+removal of ``presetn``; func hold at FF is +8.0 ps in both.

@@ -359,7 +359,7 @@ stand every 5.4 um; the others gathered at x = 502, 512 and 528 um. Each strap j
 of its net with a via whose M4 pad closes an M4 track, so those columns held 22 or 23 tracks an
 edge where the others held 24.
 
-Trials top-17a to top-17m ran like top-15a to top-15j, from the synthesized netlist of commit
+Trials top-17a to top-17o ran like top-15a to top-15j, from the synthesized netlist of commit
 5168806 with the tile of release 4.0, up to the first global route and the incremental one, at up
 to four placement seeds. Figures are tracks over the adjusted capacity, first / incremental.
 
@@ -381,6 +381,8 @@ top-17j   17g with 88 rows over the SRAMs (die 100.3 um tall)          85/76, -,
 top-17k   17g with 80 rows over the SRAMs (die 98.2 um tall)           49/43, -, 44/39, -
 top-17l   17g with the band's M5 straps at 10.8 um                     32/21, 24/12, 24/14, 34/29
 top-17m   the band's M5 straps at 10.8 um alone                        41/21, -, -, -
+top-17n   17g with the band's M5 straps at 21.6 um                     23/18, 18/15, -, -
+top-17o   17l with the band's M6 straps at 10.8 um                     40/36, 20/15, -, -
 ========= ============================================================ =========================
 
 Top-17a took the overflow off the SRAMs at every seed (0 to 1 track there), but the D2 box of
@@ -392,7 +394,9 @@ ingress did not move the ingress's overflow: the placer spreads the ingress over
 gets at the same density, and the wires across its centre stay at the height of their ends. The
 ingress taking the rows beside the port strip (top-17g) evened the seeds out. Halving the band's
 M5 strap columns (top-17l) halved the edges where the ingress's crossing wires lose a track, and
-with it the overflow.
+with it the overflow. Halving them again (top-17n) or halving the band's M6 straps as well
+(top-17o) took off a few more tracks at one seed and none at the other, for more drop on the
+band's rails, and was not kept.
 
 The flow keeps top-17l. Its incremental global route ends with 21, 12, 14 and 29 tracks over at
 seeds 1 to 4 (release 4.0: 25, 35, 78, 61), each edge one track over. At seed 1, 14 of the 20

@@ -6,6 +6,100 @@ top-09 judged that layout with the slew patch (run top-08), built by ``make sign
 clone; run top-11 judged the same layout again with the queue SRAMs counted at the
 specification's 2 mW. Run top-10 is a power and IR run alone between them.
 
+Runs tile-11 and top-18: ``make signoff`` in one go (release 5.0)
+-------------------------------------------------------------------
+
+A fresh clone of commit 74d3566 with an empty ``build/`` ran ``make signoff RECORD=srr_top`` to its
+end, exit status 0, on 8 cores, in 1 h 56 min, with the locked limits beside it. The top is laid
+out with the flow of trial top-17l (top closure record, section Congestion after release 4.0):
+the far queues' D2 registers in the rows over the SRAMs, the ingress also beside the port strip,
+the band's M5 straps at 10.8 um, and the reset pins padded to 10 ps of removal slack. Global
+route ended with 28 overflowed tracks on 28 edges (24 after the incremental route), detailed
+route with 0 violations. The top's final DEF equals the one that ``make all`` built from the same
+commit in the working tree (MD5 f6ae7dddb9ff472c7ae0ccb0f916377e). The tile's layout is release
+2.0's, and run tile-11's record check matched all 17 figures of tile-10.
+
+Lines from the run's output::
+
+    SIGNOFF PASS srr_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS srr_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    PASS  slack        45 of 45 items passed
+    PASS  drc          3 of 3 items passed
+    drop/VDD 1.3007 % (at most 1.8), 9.1 mV at sram_clock_1 (193.914, 73.44)
+    drop/VSS 1.3594 % (at most 1.8), 9.52 mV at sram_clock_3 (398.25, 73.71)
+    floorplan check srr_top routed: PASS (0 failed of 7860)
+    SLVT share srr_top: PASS (8.2% SLVT, limit 35%)
+    scan flush srr_top: PASS (0 of 40 chains failed)
+    MBIST runs srr_top: PASS
+    flat timing srr_top: PASS
+
+========== ====== ============ ===================================================
+Mode       Corner Slack (ps)   Note
+========== ====== ============ ===================================================
+func       SS     setup +25.7  ``rast3_data[108]`` to ``g_port[3].u_port.r1_up_y[11]``
+func       SS     hold +24.6   ``u_neighbour.n1_up[54]`` to ``u_neighbour.n1_current[10]``
+                               (scan input)
+func       FF     hold +8.0    ``u_neighbour.n1_current[28]`` to
+                               ``u_neighbour.n1_current[26]`` (scan input)
+shift      SS     setup +2662  ``u_tap.tdo`` to ``tap_tdo``
+shift      FF     hold +7.0    removal of ``presetn`` at ``u_pclk_reset_sync.stage2``
+========== ====== ============ ===================================================
+
+Flat timing of the whole hierarchy: func setup at SS +25.8 ps and hold at FF +8.0 ps overall,
+hold +21.8 ps into a tile (``disp3_credit[0]``) and setup +71.2 ps out of one at SS; shift hold at
+FF +7.0 ps on the same removal.
+
+================================ ================= =================
+Figure                           top-16            top-18
+================================ ================= =================
+func setup at SS                 +40.0 ps          +25.7 ps
+func hold at FF                  +5.6 ps           +8.0 ps
+shift hold at FF                 +5.6 ps           +7.0 ps
+mean clock arrival SS / FF       480.9 / 300.7 ps  465.0 / 289.3 ps
+clock skew (sign-off)            25.9 ps           43.3 ps
+port skew at SS, func            14.7 ps           24.1 ps
+placed cells                     66,959            68,209
+own cell area                    8,757 um2         8,862 um2
+wire length                      701,085 um        741,819 um
+power at peak workload           66.2 mW           65.9 mW
+IR VDD / VSS                     0.92% / 1.03%     1.30% / 1.36%
+SLVT share                       8.6%              8.2%
+global route overflow            29 / 25 tracks    28 / 24 tracks
+hold buffers (class script)      7,331             7,482
+================================ ================= =================
+
+At the placement seed that the flow uses, the new floorplan and grid leave the overflow where it
+was (28 against 29 tracks); over four seeds the first global route now ends at 24 to 34 tracks
+where the release 4.0 flow gave 29 to 90, and none of it lies over the SRAMs. The cost is in
+three figures. The band's rails are fed every 10.8 um, and the drop rose by about a third, with
+its worst point at the SRAM clock branch buffers at the SRAMs' upper edge; 0.44 points of the
+1.8% remain. Setup at SS fell by 14 ps on the same class of path, an input port into its first
+register, still above the 20 ps that an ECO needs. Sign-off's clock skew rose from 25.9 to 43.3
+ps and port skew from 14.7 to 24.1 ps (limit 44.4 ps); which register's arrival moved was not
+traced.
+
+``scripts/hold_classes.tcl`` on the routed top (the layout of both runs' own ``make all``):
+
+==================== ========== ==========
+Class                top-16     top-18
+==================== ========== ==========
+tile outputs         5,362      4,550
+input ports          1,827      2,281
+SRAM outputs         0          385
+rasterizer ports     79         132
+scan hops            48         107
+other registers      13         19
+neighbour unit       0          6
+distribution         2          1
+output ports         0          1
+total                7,331      7,482
+==================== ========== ==========
+
+The two large classes are the port budgets' (section Hold buffers by class of the closure
+record): data held from the mean clock arrival with 0 ps, and the 5% derates on the uncommon
+clock paths take more than the launch's clock-to-output. The SRAM outputs class is new with the
+D2 boxes' move; it was not looked into.
+
 Runs tile-10 and top-16: ``make signoff`` in one go (release 4.0)
 -------------------------------------------------------------------
 

@@ -14,7 +14,7 @@ memory BIST.
 
 ![srr_top routed](doc/images/srr_top.png)
 
-The routed top of run top-16 (release 4.0), 1037.8 um wide and 96.0 um high: eight tiles along the
+The routed top of run top-18 (release 5.0), 1037.8 um wide and 96.0 um high: eight tiles along the
 south, each queue slot's SRAM pair above its tile (slots 3 and 4 at their tiles' outer ends, their
 inner SRAMs facing the ingress), the ingress and control at the centre between them.
 
@@ -25,40 +25,42 @@ The routed tile of run tile-05, 125.6 x 31.6 um. Both pictures are drawn from th
 
 ## Targets and results
 
-Release 4.0 is commit 9ff3219: a fresh clone of it with an empty `build/` ran `make signoff` to its
-end in one go in 1 h 52 min (runs tile-10 and top-16, runs/top_signoff.rst), SIGNOFF PASS at both
-levels and every own check of that commit passing, flat timing in both modes included. Later commits change only the records and this file. Figures come from those
-runs unless another run is named (records in `runs/`). Timing is the sign-off command's on
+Release 5.0 is commit 74d3566: a fresh clone of it with an empty `build/` ran `make signoff` to its
+end in one go in 1 h 56 min (runs tile-11 and top-18, runs/top_signoff.rst), SIGNOFF PASS at both
+levels with the locked limits checked, and every own check of that commit passing, flat timing in
+both modes included. Later commits change the records, the documents, this file and the mutant
+proofs' scripts and cases (`make mutant-proofs`, not part of `make signoff`). Figures come from
+those runs unless another run is named (records in `runs/`). Timing is the sign-off command's on
 extracted parasitics, func mode, SS for setup and FF for hold, with 5% derates and 27 ps of setup
-uncertainty. Release 3.0 (commit 0aca067, runs tile-09 and top-14), release 2.0 (commit dcb3c72, runs tile-08 and top-13) and release 1.0 (commit c0d6661, runs tile-07 and top-12) are recorded beside it. The tile's layout is the same in releases 2.0, 3.0 and 4.0.
+uncertainty. Release 4.0 (commit 9ff3219, runs tile-10 and top-16), release 3.0 (commit 0aca067, runs tile-09 and top-14), release 2.0 (commit dcb3c72, runs tile-08 and top-13) and release 1.0 (commit c0d6661, runs tile-07 and top-12) are recorded beside it. The tile's layout is the same in releases 2.0 to 5.0.
 
 | Target | Specification | Tile | Top | Run |
 |---|---|---|---|---|
-| Core clock | 888 ps, setup at SS, hold at SS and FF | setup +137.9 ps, hold +10.1 ps | setup +40.0 ps, hold +5.6 ps | tile-10, top-16 |
-| Shift mode | 10 ns on every clock | setup +1.88 ns, hold +10.1 ps | setup +2.65 ns, hold +5.6 ps | tile-10, top-16 |
+| Core clock | 888 ps, setup at SS, hold at SS and FF | setup +137.9 ps, hold +10.1 ps | setup +25.7 ps, hold +8.0 ps | tile-11, top-18 |
+| Shift mode | 10 ns on every clock | setup +1.88 ns, hold +10.1 ps | setup +2.66 ns, hold +7.0 ps | tile-11, top-18 |
 | Fragments a cycle, peak workload | at least 64 | 8 a tile | 64.0 | top bench `workload` |
 | Footprints a cycle, no splits | at least 1.0 | 1.0 | | tile bench `nosplit` |
 | Accept to first quad | at most 12 cycles | 6 | | tile bench `latency` |
-| Tile outline | 4:1 at 58%, die at most 3,970 um2 | 3.99:1 at 58.5%, 3,967.8 um2 | | tile-10 |
-| Channels between tiles | at most 10 um | | 4.3 um | top-16, own check |
-| SLVT share | at most 35% a level | 0.2% | 8.6% | top-16, own check |
-| Static IR drop | tile 0.6%, top 1.8% | 0.159%; 0.180% at its worst placement | 0.92% VDD, 1.03% VSS at 66.2 mW (SRAMs at 2 mW) | tile-10, top-16; tile placements on top-14's feeds, `make tile-placement-ir` |
-| Slew, capacitance | Liberty's limits | met | met | tile-10, top-16 |
-| Size | planned 16,000 / 78,000 cells (twice the first synthesis) | 8,116 synthesized | 38,903 of its own synthesized, 66,959 placed | tile-10, top-16 |
-| DRC, LVS | no error beyond a stock block's | clean | clean (SRAMs as black boxes) | tile-10, top-16 |
-| Coverage, mutants | 90% lines and branches; 85% / 70% mutants | 96.2% / 97.8%; 29 of 30, 20 of 20 | 98.3% / 98.0%; 28 of 30, 20 of 20 | tile-10, top-16 |
-| Scan | 4 chains a tile, 40 at the top, flushed | 4 flushed | 40 flushed | own check, top-16 |
-| MBIST | passes, and fails on a stuck bit | | through the TAP on the final netlist: 121 tck, 1,362 clk cycles to done; stuck bit read back | own check, top-13, top-14 and top-16; runs/mbist.rst |
-| Flat timing across the tile boundary | met at SS and FF | | met in func and shift: whole hierarchy setup +40.2 ps at SS, hold +5.8 ps at FF in both modes, hold into a tile +14.8 ps | own check, top-16 (runs/top_signoff.rst) |
-| Global route | no overflow before detailed routing | 0 | 29 tracks, 25 after the incremental route (release 3.0: 89, release 2.0: 226, release 1.0: 499) | top-16 |
-| Sign-off verdict | SIGNOFF PASS at every level | SIGNOFF PASS | SIGNOFF PASS | tile-10, top-16 |
+| Tile outline | 4:1 at 58%, die at most 3,970 um2 | 3.99:1 at 58.5%, 3,967.8 um2 | | tile-11 |
+| Channels between tiles | at most 10 um | | 4.3 um | top-18, own check |
+| SLVT share | at most 35% a level | 0.2% | 8.2% | top-18, own check |
+| Static IR drop | tile 0.6%, top 1.8% | 0.159%; 0.180% at its worst placement | 1.30% VDD, 1.36% VSS at 65.9 mW (SRAMs at 2 mW) | tile-11, top-18; tile placements on top-14's feeds, `make tile-placement-ir` |
+| Slew, capacitance | Liberty's limits | met | met | tile-11, top-18 |
+| Size | planned 16,000 / 78,000 cells (twice the first synthesis) | 8,116 synthesized | 38,903 of its own synthesized, 68,209 placed | tile-11, top-18 |
+| DRC, LVS | no error beyond a stock block's | clean | clean (SRAMs as black boxes) | tile-11, top-18 |
+| Coverage, mutants | 90% lines and branches; 85% / 70% mutants | 96.2% / 97.8%; 29 of 30, 20 of 20 | 98.3% / 98.0%; 28 of 30, 20 of 20 | tile-11, top-18 |
+| Scan | 4 chains a tile, 40 at the top, flushed | 4 flushed | 40 flushed | own check, top-18 |
+| MBIST | passes, and fails on a stuck bit | | through the TAP on the final netlist: 121 tck, 1,362 clk cycles to done; stuck bit read back | own check, top-13, top-14, top-16 and top-18; runs/mbist.rst |
+| Flat timing across the tile boundary | met at SS and FF | | met in func and shift: whole hierarchy setup +25.8 ps at SS, hold +8.0 ps at FF (shift +7.0 ps), hold into a tile +21.8 ps | own check, top-18 (runs/top_signoff.rst) |
+| Global route | no overflow before detailed routing | 0 | 28 tracks, 24 after the incremental route (release 4.0: 29, release 3.0: 89, release 2.0: 226, release 1.0: 499) | top-18 |
+| Sign-off verdict | SIGNOFF PASS at every level | SIGNOFF PASS | SIGNOFF PASS | tile-11, top-18 |
 
 ## Status
 
 RTL freeze is declared at commit d4a316f (specification, RTL freeze); no RTL changed since.
 
-Both levels are signed off in one `make signoff` from a clean checkout (release 4.0, commit
-9ff3219). After release 1.0 the top's remaining congestion was traced to three causes
+Both levels are signed off in one `make signoff` from a clean checkout (release 5.0, commit
+74d3566). After release 1.0 the top's remaining congestion was traced to three causes
 (runs/top_closure.rst): the rasterizer pins' buffers stood beyond the ends of the port strip, the
 neighbour unit's compare chains, which the ingress's classing did not reach, spread over slot 3's
 and 4's SRAM pairs, and each queue's D1 registers spread over the whole ingress by bit, so that
@@ -96,21 +98,42 @@ overflow fell from 89 to 29 tracks (25 after the incremental route), setup at SS
 The floorplan check takes the turned SRAMs from its targets, and a new bad case (slot 3's SRAM
 turned back) fails it.
 
+Release 5.0 changes the top's placement guides and the band's power grid. After release 4.0, half
+of each far queue's bus ran at the SRAMs' height, where M6 alone runs east-west over a pair,
+because the D2 registers' guide boxes spanned the band's whole height; and the ingress's overflow
+stood on the band's M5 strap columns, whose rail vias each close an M4 track. The D2 boxes now
+take the rows over the SRAMs alone (moved off a pair towards their own slot), the ingress also
+takes the rows beside the port strip, the band's M5 straps stand 10.8 um apart, and the reset
+pins are padded to 10 ps of removal slack, since sign-off read 1.9 ps where the estimate at
+global route was above 5 ps (runs/top_closure.rst, trials top-17a to top-17o over four
+placement seeds, and run top-17). Over four seeds the first global route now ends at 24 to 34
+tracks (29 to 90 before) with none over the SRAMs; at the seed that the flow uses it is 28 (29).
+Setup at SS fell from +40.0 to +25.7 ps, hold at FF rose from +5.6 to +7.0 ps, the IR drop rose
+from 1.03% to 1.36% (limit 1.8%) and sign-off's clock skew from 25.9 to 43.3 ps. The mutant
+proofs now have a failing case for each of the top's two miters (`make mutant-proofs`: 11 passed,
+0 failed, in a working tree of the commit after the release).
+
 Open:
 
 - The integration notes (clock tables, port paths, power, IR) and the power document still give
   run top-14's figures; they were not taken again on the release 4.0 layout.
-- Global route of the top still ends with 29 overflowed tracks (25 after the incremental route),
-  one on each edge: 16 over the SRAMs of slots 1 to 6, where M6 alone runs east and west, 2 in the
-  slot rows under slot 4's turned SRAM and 7 in the ingress, 4 of them at M5 strap columns.
-  Detailed routing starts with them and ends with no violation. The same floorplan at five
-  placement seeds gave 29 to 90 tracks (runs/top_closure.rst).
-- Sign-off reads 25.9 ps of clock skew on the top in run top-16 (41.6 ps in top-14), above the
-  tree's 20 ps target; port skew is 14.7 ps at SS in func, within its limit of 44.4 ps.
-- Hold buffers: the routed top of run top-16 holds 7,331 cells that hold repair named (counted by
-  name; their classes were not taken again). In run top-14: 7,409 in the routed top, 3,944 on the tile dispatch outputs and 2,694 on the input
-  ports, where the port budgets hold data from the mean clock arrival with 0 ps and the 5% derates
-  on the uncommon clock paths take more than the launch's clock-to-output (runs/top_closure.rst).
+- Global route of the top still ends with 28 overflowed tracks (24 after the incremental route),
+  each edge one track over, all in the ingress's centre (x = 500 to 531 um): 18 of the 23 edges
+  after the incremental route lie on the remaining M5 strap columns and 5 at x = 528 um, where
+  the crossbar's and the neighbour unit's wires cross the ingress at some 90% of the adjusted
+  capacity. A taller die, a wider ingress, and M5 straps at 21.6 um or M6 straps at 10.8 um
+  as well did not remove it (trials top-17j, top-17k, top-17n and top-17o).
+  Detailed routing starts with it and ends with no violation.
+- Sign-off reads 43.3 ps of clock skew on the top in run top-18 (25.9 ps in top-16, 41.6 ps in
+  top-14), above the tree's 20 ps target; port skew is 24.1 ps at SS in func (14.7 ps in top-16),
+  within its limit of 44.4 ps. Which registers' arrivals moved with release 5.0 was not traced.
+- The band's rails are fed every 10.8 um since release 5.0, and the top's IR drop rose from 1.03%
+  to 1.36% (VSS), worst at the SRAM clock branch buffers; 0.44 points of the 1.8% remain.
+- Hold buffers: the routed top of run top-18 holds 7,482 cells that hold repair put in, 4,550 on
+  the tile dispatch outputs, 2,281 on the input ports and 385 on SRAM outputs (a class new with
+  release 5.0, not looked into). The first two follow the port budgets, which hold data from the
+  mean clock arrival with 0 ps while the 5% derates on the uncommon clock paths take more than the
+  launch's clock-to-output (runs/top_signoff.rst, runs/top_closure.rst).
 - Flat timing picks the register that the port budgets count from by the router's own clock
   arrivals, among the top's registers as sign-off does. Where several lie within a fraction of a
   picosecond of the mean its pick can differ from sign-off's: in run top-13 func setup at SS read
