@@ -17,11 +17,12 @@ manual gives what the chip needs to place, clock, power, constrain and test
 the macro.
 
 Figures name the run that made them (records in ``runs/``). Unless stated
-otherwise they come from run top-14, the whole sign-off run of the top as
-laid out by commit 0aca067 (release 3.0, trial top-14i of the top closure
-record, section Congestion after release 2.0), which passed in both modes at
-SS, TT and FF. The tile is that of run tile-05, whose layout runs tile-06 to
-tile-09 signed off unchanged. Figures marked *layout* change whenever the top is laid out
+otherwise they come from run top-18, the whole sign-off run of the top as
+laid out by commit 74d3566 (release 5.0, trial top-17l of the top closure
+record, section Congestion after release 4.0), which passed in both modes at
+SS, TT and FF, and from the flow's logs and the project's checks of that
+release build. The tile is that of run tile-05, whose layout runs tile-06 to
+tile-11 signed off unchanged. Figures marked *layout* change whenever the top is laid out
 again and must then be taken again from its sign-off run and views. The die,
 the pin order and the bump grid have stayed the same in every layout.
 
@@ -104,17 +105,19 @@ Outline
      - ``u_tile0`` to ``u_tile7``, 125.604 x 31.590 um, R0, lower-left
        corners at (1.296 + 129.936 i, 3.456) um, channels of 4.332 um
    * - SRAMs
-     - Two a slot, 8.36 x 33.6 um, at y = 39.408 um above their tile,
-       ``u_lo`` mirrored (MY) west of ``u_hi``. Each pair is centred on its
-       tile, except that those of slots 3 and 4 stand 42 um towards their
-       tiles' outer ends, so that the ingress lies between them.
+     - Two a slot, 8.36 x 33.6 um, lower edge at y = 41.568 um, ``u_lo``
+       west of ``u_hi``. Each pair is centred on its tile, ``u_lo`` mirrored
+       (MY) and ``u_hi`` in R0, except that those of slots 3 and 4 stand
+       60 um towards their tiles' outer ends, so that the ingress lies
+       between them, and their inner SRAM is turned to face the ingress
+       (slot 3's ``u_hi`` in MY, slot 4's ``u_lo`` in R0).
 
 Pins
 ----
 
 Every signal pin is a 0.024 x 0.084 um rectangle on M5 on the north or south
 edge of the die, on the M5 track grid (pitch 0.048 um). The figures below are
-the pin centres of the final DEF of run top-14. The centre group is placed by
+the pin centres of the final DEF of run top-18. The centre group is placed by
 the floorplan in list order at a pitch of 0.144 um outwards from ``clk``, and
 the tile and dispatch pins straight over or under the tile pins on their nets,
 so these positions stay the same from one layout to the next except where
@@ -148,7 +151,7 @@ noted. They equal those of run top-08 but for the top's own scan pins.
      - 516.444, 517.596
    * - ``scan_in[0:6]``, ``scan_out[0:6]`` (the top's own ``clk`` chains)
      - North
-     - 181.212 to 851.532, each over its chain's ends. *Layout*: these move
+     - 181.404 to 852.348, each over its chain's ends. *Layout*: these move
        with the chains at placement.
    * - ``scan_in[8+4i+k]``, ``scan_out[8+4i+k]`` (tile i's chain k)
      - North
@@ -165,7 +168,7 @@ Keep-outs
 ---------
 
 The macro uses every routing layer. Its signals and clocks route on M2 to M7
-(sign-off run top-14: no net above M7, no wire on M1 outside the cells). Over
+(sign-off run top-18: no net above M7, no wire on M1 outside the cells). Over
 the tiles only M7 is open to the top, and it carries the straps that feed
 them. M8 and M9 carry the supply mesh over the whole die (section Power). The
 abstract obstructs M1 to M9 over the die, so the chip routes nothing across
@@ -218,10 +221,10 @@ Insertion delay
 The tables give the clock arrival from each clock pin, in ps, midway between
 the early (95%) and late (105%) arrivals, as the sign-off command takes it.
 *Layout*: they were measured with the router's timer on the final database of
-run top-14 and the parasitics of its sign-off run, one corner a session.
+run top-18 and the parasitics of its sign-off run, one corner a session.
 ``make clock-tables LEVEL=srr_top`` makes them again from a build.
 The means at the registers agree within 0.1 ps with the ``clock_arrival``
-figures of run top-14's sign-off report at every corner. The tile's own tree
+figures of run top-18's sign-off report at every corner. The tile's own tree
 is taken from its Liberty view (``min_clock_tree_path`` and
 ``max_clock_tree_path`` at the pin's rising slew), and the tile registers'
 arrival is the pin's plus the middle of the two, so it is an estimate.
@@ -235,33 +238,33 @@ arrival is the pin's plus the middle of the two, so it is an estimate.
      - TT
      - FF
    * - Top's registers (8,162), mean
-     - 495.9
-     - 371.4
-     - 301.2
+     - 465.1
+     - 352.9
+     - 289.4
    * - Top's registers, range
-     - 477.7 to 519.2
-     - 355.5 to 388.2
-     - 286.7 to 312.9
+     - 445.9 to 489.2
+     - 339.9 to 373.5
+     - 278.5 to 306.1
    * - Top's registers, earliest early and latest late
-     - 443.7, 553.5
-     - 331.3, 413.5
-     - 267.5, 333.0
+     - 414.1, 521.6
+     - 316.1, 397.0
+     - 259.1, 325.2
    * - Tile clock pins
-     - 297.2 to 323.8
-     - 227.9 to 246.7
-     - 188.8 to 203.2
+     - 262.1 to 289.8
+     - 205.1 to 225.8
+     - 172.6 to 189.1
    * - Tile's own tree, from its view
-     - 159 to 191
-     - 113 to 135
+     - 159 to 192
+     - 113 to 136
      - 86 to 105
    * - Tile registers, estimate
-     - 474 to 500
-     - 352 to 371
-     - 283 to 299
+     - 435 to 464
+     - 328 to 349
+     - 267 to 284
    * - SRAM clock pins (``wclk``, ``rclk``)
-     - 369.4 to 422.1
-     - 278.4 to 317.0
-     - 227.2 to 257.6
+     - 312.4 to 393.7
+     - 240.9 to 301.2
+     - 200.9 to 248.4
 
 .. list-table:: ``pclk`` and ``tck``
    :header-rows: 1
@@ -272,20 +275,20 @@ arrival is the pin's plus the middle of the two, so it is an estimate.
      - TT
      - FF
    * - ``pclk`` registers (166), mean and range
-     - 155.9 (153.4 to 159.9)
-     - 114.2 (111.4 to 117.5)
-     - 91.1 (87.9 to 94.3)
+     - 127.5 (121.9 to 132.6)
+     - 94.4 (91.2 to 97.4)
+     - 76.7 (71.7 to 78.9)
    * - ``tck`` registers (50), mean and range
-     - 117.3 (113.8 to 119.0)
-     - 85.6 (82.1 to 87.6)
-     - 68.0 (64.5 to 70.2)
+     - 115.7 (111.7 to 117.0)
+     - 87.7 (84.2 to 89.0)
+     - 72.0 (69.0 to 73.3)
 
 The top's tree drives each tile's clock pin early by the tile's own insertion
-and the SRAM clock pins 44 to 127 ps ahead of the registers, for the SRAMs'
+and the SRAM clock pins 41 to 153 ps ahead of the registers, for the SRAMs'
 hold (an estimate on their typical-only view), so every register of the macro
 sees about one arrival. The 629 top registers on the rasterizer ports' paths
-stand within 17 ps of the mean at every corner (sign-off run top-14: port skew
-16.8 ps in func at SS). These and the tiles' registers behind the dispatch ports are the
+stand within 16 ps of the mean at every corner (sign-off run top-18: port skew
+15.4 ps in func at SS). These and the tiles' registers behind the dispatch ports are the
 registers that face the chip.
 
 What the chip's tree balances
@@ -295,16 +298,16 @@ Every port budget counts from the mean clock arrival at the macro's registers,
 not from the clock pin (section Port budgets). The chip's tree must therefore
 reach ``clk`` early by the macro's insertion delay, so that the chip's
 registers on the rasterizer and dispatch interfaces are clocked at the same
-time as that mean (495.9 ps after the pin at SS, 371.4 at TT, 301.2 at FF on
-run top-14's layout). The chip should take the figure from the
+time as that mean (465.1 ps after the pin at SS, 352.9 at TT, 289.4 at FF on
+run top-18's layout). The chip should take the figure from the
 ``clock_tree_path`` arcs of the Liberty views and balance at each corner,
-since the macro's insertion scales by 1.65 from FF to SS and a chip tree that
+since the macro's insertion scales by 1.61 from FF to SS and a chip tree that
 scales otherwise leaves skew at the other corners. Any skew between the chip's
 registers and the macro's mean comes out of the budgets. A chip clock that
 arrives late takes it from the input budgets and from the hold margin of the
 outputs, and one that arrives early from the output budgets and from the hold
 margin of the inputs. ``pclk`` and ``tck`` are balanced the same way, against
-155.9 and 117.3 ps at SS, but their budgets of 5 ns and 2 ns leave far more
+127.5 and 115.7 ps at SS, but their budgets of 5 ns and 2 ns leave far more
 room.
 
 Port budgets
@@ -408,9 +411,10 @@ The Liberty views carry no driver, so the chip times the ports with its own
 drivers and loads, and the budgets hold as long as its slews and loads stay
 near these.
 
-In sign-off run top-14 the worst port paths were ``rast2_data[120]`` into
-``g_port[2].u_port.r1_up_y[9]`` at +31.2 ps of setup at SS and ``u_tile2`` to
-``disp2_quad[58]`` at +106.2 ps of output setup at SS (*layout*).
+In sign-off run top-18 the worst port paths were ``rast3_data[108]`` into
+``g_port[3].u_port.r1_up_y[11]`` at +25.7 ps of setup at SS and
+``g_port[0].u_port.ready_q`` to ``rast0_ready`` at +103.3 ps of output setup
+at SS (*layout*).
 
 Resets
 ======
@@ -552,20 +556,20 @@ land on these points, with these rails, for the IR figures below to hold.
      - Cell rails
 
 The supply pins of the abstract include the M9 straps, 83 a rail, which the
-chip's bump pads land on. This was seen on the abstract that run top-13 built
-from its final database, and the hand-off LEF of the signed-off layout is the
-one to read.
+chip's bump pads land on. This was seen on the abstract that the release
+build of run top-18 made from its final database, and the hand-off LEF of the
+signed-off layout is the one to read.
 
 Current and IR drop
 -------------------
 
-The macro draws 65.9 mW at TT on the peak workload (sign-off run top-14, on
+The macro draws 65.9 mW at TT on the peak workload (sign-off run top-18, on
 the top bench's ``workload`` run with all four rasterizer ports saturated with
 failing 4x4-rate footprints). That is 94 mA at 0.7 V, about 4.5 mA a bump of
 each rail on average, and 118 mA at the 1.25 times peak power at which the
 drop limit is set. The power divides into 20.6 mW for the eight tiles (2.575
-mW each, run tile-08), 32 mW for the sixteen SRAMs at the specification's 2 mW
-each, and 13.3 mW for the top's own cells, 3.9 mW of it in the clock tree.
+mW each, run tile-11), 32 mW for the sixteen SRAMs at the specification's 2 mW
+each, and 13.3 mW for the top's own cells, 3.7 mW of it in the clock tree.
 
 The static IR-drop limit is 3% per rail at 1.25 times the peak-workload power,
 which is 2.4% at the simulated peak. The specification shares it out between
@@ -586,26 +590,26 @@ cells.
      - 0.6%
      - 0.146%
      - 0.159%
-     - tile-05, tile-08
+     - tile-05, tile-11
    * - Top
      - 1.8%
-     - 0.95% (6.63 mV)
-     - 1.00% (7.03 mV)
-     - top-14
+     - 1.30% (9.10 mV)
+     - 1.36% (9.52 mV)
+     - top-18
    * - Sum
      - 2.4%
-     - 1.09%
-     - 1.16%
+     - 1.45%
+     - 1.52%
      -
 
-The top's worst points are the SRAM clock branch buffers over slots 4 and 0,
-at (625.9, 71.3) um on VDD and (63.9, 71.6) um on VSS. The analysis holds
+The top's worst points are the SRAM clock branch buffers over slots 1 and 3,
+at (193.9, 73.4) um on VDD and (398.3, 73.7) um on VSS. The analysis holds
 each bump as an ideal source at three points along each strap of its rail
 under its pad (126 points a rail), so the drop of the package and the chip's
 own distribution to the bumps is not in these figures and must be budgeted by
-the chip. The largest current in one segment of the grid was 1.16 mA on VDD
-and 1.62 mA on VSS (run top-13, not taken again for top-14), and no
-electromigration limit was checked.
+the chip. The largest current in one segment of the grid was 1.51 mA on VDD
+and 1.59 mA on VSS, both on M8 (run top-18, ``ir/VDD.current.csv`` and
+``ir/VSS.current.csv``), and no electromigration limit was checked.
 *Layout*: the power and drop figures change with every layout.
 
 Test
@@ -642,10 +646,9 @@ and the reset synchronizers and the TAP are left out of them.
      - 950 (k = 0, 2), 951 (k = 1, 3)
      - k = 1 and 3
 
-*Layout*: the lengths and inversions of chains 0 to 6 come from the scan
-stitch of run top-13, and those of the tiles from run tile-05; the inversions
-were not taken again for run top-14's layout. The project's scan flush check
-on the routed top of run top-14 passed all 40 chains. The
+*Layout*: the lengths and inversions of all 40 chains are those that the
+project's scan flush check read on the routed top of run top-18's release
+build, where it passed all 40 chains. The
 ASAP7 scan flop has only an inverted output, so a chain may invert, and the
 tester's patterns must take each chain's parity from the final netlist. The
 longest chain takes 1,166 shift cycles, 11.7 us at 10 ns.
@@ -750,12 +753,12 @@ cycles for done to reach the TAP. At 888 ps the 1,293 cycles take 1.15 us,
 about 115 ``tck`` cycles at 10 ns. The top bench's ``mbist``
 test shows a passing run in mid-traffic, and ``mbist_fault`` exactly the fail
 bits of SRAMs with a stuck bit, both on RTL and on the synthesized and final
-netlists in sign-off runs top-13 and top-14. The bench polls ``MBIST_STATUS`` every 20
-idle ``tck`` cycles and prints no cycle count. ``make check-mbist
-LEVEL=srr_top`` runs MBIST through the TAP alone on the final netlist and
+netlists in sign-off run top-18, as in runs top-13 and top-14. The bench polls
+``MBIST_STATUS`` every 20 idle ``tck`` cycles and prints no cycle count.
+``make check-mbist LEVEL=srr_top`` runs MBIST through the TAP alone on the final netlist and
 reports the ``tck`` and ``clk`` cycles from the run bit's update to the status
-capture that shows done. In runs top-13 and top-14 it read 121 ``tck`` and 1,362
-``clk`` cycles.
+capture that shows done. On the final netlist of run top-18, as in runs
+top-13 and top-14, it read 121 ``tck`` and 1,362 ``clk`` cycles.
 
 Caveats and open items
 ======================
@@ -775,9 +778,9 @@ abstract and a simulation model, and no layout:
   into the chip's GDS, and with its own views every figure above that touches
   an SRAM must be taken again.
 
-What sign-off run top-14 did not cover:
+What sign-off run top-18 did not cover:
 
-* DRC ran on 208 of the die's 1,040 windows. 151,728 markers lie in 16 rules
+* DRC ran on 208 of the die's 1,040 windows. 135,676 markers lie in 16 rules
   that stock blocks break too and were not judged.
 * ASAP7 has no LVS deck. The GDS's metal and vias were traced to the cells'
   and macros' pins, no device was extracted, and the tiles were traced to
@@ -787,15 +790,15 @@ What sign-off run top-14 did not cover:
   power is left out.
 * Timing ran on the tiles' Liberty views. The project's flat timing across
   the tile boundary, which checks the tile's own budgets, passed in both
-  modes at SS and FF on the netlists and sign-off parasitics of runs top-14
-  and tile-09.
+  modes at SS and FF on the netlists and sign-off parasitics of runs top-18
+  and tile-11.
 
 Open items of the project:
 
-* Global routing of the top of run top-14 ended with 89 overflowed tracks,
-  84 after the incremental route, which detailed routing cleared with no
+* Global routing of the top of run top-18 ended with 28 overflowed tracks,
+  24 after the incremental route, which detailed routing cleared with no
   violation (where they lie: the top closure record, section Congestion after
-  release 2.0). The rule to route in detail only without
+  release 4.0). The rule to route in detail only without
   overflow is not met.
 * Two mutants survive in the top (4 and 16) and one in the tile (0). Each is
   proved equivalent at the ports from reset by k-induction (``make

@@ -11,10 +11,11 @@ itself, the bump pattern and the limits are given in the Hatchetfish-SRR
 specification, section "Power grid and IR drop".
 
 Every figure here comes from the sign-off command's ``power`` and ``ir``
-checks: the tile's from run tile-09, the top's from run top-14, and the
-placed tile's from the runs of ``make tile-placement-ir`` on the same
-layouts. The tile's layout is that of run tile-05, which runs tile-06 to
-tile-09 signed off unchanged, and the top's is that of trial top-14i. Power
+checks: the tile's from run tile-11, the top's from run top-18, and the
+placed tile's from the runs of ``make tile-placement-ir`` described in section
+Tile placements. The tile's layout is that of run tile-05, which runs tile-06
+to tile-11 signed off unchanged, and the top's is that of trial top-17l
+(release 5.0). Power
 is taken at the typical corner (TT, 0.7 V) in func mode, with the core clock
 at 888 ps, parasitics extracted from the routed layout and the activity of
 each level's ``workload`` bench run on its final netlist. Glitches are not
@@ -38,32 +39,32 @@ view and on the specification's 2 mW, and are estimates.
    :widths: 40 30 30
 
    * - Power (mW)
-     - ``srr_tile`` (tile-09)
-     - ``srr_top`` (top-14)
+     - ``srr_tile`` (tile-11)
+     - ``srr_top`` (top-18)
    * - Total
      - 2.575
      - 65.90
    * - Internal
      - 1.827
-     - 7.488
+     - 7.436
    * - Switching
      - 0.744
-     - 5.709
+     - 5.764
    * - Leakage
      - 0.004
-     - 0.110
+     - 0.105
    * - Macros
      - 0
      - 52.65
    * - Clock network
      - 0.942
-     - 3.864
+     - 3.678
    * - Sequential
      - 1.335
-     - 4.151
+     - 4.177
    * - Combinational
      - 0.297
-     - 5.241
+     - 5.399
    * - Workload window
      - 1,751 ns
      - 2,523 ns
@@ -72,7 +73,7 @@ The clock network, sequential, combinational and macro groups add up to each
 level's total. Internal, switching and leakage power cover the cells and, at
 the top, the SRAMs' pins, but not the power that ``power.macro_mw`` or the
 tiles' own runs add. The top's macro power is the 16 SRAMs at 2 mW (32.0 mW), the
-eight tiles at 2.575 mW (20.60 mW) and 0.06 mW of switching on the SRAMs'
+eight tiles at 2.575 mW (20.60 mW) and 0.05 mW of switching on the SRAMs'
 pins. The top's own cells draw 13.25 mW.
 
 Feed model
@@ -129,7 +130,7 @@ from the bumps to the tiles' pins and the band's cells.
      - Drop (mV)
      - Worst pin (um)
      - Limit (%)
-   * - ``srr_tile``, pins fed along their length (tile-09)
+   * - ``srr_tile``, pins fed along their length (tile-11)
      - VDD
      - 0.146
      - 1.02
@@ -153,28 +154,28 @@ from the bumps to the tiles' pins and the band's cells.
      - 1.26
      - ``clkbuf_leaf_2_clk`` (61.56, 14.58), at u_tile5
      - 0.6
-   * - ``srr_top`` (top-14)
+   * - ``srr_top`` (top-18)
      - VDD
-     - 0.948
-     - 6.63
-     - ``sram_clock_4`` (625.914, 71.28)
+     - 1.301
+     - 9.10
+     - ``sram_clock_1`` (193.914, 73.44)
      - 1.8
    * - 
      - VSS
-     - 1.005
-     - 7.03
-     - ``sram_clock_0`` (63.882, 71.55)
+     - 1.359
+     - 9.52
+     - ``sram_clock_3`` (398.25, 73.71)
      - 1.8
 
 The tile's worst drop is at clock-tree leaf buffers near its centre, about
 midway between its east and west ends and between two M6 straps of each rail.
 The top's worst drop is at the clock buffers that feed the SRAM pairs of slot
-4 (VDD) and slot 0 (VSS), each a large buffer switching every cycle in the gap
+1 (VDD) and slot 3 (VSS), each a large buffer switching every cycle in the gap
 between the pair's two SRAMs.
 
 The levels' drops add. Taking the worst of each level, wherever it lies,
-gives at most 0.948% + 0.170% = 1.12% on VDD and 1.005% + 0.180% = 1.19% on
-VSS, against the 2.4% at the simulated power (1.40% and 1.48% at 1.25 times
+gives at most 1.301% + 0.170% = 1.47% on VDD and 1.359% + 0.180% = 1.54% on
+VSS, against the 2.4% at the simulated power (1.84% and 1.92% at 1.25 times
 it, against 3%). No analysis of both levels in one solution was run.
 
 Tile placements
@@ -182,10 +183,14 @@ Tile placements
 
 The eight runs of ``make tile-placement-ir`` feed the tile at the M7 vias of
 each placement in the top's layout of run top-14, where they gave the same
-table as on run top-13's. Each runs the ``power`` and
-``ir`` checks alone on the tile's layout of run tile-09 (verdict SIGNOFF
-PARTIAL, since the other checks are left out), with the tile's own workload,
-2.575 mW at every placement. The worst pins are the same at every placement:
+table as on run top-13's. Each runs the ``power`` and ``ir`` checks alone on
+the tile's layout of run tile-09 (verdict SIGNOFF PARTIAL, since the other
+checks are left out), with the tile's own workload, 2.575 mW at every
+placement. The table was not made again for the layout of run top-18:
+``make tile-feed-points`` on that layout writes sources files identical to
+those of top-14's layout for all eight placements, and the tile's layout is
+the same in runs tile-09 and tile-11, so the runs would read the same
+inputs. The worst pins are the same at every placement:
 ``clkbuf_leaf_14_clk`` (61.668, 14.31) on VDD and ``clkbuf_leaf_2_clk``
 (61.56, 14.58) on VSS, in the tile's coordinates.
 
@@ -266,39 +271,39 @@ instance each.
 
 .. figure:: images/ir_srr_tile_VDD.png
 
-   VDD drop of ``srr_tile`` fed along its pins, run tile-09. Generated by
+   VDD drop of ``srr_tile`` fed along its pins, run tile-11. Generated by
    ``make ir-pictures`` (``scripts/ir_picture.py``) from the run's
    ``ir/VDD.voltage.csv``.
 
 .. figure:: images/ir_srr_tile_VSS.png
 
-   VSS drop of ``srr_tile`` fed along its pins, run tile-09. Generated by
+   VSS drop of ``srr_tile`` fed along its pins, run tile-11. Generated by
    ``make ir-pictures`` (``scripts/ir_picture.py``) from the run's
    ``ir/VSS.voltage.csv``.
 
 .. figure:: images/ir_srr_tile_placed_VDD.png
 
    VDD drop of ``srr_tile`` at placement u_tile5, fed at the top's M7 vias
-   (tile-09 layout, top-14 feed points), from the u_tile5 run of
-   ``make tile-placement-ir``. Generated by ``make ir-pictures``
-   (``scripts/ir_picture.py``).
+   (tile-09 layout, top-14 feed points, the same as top-18's), from the
+   u_tile5 run of ``make tile-placement-ir``. Generated by ``make
+   ir-pictures`` (``scripts/ir_picture.py``).
 
 .. figure:: images/ir_srr_tile_placed_VSS.png
 
    VSS drop of ``srr_tile`` at placement u_tile5, its worst, fed at the top's
-   M7 vias (tile-09 layout, top-14 feed points), from the u_tile5 run of
-   ``make tile-placement-ir``. Generated by ``make ir-pictures``
-   (``scripts/ir_picture.py``).
+   M7 vias (tile-09 layout, top-14 feed points, the same as top-18's), from
+   the u_tile5 run of ``make tile-placement-ir``. Generated by ``make
+   ir-pictures`` (``scripts/ir_picture.py``).
 
 .. figure:: images/ir_srr_top_VDD.png
 
-   VDD drop of ``srr_top``, run top-14, 2 um bins. Generated by
+   VDD drop of ``srr_top``, run top-18, 2 um bins. Generated by
    ``make ir-pictures`` (``scripts/ir_picture.py``) from the run's
    ``ir/VDD.voltage.csv``.
 
 .. figure:: images/ir_srr_top_VSS.png
 
-   VSS drop of ``srr_top``, run top-14, 2 um bins. Generated by
+   VSS drop of ``srr_top``, run top-18, 2 um bins. Generated by
    ``make ir-pictures`` (``scripts/ir_picture.py``) from the run's
    ``ir/VSS.voltage.csv``.
 
@@ -312,7 +317,7 @@ and IR at each placement on 4 cores, one after another, into
 ``table.rst`` there. It fails when a placement's run fails. The pictures are
 drawn again from given sign-off folders with::
 
-   make ir-pictures TILE_RUN=tile-09 TOP_RUN=top-14 \
+   make ir-pictures TILE_RUN=tile-11 TOP_RUN=top-18 \
        TILE_SIGNOFF=<tile folder> TOP_SIGNOFF=<top folder> \
        PLACED_RUN="tile-09, top-14 feed" PLACED_SIGNOFF=<placement folder>
 
@@ -338,34 +343,48 @@ Earlier layouts
 
 The top's earlier layouts read as follows in their sign-off runs, all on the
 same tile layout, feed points and SRAM power. The top's M7 straps over the
-tiles have not moved, so the table of the eight placements holds for each.
+tiles have not moved, so the table of the eight placements holds for each
+(``make tile-feed-points`` gives the same files on the layouts of top-14,
+top-16 and top-18). The band's M5 straps stand 10.8 um apart in top-18 and
+stood 5.4 um apart in top-16. Top-18's drop is higher on both rails than that
+of any earlier layout.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 22 16 16 12 12 12 12
 
    * - Figure
      - top-11 (layout of top-08)
      - top-12 (release 1.0)
      - top-13
      - top-14
+     - top-16 (release 4.0)
+     - top-18 (release 5.0)
    * - Power (mW)
      - 67.24
      - 66.33
      - 65.65
+     - 65.90
+     - 66.17
      - 65.90
    * - Clock network (mW)
      - 4.09
      - 3.69
      - 3.57
      - 3.86
+     - 4.05
+     - 3.68
    * - VDD drop (%)
      - 0.887
      - 0.905
      - 0.993
      - 0.948
+     - 0.924
+     - 1.301
    * - VSS drop (%)
      - 1.082
      - 1.003
      - 1.004
      - 1.005
+     - 1.031
+     - 1.359

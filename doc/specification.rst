@@ -1151,7 +1151,7 @@ routed die of run top-08 holds 21 columns (x = 25 to 1,025 um) and two rows
      - Cell rails, in the tile and in the band
    * - M5
      - North-south
-     - Straps in the tile (5.4 um pitch) and the band (10.8 um). Over each SRAM
+     - Straps in the tile (2.7 um pitch) and the band (10.8 um). Over each SRAM
        they join the SRAM's M4 supply stripes.
    * - M6
      - East-west
@@ -1169,10 +1169,12 @@ routed die of run top-08 holds 21 columns (x = 25 to 1,025 um) and two rows
        strap under its pads, so every bump has a strap of its own rail under
        it.
 
-The band's M5 straps stand twice the tile's pitch apart. Each joins every rail
-of its net through a via whose M4 pad closes one M4 track, and at 5.4 um the
-last overflow of the top's global routing stood on those columns in the
-ingress alone (runs/, top closure record).
+The band's M5 straps stand 10.8 um apart, four times the tile's pitch. Each
+joins every rail of its net through a via whose M4 pad closes one M4 track, and
+at 5.4 um most of the top's remaining global-route overflow stood on those
+columns in the ingress (runs/, top closure record). Feeding the band's rails
+every 10.8 um raised the top's drop from 1.03% to 1.36% (runs top-16 and
+top-18).
 
 The static IR-drop limit is 3% per rail at 1.25 times the peak-workload
 power. Drop scales with current, so the limit at the simulated peak power is

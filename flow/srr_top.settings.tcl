@@ -79,9 +79,9 @@ set pins_centre_east {
 set supply_connections {VDD {^VDD$} power VSS {^VSS$} ground}
 set rail_width 0.018
 set rail_pitch 0.54
-# The band's M5 straps stand twice the tile's pitch apart. Each joins every rail of its net with a
-# via whose M4 pad closes one M4 track, so the ingress's last global-route overflow stood on the
-# strap columns alone (trials top-17l and top-17m).
+# The band's M5 straps stand four times the tile's pitch apart. Each joins every rail of its net
+# with a via whose M4 pad closes one M4 track, and at 5.4 um most of the ingress's global-route
+# overflow stood on those columns (trials top-17l to top-17n).
 set strap_m5 {width 0.12 spacing 0.072 pitch 10.8 offset 0.3}
 set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set strap_m5_sram {width 0.12 spacing 0.264 pitch 1.536 offset 0.3}

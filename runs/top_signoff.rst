@@ -57,7 +57,7 @@ func hold at FF                  +5.6 ps           +8.0 ps
 shift hold at FF                 +5.6 ps           +7.0 ps
 mean clock arrival SS / FF       480.9 / 300.7 ps  465.0 / 289.3 ps
 clock skew (sign-off)            25.9 ps           43.3 ps
-port skew at SS, func            14.7 ps           24.1 ps
+port skew at SS, func            14.7 ps           15.4 ps
 placed cells                     66,959            68,209
 own cell area                    8,757 um2         8,862 um2
 wire length                      701,085 um        741,819 um
@@ -71,12 +71,12 @@ hold buffers (class script)      7,331             7,482
 At the placement seed that the flow uses, the new floorplan and grid leave the overflow where it
 was (28 against 29 tracks); over four seeds the first global route now ends at 24 to 34 tracks
 where the release 4.0 flow gave 29 to 90, and none of it lies over the SRAMs. The cost is in
-three figures. The band's rails are fed every 10.8 um, and the drop rose by about a third, with
+two figures and in the clock skew. The band's rails are fed every 10.8 um, and the drop rose by about a third, with
 its worst point at the SRAM clock branch buffers at the SRAMs' upper edge; 0.44 points of the
 1.8% remain. Setup at SS fell by 14 ps on the same class of path, an input port into its first
 register, still above the 20 ps that an ECO needs. Sign-off's clock skew rose from 25.9 to 43.3
-ps and port skew from 14.7 to 24.1 ps (limit 44.4 ps); which register's arrival moved was not
-traced.
+ps, while port skew in func at SS stayed within 15.4 ps (limit 44.4 ps); which register's
+arrival moved was not traced.
 
 ``scripts/hold_classes.tcl`` on the routed top (the layout of both runs' own ``make all``):
 

@@ -28,8 +28,9 @@ The routed tile of run tile-05, 125.6 x 31.6 um. Both pictures are drawn from th
 Release 5.0 is commit 74d3566: a fresh clone of it with an empty `build/` ran `make signoff` to its
 end in one go in 1 h 56 min (runs tile-11 and top-18, runs/top_signoff.rst), SIGNOFF PASS at both
 levels with the locked limits checked, and every own check of that commit passing, flat timing in
-both modes included. Later commits change the records, the documents, this file and the mutant
-proofs' scripts and cases (`make mutant-proofs`, not part of `make signoff`). Figures come from
+both modes included. Later commits change the records, the documents, this file, two comments of
+the top's settings and the mutant proofs' scripts and cases (`make mutant-proofs`, not part of
+`make signoff`); the layout that they build is the release's. Figures come from
 those runs unless another run is named (records in `runs/`). Timing is the sign-off command's on
 extracted parasitics, func mode, SS for setup and FF for hold, with 5% derates and 27 ps of setup
 uncertainty. Release 4.0 (commit 9ff3219, runs tile-10 and top-16), release 3.0 (commit 0aca067, runs tile-09 and top-14), release 2.0 (commit dcb3c72, runs tile-08 and top-13) and release 1.0 (commit c0d6661, runs tile-07 and top-12) are recorded beside it. The tile's layout is the same in releases 2.0 to 5.0.
@@ -115,8 +116,6 @@ proofs now have a failing case for each of the top's two miters (`make mutant-pr
 
 Open:
 
-- The integration notes (clock tables, port paths, power, IR) and the power document still give
-  run top-14's figures; they were not taken again on the release 4.0 layout.
 - Global route of the top still ends with 28 overflowed tracks (24 after the incremental route),
   each edge one track over, all in the ingress's centre (x = 500 to 531 um): 18 of the 23 edges
   after the incremental route lie on the remaining M5 strap columns and 5 at x = 528 um, where
@@ -125,7 +124,7 @@ Open:
   as well did not remove it (trials top-17j, top-17k, top-17n and top-17o).
   Detailed routing starts with it and ends with no violation.
 - Sign-off reads 43.3 ps of clock skew on the top in run top-18 (25.9 ps in top-16, 41.6 ps in
-  top-14), above the tree's 20 ps target; port skew is 24.1 ps at SS in func (14.7 ps in top-16),
+  top-14), above the tree's 20 ps target; port skew is 15.4 ps at SS in func (14.7 ps in top-16),
   within its limit of 44.4 ps. Which registers' arrivals moved with release 5.0 was not traced.
 - The band's rails are fed every 10.8 um since release 5.0, and the top's IR drop rose from 1.03%
   to 1.36% (VSS), worst at the SRAM clock branch buffers; 0.44 points of the 1.8% remain.
