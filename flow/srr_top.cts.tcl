@@ -124,6 +124,32 @@ set_dont_touch [get_cells $trunk_instances]
 # The APB and test clocks get their own trees at the centre.
 build_clock_tree $clock_root_buffer $clock_buffers $clock_max_skew $clock_max_slew
 
+# The trees behind the clock gates are short and local, most of them in the ingress, where the
+# double spacing of the tree's non-default rule took tracks from the crossbar: some 20 such nets
+# crossed the ingress's centre on M6 at the rows where global routing overflowed (run top-18). They
+# take the default rule; the trunk and the taps' own trees keep theirs.
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL"} continue
+  set source $net
+  set driver [$source getFirstOutput]
+  for {set hops 0} {$hops < 32 && $driver ne "NULL"} {incr hops} {
+    set master [[$driver getInst] getMaster]
+    if {![string match BUF* [$master getName]] && ![string match INV* [$master getName]]} break
+    set source [[[$driver getInst] findITerm A] getNet]
+    if {$source eq "NULL"} {
+      set driver "NULL"
+      break
+    }
+    set driver [$source getFirstOutput]
+  }
+  if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    $net setNonDefaultRule NULL
+    incr cleared
+  }
+}
+puts "cts: $cleared nets behind clock gates take the default rule"
+
 # port budgets count from the mean arrival of the built tree
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
@@ -204,6 +230,40 @@ dict for {index tap_net} $tap_nets {
   [$inst findITerm A] disconnect
   [$inst findITerm A] connect $best
   puts [format "cts: SRAMs of slot %d on %s, branch delay %.1f ps, %d candidates" $index [$best getName] $delay [llength $candidates]]
+
+  # Where the nearest net still leads by too much, delay cells go ahead of the branch buffer, one
+  # at a time while each brings the SRAMs' arrival at the fast corner nearer the aim.
+  set delay_master [[ord::get_db] findMaster $sram_clock_delay_cell]
+  estimate_parasitics -placement
+  set error [expr {$target - [pin_arrival $sram_pin min]}]
+  set cells 0
+  while {$cells < $sram_clock_delay_limit} {
+    set delay_name ${name}_delay_$cells
+    set delay_inst [odb::dbInst_create $block $delay_master $delay_name]
+    $delay_inst setLocation [expr {round($x * $dbu - [$delay_master getWidth] / 2.0)}] [expr {round($y * $dbu)}]
+    $delay_inst setPlacementStatus PLACED
+    set delay_net [odb::dbNet_create $block ${delay_name}_out]
+    $delay_net setSigType CLOCK
+    set feed [[$inst findITerm A] getNet]
+    [$inst findITerm A] disconnect
+    [$delay_inst findITerm A] connect $feed
+    [$delay_inst findITerm Y] connect $delay_net
+    [$inst findITerm A] connect $delay_net
+    estimate_parasitics -placement
+    set next [expr {$target - [pin_arrival $sram_pin min]}]
+    if {abs($next) >= abs($error)} {
+      # this cell brings the SRAMs no nearer: it goes again
+      [$inst findITerm A] disconnect
+      odb::dbInst_destroy $delay_inst
+      odb::dbNet_destroy $delay_net
+      [$inst findITerm A] connect $feed
+      break
+    }
+    set error $next
+    lappend branch_instances $delay_name
+    incr cells
+  }
+  puts [format "cts: SRAMs of slot %d, %d delay cells, %.1f ps from the aim at the fast corner" $index $cells [expr {-$error}]]
 }
 keep_nets_on_layers $clock_layers [get_nets [lmap name $branch_instances {string cat $name _out}]]
 global_connect

@@ -213,6 +213,12 @@ set sram_clock_pins {wclk rclk}
 set sram_clock_lead 50
 set sram_clock_buffer BUFx12f_ASAP7_75t_L
 set sram_clock_reach 40.0
+# Where the nearest tree net still leads by more than that, delay cells go ahead of the branch
+# buffer. The pairs of slots 3 and 4 stand at their tiles' outer ends, where the nearest net was the
+# tap's own: their SRAMs led the registers by 73 to 89 ps at the fast corner after global route
+# (run top-18), and hold repair put 385 buffers on their read data.
+set sram_clock_delay_cell BUFx2_ASAP7_75t_L
+set sram_clock_delay_limit 8
 
 # timing repair
 # Hold is repaired at the fast corner with 5 ps in hand for routing and extraction, since sign-off
