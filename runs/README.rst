@@ -49,6 +49,11 @@ top-17l global route  n/a      n/a      n/a       24-34    n/a   n/a        top_
 top-17  sign-off      +29.8    0        +1.9      32       0     n/a        top_closure.rst
 tile-11 sign-off      +137.9   0        +10.1     0        0     2111       top_signoff.rst
 top-18  sign-off      +25.7    0        +7.0      28       0     8862       top_signoff.rst
+top-19d global route  n/a      n/a      n/a       11-52    n/a   n/a        top_closure.rst
+top-19f global route  n/a      n/a      n/a       9-32     n/a   n/a        top_closure.rst
+top-19  sign-off      +27.2    0        +5.7      32       0     n/a        top_closure.rst
+tile-12 sign-off      +137.9   0        +10.1     0        0     2111       top_signoff.rst
+top-20  sign-off      +27.2    0        +5.7      32       0     8820       top_signoff.rst
 ======= ============= ======== ======== ========= ======== ===== ========== ==================
 
 The tile's hold at placement is the ideal-clock figure on a scan input, before hold repair.
@@ -85,3 +90,11 @@ Run top-17 is sign-off's slack and electrical checks alone on the top-17l layout
 routed in detail with no violation. Runs tile-11 and top-18 are one ``make signoff`` from a clean
 checkout of commit 74d3566 (release 5.0). The hold figures of top-17 and top-18 are shift mode's
 removal of ``presetn``; func hold at FF is +8.0 ps in both.
+
+Trials top-19a to top-19i (at up to four placement seeds, each stopped after the incremental
+global route) follow the hold and congestion findings on the release 5.0 layout; top-19f is the
+flow that is kept. Run top-19 is sign-off's slack and electrical checks alone on the layout that
+``make all`` built from commit d2de3a4 in the working tree, the same layout that run top-20 judged.
+Runs tile-12 and top-20 are one ``make signoff`` from a clean checkout of commit d2de3a4 (release
+6.0). The hold figures of top-19 and top-20 are shift mode's removal of ``presetn``; func hold at
+FF is +8.8 ps in both.

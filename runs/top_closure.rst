@@ -413,3 +413,75 @@ at global route had it above the 5 ps margin and padded nothing. The reset pins 
 10 ps at the tree and at global route: 18 delay cells at the tree, and the layout that ``make
 all`` builds with them ends its global routes at seed 1 with 28 and 24 tracks over, detailed
 routing with no violation.
+
+Hold on the SRAM read data, and the gated trees' rule (after release 5.0)
+-------------------------------------------------------------------------
+
+Two findings on the release 5.0 layout (top-18) led to the trials below.
+
+The SRAM outputs class of hold buffers (385, new in top-18) lay wholly on the read data of slots
+3 and 4: hold repair had padded each of the 128 read-data bits of both slots. The flow's clock
+report after global route had those four SRAMs 73 to 89 ps ahead of the registers' mean at FF,
+against the aim of 50 ps. Their pairs stand at their tiles' outer ends, and the nearest tree net
+within reach of them was the tap's own, the earliest there is; every later net in reach was too
+late. The SRAM branch now takes delay cells (BUFx2) ahead of its buffer, one at a time while each
+brings the SRAMs nearer the aim at FF: two for each of slots 3 and 4, which end within 3 ps of the
+aim at the tree.
+
+Counting the routed wires of top-18 across the ingress's centre (x = 518 um, y = 50 to 85 um, where
+global route overflowed) gave 1,132 nets: about 525 from the port FIFOs' read side to the D1
+columns (the crossbar, which needs each port's bus across once), about 390 inside the neighbour
+unit (its history feeds the lookups of all four ports), about 80 from the port registers into the
+neighbour unit, and some 20 clock nets on M6 between y = 60 and 75 um. 731 of the 1,132 are driven
+by repair buffers, but traced back through the buffers they are 1,057 signals: buffer trees add 75
+crossings. The clock nets are the roots of the trees behind the port FIFOs' entry gates and the
+neighbour unit's gates, whose registers spread over 70 to 130 um of the ingress, and they carried
+the tree's non-default rule (double spacing). The overflowed edges themselves still lay on the M5
+strap columns (x = 509, 520 and 531 um) and at a cluster of the neighbour unit's history shift
+logic (AO32 and AND5 cells) at x = 517 to 521 um, where the router left 12 to 17 tracks an edge.
+
+Trials top-19a to top-19i ran like top-17a, from the synthesized netlist of commit 3d6f5c9 with
+the tile of release 5.0, to the incremental global route. Figures are tracks over the adjusted
+capacity, first / incremental, at placement seeds 1 to 4 (seed 1 is the flow's own draw).
+
+========= ============================================================ =========================
+Trial     Change from release 5.0 (top-18)                            Overflow, seeds 1 to 4
+========= ============================================================ =========================
+top-18    none (release 5.0)                                           28/24, -, -, -
+top-19a   no non-default rule on any clock tree                        21/15, 9/9, 22/17, 19/12
+top-19b   each port's FIFO in a box under its pins, the ingress's      detailed placement failed
+          height                                                       (boxes overlapped)
+top-19c   each port's FIFO in a box under its pins, in a band 16.2 um  89/86 (21.6 um: 316/392;
+          high under the port strip                                    with 19a: 77/62)
+top-19d   delay cells on the SRAM branches                             52/46, 11/10, 19/8, 23/23
+top-19e   19d with no non-default rule on any clock tree               34/18, 12/8, -, -
+top-19f   19d with the default rule on the trees behind clock gates    32/24, 14/9, 9/7, 19/17
+top-19g   19a with the ingress's cells of five inputs or more padded   73/66, 65/53, 34/15, -
+          by two sites
+top-19h   19f with each band M5 strap pair split, VSS 5.376 um from    19/13, 16/15, 15/11, 11/9
+          VDD
+top-19i   19d with the M5 strap pairs split                            30/20, -, -, -
+========= ============================================================ =========================
+
+The FIFO boxes pushed the rest of the ingress into its lower rows, which then overflowed at x =
+490 and 540 um. Padding the wide cells spread the whole ingress, as two sites of padding had in
+top-15d. The non-default rule on the clock trees cost tracks at every seed but one: with it taken
+off the trees behind the gates (top-19f), the incremental overflow at seeds 1 to 4 summed 57
+tracks against 87 for top-19d; taken off every tree (top-19a, top-19e) it was much the same, and
+the trunk and the taps' trees, which run along the band, keep it. Splitting the M5 strap pairs
+halves the M4 tracks that each strap column loses, and took off a few more tracks, but at seeds 1
+and 4 the tree builder then built a deeper tree (18 levels against 16) and the registers' mean
+arrival after global route rose by 100 and 35 ps; it is not kept. The seed-to-seed spread (7 to 24
+tracks for one flow) is larger than what any of these moved.
+
+The flow keeps top-19f (commit d2de3a4). At its own seed, the layout that ``make all`` builds ends
+its global routes with 32 and 24 tracks over, the same as top-18, and detailed routing with no
+violation; hold repair put in 6,667 buffers against 7,482 (tile outputs 3,669, input ports 2,695,
+rasterizer ports 168, scan hops 109, other registers 17, neighbour unit 9; no SRAM outputs). Global
+route still overflows, so the rule to route in detail only without overflow is still not met.
+
+Sign-off's slack and electrical checks alone (run top-19, on that layout) passed: func setup
++27.2 ps at SS (``rast0_data[111]`` into ``g_port[0].u_port.r1_up_y[11]``), func hold +8.8 ps at FF
+(a scan input inside the neighbour unit), shift hold +5.7 ps at FF (the removal of ``presetn``),
+and sign-off's clock skew 37.5 ps (43.3 ps in top-18). The release run top-20 judged the same
+layout.

@@ -6,6 +6,95 @@ top-09 judged that layout with the slew patch (run top-08), built by ``make sign
 clone; run top-11 judged the same layout again with the queue SRAMs counted at the
 specification's 2 mW. Run top-10 is a power and IR run alone between them.
 
+Runs tile-12 and top-20: ``make signoff`` in one go (release 6.0)
+-------------------------------------------------------------------
+
+A fresh clone of commit d2de3a4 with an empty ``build/`` ran ``make signoff RECORD=srr_top`` to its
+end, exit status 0, in 1 h 56 min, with the locked limits beside it. The top is laid out with the
+flow of trial top-19f (top closure record, section Hold on the SRAM read data, and the gated trees'
+rule): delay cells on the SRAM clock branches of slots 3 and 4, and the default routing rule on
+the clock nets behind the clock gates. Global route ended with 32 overflowed tracks on 32 edges (24
+after the incremental route), detailed route with 0 violations. The top's final DEF equals the one
+that ``make all`` built from the same commit in the working tree (MD5
+f0848874fffff02fd43f01600ba88f18), and the tile's equals release 5.0's.
+
+Lines from the run's output::
+
+    SIGNOFF PASS srr_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS srr_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    PASS  slack        45 of 45 items passed
+    PASS  drc          3 of 3 items passed
+    drop/VDD 1.2994 % (at most 1.8), 9.1 mV at sram_clock_1 (193.914, 73.44)
+    drop/VSS 1.569 % (at most 1.8), 11 mV at sram_clock_3 (397.926, 73.71)
+    floorplan check srr_top routed: PASS (0 failed of 7860)
+    SLVT share srr_top: PASS (9.5% SLVT, limit 35%)
+    scan flush srr_top: PASS (0 of 40 chains failed)
+    MBIST runs srr_top: PASS
+    flat timing srr_top: PASS
+
+========== ====== ============ ===================================================
+Mode       Corner Slack (ps)   Note
+========== ====== ============ ===================================================
+func       SS     setup +27.2  ``rast0_data[111]`` to ``g_port[0].u_port.r1_up_y[11]``
+func       SS     hold +24.8   ``u_neighbour.n1_current[128]`` to
+                               ``u_neighbour.n1_left[133]`` (scan input)
+func       FF     hold +8.8    the same path
+shift      SS     setup +2662  ``u_tap.tdo`` to ``tap_tdo``
+shift      FF     hold +5.7    removal of ``presetn`` at ``u_pclk_reset_sync.stage2``
+========== ====== ============ ===================================================
+
+Flat timing of the whole hierarchy: func setup at SS +29.0 ps and hold at FF +8.8 ps overall,
+hold +24.6 ps into a tile (``disp4_credit[1]``) and setup +80.0 ps out of one at SS; shift hold at
+FF +5.8 ps on the same removal.
+
+================================ ================= =================
+Figure                           top-18            top-20
+================================ ================= =================
+func setup at SS                 +25.7 ps          +27.2 ps
+func hold at FF                  +8.0 ps           +8.8 ps
+shift hold at FF                 +7.0 ps           +5.7 ps
+mean clock arrival SS / FF       465.0 / 289.3 ps  464.4 / 289.2 ps
+clock skew (sign-off)            43.3 ps           37.5 ps
+port skew at SS, func            15.4 ps           15.1 ps
+SRAMs ahead of the mean at FF    41 to 89 ps       41.0 to 65.4 ps
+placed cells                     68,209            67,459
+own cell area                    8,862 um2         8,820 um2
+wire length                      741,819 um        740,445 um
+power at peak workload           65.9 mW           66.0 mW
+IR VDD / VSS                     1.30% / 1.36%     1.30% / 1.57%
+SLVT share                       8.2%              9.5%
+global route overflow            28 / 24 tracks    32 / 24 tracks
+hold buffers (class script)      7,482             6,667
+================================ ================= =================
+
+The SRAM leads at FF are those of ``make clock-tables`` on each release's layout and sign-off
+parasitics (top-18's upper figure is the flow's after global route). The delay cells took the
+SRAM outputs class of hold buffers from 385 to none, and the hold buffers as a whole by 815. Clock
+skew is the spread of sign-off's arrivals over all 8,162 ``clk`` registers at SS (449.4 to 487.0
+ps); 90% of them lie within 23 ps (455.4 to 478.4 ps). The latest 5% are mostly slot 3's registers
+and the distribution stages' output registers, the earliest 5% mostly the neighbour unit's. The cost is in the drop: slot 3's two delay cells stand beside its
+branch buffer at the SRAMs' upper edge, which was already the top's worst point, and the VSS drop
+there rose from 1.36% to 1.57%; 0.23 points of the 1.8% remain. The shift-mode removal of
+``presetn`` is padded to 10 ps by the flow's estimate and reads 5.7 ps here (7.0 ps in top-18).
+At the flow's placement seed the overflow is where it was.
+
+``scripts/hold_classes.tcl`` on the routed top (the layout of both runs' own ``make all``):
+
+==================== ========== ==========
+Class                top-18     top-20
+==================== ========== ==========
+tile outputs         4,550      3,669
+input ports          2,281      2,695
+SRAM outputs         385        0
+rasterizer ports     132        168
+scan hops            107        109
+other registers      19         17
+neighbour unit       6          9
+distribution         1          0
+output ports         1          0
+total                7,482      6,667
+==================== ========== ==========
+
 Runs tile-11 and top-18: ``make signoff`` in one go (release 5.0)
 -------------------------------------------------------------------
 
