@@ -74,7 +74,9 @@ skew is the spread of sign-off's arrivals over all 8,162 ``clk`` registers at SS
 ps); 90% of them lie within 23 ps (455.4 to 478.4 ps). The latest 5% are mostly slot 3's registers
 and the distribution stages' output registers, the earliest 5% mostly the neighbour unit's. The cost is in the drop: slot 3's two delay cells stand beside its
 branch buffer at the SRAMs' upper edge, which was already the top's worst point, and the VSS drop
-there rose from 1.36% to 1.57%; 0.23 points of the 1.8% remain. The shift-mode removal of
+there rose from 1.36% to 1.57%; 0.23 points of the 1.8% remain. Binned by 3 um of height over
+x = 385 to 412 um, sign-off's VSS drop in slot 3's gap is at most 4.5 mV in every row but that of
+the branch buffer (y = 72 to 75 um), where it is 11.0 mV: the hot spot is the buffer's own row. The shift-mode removal of
 ``presetn`` is padded to 10 ps by the flow's estimate and reads 5.7 ps here (7.0 ps in top-18).
 At the flow's placement seed the overflow is where it was.
 

@@ -145,8 +145,10 @@ Open:
   limit of 44.4 ps.
 - The band's rails are fed every 10.8 um since release 5.0, and the top's IR drop rose from 1.03%
   to 1.36% (VSS) then, and to 1.57% with release 6.0's delay cells beside slot 3's SRAM clock
-  branch buffer, the worst point; 0.23 points of the 1.8% remain. The delay cells could stand
-  away from the branch buffer; that was not tried.
+  branch buffer, the worst point; 0.23 points of the 1.8% remain. The drop there is local to the
+  row of the branch buffer at the top of slot 3's gap (11.0 mV on VSS in run top-20, against at
+  most 4.5 mV in the gap's other rows), so the buffer's row and its rail feed are the place to look;
+  neither moving the cells nor a strap in the gap was tried.
 - The SRAMs of slot 4 still lead the registers' mean by up to 65 ps at FF on the routed top (41
   to 65 ps over all slots, `make clock-tables`): the delay cells are chosen at the tree, and the
   arrivals move at global route.
