@@ -407,7 +407,7 @@ foreach index $top_core_chains {
   puts [format "place: chain %d ports at %.1f and %.1f um" $index $west_x $east_x]
 }
 
-# Nets that run along the band are given the upper layers that the router will take for them,
+# Nets that run far along the band are given the upper layers that the router will take for them,
 # so that estimates and repairs count their lower resistance rather than the average wire's.
 set long_nets {}
 foreach net [$block getNets] {

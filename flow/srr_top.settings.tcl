@@ -130,7 +130,13 @@ set clock_layers M4-M7
 set place_density 0.5
 set max_fanout 24
 set port_buffer BUFx4_ASAP7_75t_R
-set long_net_length 60.0
+# Nets whose pins lie further apart than this along the band keep to M4-M7. The bar stands above
+# the ingress's width (183.6 um), so that the crossbar's and the neighbour unit's wires, which
+# cross the ingress's centre some 1,600 times at global route, may take M2 and M3 there. At 60 um
+# (1,636 nets) the incremental global route overflowed by 24, 9, 7 and 17 tracks at placement seeds
+# 1 to 4; at 190 um (23 nets) by 5, 10, 4 and 8, with setup at global route as before (trial
+# top-21a).
+set long_net_length 190.0
 set long_net_layers M4-M7
 
 # The D2 register of each far queue stands 60% of the way from the ingress at the die's centre
