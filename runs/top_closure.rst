@@ -97,9 +97,9 @@ Hold buffers by class
 to the pins that it delays, and counts it under the class of its source (an input port, a tile or
 SRAM output) or else of its first load pin.
 
-==================== ====================== =================
+==================== ======================= =================
 Class                top-08 (routed, before) top-12i (routed)
-==================== ====================== =================
+==================== ======================= =================
 scan hops            6,955                   75
 tile outputs         3,496                   4,472
 input ports          2,566                   1,026
@@ -109,7 +109,7 @@ rasterizer ports     736                     52
 neighbour unit       66                      3
 output ports, slots  2                       6
 total                16,196                  5,701
-==================== ====================== =================
+==================== ======================= =================
 
 - Scan hops: on trial top-12a, none of the 3,788 scan hops between flops on one clock leaf was
   padded, and 1,437 of the 4,526 between leaves were. Chains now keep each clock gate's flops
@@ -445,7 +445,7 @@ the tile of release 5.0, to the incremental global route. Figures are tracks ove
 capacity, first / incremental, at placement seeds 1 to 4 (seed 1 is the flow's own draw).
 
 ========= ============================================================ =========================
-Trial     Change from release 5.0 (top-18)                            Overflow, seeds 1 to 4
+Trial     Change from release 5.0 (top-18)                             Overflow, seeds 1 to 4
 ========= ============================================================ =========================
 top-18    none (release 5.0)                                           28/24, -, -, -
 top-19a   no non-default rule on any clock tree                        21/15, 9/9, 22/17, 19/12
@@ -485,3 +485,108 @@ Sign-off's slack and electrical checks alone (run top-19, on that layout) passed
 (a scan input inside the neighbour unit), shift hold +5.7 ps at FF (the removal of ``presetn``),
 and sign-off's clock skew 37.5 ps (43.3 ps in top-18). The release run top-20 judged the same
 layout.
+
+Congestion after release 6.0: the ingress's centre line as a cut
+-----------------------------------------------------------------
+
+The global routes of the release 6.0 layout at its own seed were written out as guides, and every
+net whose guide crosses the ingress's centre line (x = 518.5 um) between y = 42 and 88 um, the
+ingress's height, was counted and traced to its ends (trial top-21a at seed 1, which has the same
+ingress). 1,610 nets cross it 1,806 times: about 590 nets of the neighbour unit's own logic (its
+history shift and lookup logic, which spread over the ingress's width), about 530 of the crossbar
+from the port FIFOs to the D1 columns at both edges, about 150 from the port registers into the
+neighbour unit, and some 50 of the arbiter. The guides put 686 of the crossings on M2, 722 on M4
+and 398 on M6: every 0.57 um gcell edge along the line was within a track or two of its adjusted
+capacity over the whole height, and the overflowed edges are where a local peak tips it over.
+Above and below the ingress (the port strip's rows and the slot rows) the same line had room left.
+
+The flow held every net whose pins lay more than 60 um apart along the band to M4-M7, so that the
+placement's estimates count the upper layers' lower resistance. 1,636 nets met that bar, among
+them nearly all of the crossbar and the neighbour unit's history wires, which therefore could not
+take M2 and M3 inside the ingress. With the bar above the ingress's width (190 um; 23 nets) the
+incremental global route's overflow at seeds 1 to 4 fell from 24, 9, 7 and 17 tracks to 5, 10, 4
+and 8, and setup after the repairs at global route was as before (+23.7 ps against +24.7 ps at
+seed 1).
+
+Trials top-21a to top-21i ran like top-19a, from the synthesized netlist of commit d2de3a4 with the
+tile of release 6.0, to the incremental global route. Figures are tracks over the adjusted
+capacity, first / incremental, at placement seeds 1 to 4 (seed 1 is the flow's own draw).
+
+========= ============================================================ =========================
+Trial     Change from release 6.0 (top-19f)                            Overflow, seeds 1 to 4
+========= ============================================================ =========================
+top-19f   none (release 6.0)                                           32/24, 14/9, 9/7, 19/17
+top-21a   nets held to M4-M7 only beyond 190 um, not 60 um             7/5, 14/10, 3/4, 11/8
+                                                                       (seeds 5, 6: 15/12, 10/10)
+top-21b   21a, with placement judging its routes at the router's       6/5, 5/4, -, -
+          25% adjustment
+top-21c   21a, with a density screen of 55% over x 460-575, y 48-82    28/24, 9/10, -, -
+          um during global placement
+top-21d   21a, with each band M5 strap pair split (VSS 5.376 um from   11/10, 10/9, 10/7, 17/13
+          VDD)
+top-21e   21a, with the band's M6 straps at 10.8 um                    5/6, 9/9, 7/7, 14/13
+top-21f   21a, with the ingress down to the band's lower edge (into    5/4, 66/53, 14/5, 80/60
+          the slot rows at the centre)
+top-21g   21a, with the D1 columns 24 um wide and 24 um high under     23/20, 37/35, 26/23, 39/40
+          the port strip
+top-21h   21a, with the neighbour unit's 16 history entries fixed in   1433/2154, 480/2637, -, -
+          stripes of a 48 um column at the ingress's centre, entry     (96 um, two rows: 634/802;
+          by entry, bit by bit, before global placement                120 um, one row: 172/205)
+top-21i   21a, with 84 rows over the SRAMs (the die 3.24 um taller)    20/17, 4/4, 4/1, 15/10
+========= ============================================================ =========================
+
+Judging placement's routes at the router's adjustment moved the placer's own routing estimate by
+under 3% (its worst edges lie over the macros, not in the ingress), and the two seeds are within
+top-21a's spread. A density screen (a partial placement blockage taken off
+again before legalization) in the ingress's centre pushed the centre's cells out to its edges,
+which then overflowed. Splitting the M5 strap pairs and halving the M6 straps, each of which gave
+the ingress's edges a few tracks back, did not move the overflow beyond the seed-to-seed spread.
+Extending the ingress into the slot rows at the centre sent the register block and test logic that
+stands there to the slot rows under slot 3's inner SRAM, whose read data then overflowed at x =
+410 um. Shorter, wider D1 columns pulled the crossbar's ends up into the rows under the port strip.
+The neighbour unit's history (16 entries of 65 bits) lies bit by bit across the ingress's width:
+each entry's registers spread over x = 455 to 581 um, so that the lookups' match and select
+logic of every entry crosses the centre. Holding the entries in stripes of a column instead
+(top-21h) put that logic's wires across the column's narrow width, which overflowed by hundreds of
+tracks even at 120 um. A die 3.24 um taller gave the ingress 7% more height, but the placer spread
+the ingress over it at the same density, and the overflow stayed within top-21a's spread.
+A first density screen (x 495-545, y 45-85 um, 50%, on the release 6.0 flow) was left in place
+and stopped detailed placement, since it also covered fixed tap cells; the screen of top-21c is
+taken off before legalization.
+
+Three probes ran on the global routes of top-21a at seed 1 alone (routing the same clock tree
+database again, nothing kept):
+
+- Global routing without timing (``-critical_nets_percentage 0``): 14 tracks over, against 7.
+- Padding the cells within 1 or 2 um of each overflowed edge by 1 to 4 sites, legalizing and
+  routing again, three rounds: 7 tracks became 11, 5 and 13; 4, 15 and 10; 11, 8 and 4. The
+  overflow moves from edge to edge and does not converge.
+- Global routing at a 23% and a 20% adjustment in place of 25%: 10 tracks over at 23%, none at
+  20%. About 7% more capacity across the ingress, or as much less demand, is what the last tracks
+  ask for. The flow keeps 25%; this was a measurement of the margin only.
+
+The flow keeps top-21a (commit 0e7b2aa). At its own seed the layout that ``make all`` builds ends
+its global routes with 7 and 5 tracks over (release 6.0: 32 and 24), two of the five over slot 3's
+inner SRAM at y = 55 um (queue buses from the west D1 column and a memory test wire, on M6, the
+only east-west layer over an SRAM) and three in the ingress; detailed routing ends with no
+violation. Global route still overflows, so the rule to route in detail only without overflow is
+still not met.
+
+Clock arrivals on the routed top (release 6.0)
+----------------------------------------------
+
+Sign-off's clock skew on the release 6.0 layout (run top-20) is 37.5 ps: the spread of the core
+clock's 8,162 register clock pins at SS, 449.4 to 486.9 ps. The flow's own extraction of the same
+routed database (the eco stage's rules, slow corner with its 5% late derate) was set beside it pin
+by pin: the flow's arrivals divided by 1.05 lie on average 1.3 ps above sign-off's, within -9.1 to
++6.0 ps of it at every pin. The spread is the same in kind in both: the port registers and the
+neighbour unit earliest (sign-off's unit means 458 to 461 ps), the eastern queues' slots and
+distribution next (460 to 471 ps), the western ones latest (472 to 479 ps); sign-off has the western
+half 6 to 7 ps later again, relative to the eastern, than the flow has it.
+
+The router's repair of a standing, routed clock tree was tried on that database, judged by skew
+with the tree's 20 ps limit. It measures skew over all of the clock's sinks, which here include
+the SRAM branch that leads the registers by design and the tiles' clock pins that are taken early
+by the tiles' insertion delay, and it read 141.9 ps; its one round made that 146.3 ps and was
+undone, so it cannot aim at the registers' spread. Nothing of this probe is kept, and the spread
+stays above the tree's target (see the README's open items).
