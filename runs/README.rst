@@ -54,6 +54,9 @@ top-19f global route  n/a      n/a      n/a       9-32     n/a   n/a        top_
 top-19  sign-off      +27.2    0        +5.7      32       0     n/a        top_closure.rst
 tile-12 sign-off      +137.9   0        +10.1     0        0     2111       top_signoff.rst
 top-20  sign-off      +27.2    0        +5.7      32       0     8820       top_signoff.rst
+top-21a global route  n/a      n/a      n/a       3-15     n/a   n/a        top_closure.rst
+tile-13 sign-off      +137.9   0        +10.1     0        0     2111       top_signoff.rst
+top-21  sign-off      +24.3    0        +7.7      7        0     8813       top_signoff.rst
 ======= ============= ======== ======== ========= ======== ===== ========== ==================
 
 The tile's hold at placement is the ideal-clock figure on a scan input, before hold repair.
@@ -98,3 +101,9 @@ flow that is kept. Run top-19 is sign-off's slack and electrical checks alone on
 Runs tile-12 and top-20 are one ``make signoff`` from a clean checkout of commit d2de3a4 (release
 6.0). The hold figures of top-19 and top-20 are shift mode's removal of ``presetn``; func hold at
 FF is +8.8 ps in both.
+
+Trials top-21a to top-21i (at up to six placement seeds, each stopped after the incremental global
+route) follow the count of the nets across the ingress's centre on the release 6.0 flow; top-21a
+is the flow that is kept. Runs tile-13 and top-21 are one ``make signoff`` from a clean checkout
+of commit 0e7b2aa (release 7.0). The hold figure of top-21 is a scan input inside the neighbour
+unit at FF, the same in func and shift mode.

@@ -570,7 +570,9 @@ its global routes with 7 and 5 tracks over (release 6.0: 32 and 24), two of the 
 inner SRAM at y = 55 um (queue buses from the west D1 column and a memory test wire, on M6, the
 only east-west layer over an SRAM) and three in the ingress; detailed routing ends with no
 violation. Global route still overflows, so the rule to route in detail only without overflow is
-still not met.
+still not met. The release run of that commit (run top-21, release 7.0) signed the layout off:
+func setup +24.3 ps at SS (``rast0_data[102]`` into ``g_port[0].u_port.r1_left_x[10]``), hold
++7.7 ps at FF (a scan input inside the neighbour unit) and clock skew 27.3 ps.
 
 Clock arrivals on the routed top (release 6.0)
 ----------------------------------------------

@@ -6,6 +6,99 @@ top-09 judged that layout with the slew patch (run top-08), built by ``make sign
 clone; run top-11 judged the same layout again with the queue SRAMs counted at the
 specification's 2 mW. Run top-10 is a power and IR run alone between them.
 
+Runs tile-13 and top-21: ``make signoff`` in one go (release 7.0)
+-------------------------------------------------------------------
+
+A fresh clone of commit 0e7b2aa with an empty ``build/`` ran ``make signoff RECORD=srr_top`` to its
+end, exit status 0, in 1 h 57 min, with the locked limits beside it. The top is laid out with the
+flow of trial top-21a (top closure record, section Congestion after release 6.0: the ingress's
+centre line as a cut): only nets whose pins lie more than 190 um apart along the band keep to
+M4-M7, where the bar was 60 um. Global route ended with 7 overflowed tracks on 7 edges (5 after
+the incremental route), detailed route with 0 violations. The top's final DEF equals the one that
+``make all`` built from the same commit in the working tree (MD5
+83efbe9d16b40fd531f0255c01428a2a), and the tile's equals release 6.0's.
+
+Lines from the run's output and sign-off's report::
+
+    SIGNOFF PASS srr_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS srr_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    PASS  slack        45 of 45 items passed
+    PASS  drc          3 of 3 items passed
+    drop/VDD 1.352 % (at most 1.8), 9.46 mV at sram_clock_1 (193.914, 73.44)
+    drop/VSS 1.3214 % (at most 1.8), 9.25 mV at sram_clock_0 (63.882, 73.71)
+    floorplan check srr_top routed: PASS (0 failed of 7860)
+    SLVT share srr_top: PASS (10.3% SLVT, limit 35%)
+    scan flush srr_top: PASS (0 of 40 chains failed)
+    MBIST runs srr_top: PASS
+    flat timing srr_top: PASS
+
+========== ====== ============ ===================================================
+Mode       Corner Slack (ps)   Note
+========== ====== ============ ===================================================
+func       SS     setup +24.3  ``rast0_data[102]`` to ``g_port[0].u_port.r1_left_x[10]``
+func       SS     hold +23.1   ``u_neighbour.n1_current[74]`` to
+                               ``u_neighbour.n1_current[75]`` (scan input)
+func       FF     hold +7.7    the same path
+shift      SS     setup +2663  ``u_tap.tdo`` to ``tap_tdo``
+shift      FF     hold +7.7    as func; the removal of ``rst_n`` at
+                               ``u_core_reset_sync.stage2`` is +13.7
+========== ====== ============ ===================================================
+
+Flat timing of the whole hierarchy: func setup at SS +24.2 ps and hold at FF +7.7 ps overall,
+hold +21.0 ps into a tile (``disp2_credit[1]``) and setup +77.9 ps out of one at SS; shift hold at
+FF +7.7 ps on the same scan input.
+
+================================ ================= =================
+Figure                           top-20            top-21
+================================ ================= =================
+func setup at SS                 +27.2 ps          +24.3 ps
+func hold at FF                  +8.8 ps           +7.7 ps
+shift hold at FF                 +5.7 ps           +7.7 ps
+mean clock arrival SS / FF       464.4 / 289.2 ps  466.2 / 292.5 ps
+clock skew (sign-off)            37.5 ps           27.3 ps
+port skew at SS, func            15.1 ps           14.3 ps
+SRAMs ahead of the mean at FF    41.0 to 65.4 ps   52.5 to 67.3 ps
+placed cells                     67,459            66,969
+own cell area                    8,820 um2         8,813 um2
+wire length                      740,445 um        735,478 um
+power at peak workload           66.0 mW           66.4 mW
+IR VDD / VSS                     1.30% / 1.57%     1.35% / 1.32%
+SLVT share                       9.5%              10.3%
+global route overflow            32 / 24 tracks    7 / 5 tracks
+hold buffers (class script)      6,667             6,917
+================================ ================= =================
+
+The layer rule moved no cell on purpose; every other difference comes with the placement and tree
+that the rule's new estimates gave. Clock skew is the spread of sign-off's arrivals over all 8,162
+``clk`` registers at SS (449.7 to 477.0 ps); 90% of them lie within 18 ps (453.9 to 472.2 ps).
+The order changed: the port registers and the neighbour unit are now the latest (unit means 469
+to 470 ps) and the eastern slots the earliest (452 to 458 ps). Release 6.0's VSS hot spot beside
+slot 3's SRAM clock branch is gone: in this tree slot 3's branch took one delay cell where release
+6.0's took two (and slot 1's one, where it took none), and both nets' worst points are now at
+other SRAM branch buffers, within 0.05 points of each other.
+Setup at SS lost 2.9 ps on the same class of path (a rasterizer input into its port's first
+register) and stays above the 20 ps aim. The SRAM leads at FF are those of ``make clock-tables``
+on the release layout and top-21's parasitics.
+
+``scripts/hold_classes.tcl`` on the routed top (the layout of both runs' own ``make all``):
+
+==================== ========== ==========
+Class                top-20     top-21
+==================== ========== ==========
+input ports          2,695      3,881
+tile outputs         3,669      2,667
+rasterizer ports     168        184
+scan hops            109        91
+other registers      17         79
+neighbour unit       9          14
+queue slots          0          1
+total                6,667      6,917
+==================== ========== ==========
+
+The two port classes traded about 1,000 buffers: a buffer is counted in the class of the first
+pin that it delays, and chains that pad both kinds of port path fall to one or the other with
+the placement. Together they rose by 184.
+
 Runs tile-12 and top-20: ``make signoff`` in one go (release 6.0)
 -------------------------------------------------------------------
 

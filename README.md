@@ -14,7 +14,7 @@ memory BIST.
 
 ![srr_top routed](doc/images/srr_top.png)
 
-The routed top of run top-20 (release 6.0), 1037.8 um wide and 96.0 um high: eight tiles along the
+The routed top of run top-21 (release 7.0), 1037.8 um wide and 96.0 um high: eight tiles along the
 south, each queue slot's SRAM pair above its tile (slots 3 and 4 at their tiles' outer ends, their
 inner SRAMs facing the ingress), the ingress and control at the centre between them.
 
@@ -25,42 +25,42 @@ The routed tile of run tile-05, 125.6 x 31.6 um. Both pictures are drawn from th
 
 ## Targets and results
 
-Release 6.0 is commit d2de3a4: a fresh clone of it with an empty `build/` ran `make signoff` to its
-end in one go in 1 h 56 min (runs tile-12 and top-20, runs/top_signoff.rst), SIGNOFF PASS at both
+Release 7.0 is commit 0e7b2aa: a fresh clone of it with an empty `build/` ran `make signoff` to its
+end in one go in 1 h 57 min (runs tile-13 and top-21, runs/top_signoff.rst), SIGNOFF PASS at both
 levels with the locked limits checked, and every own check of that commit passing, flat timing in
 both modes included. Later commits change the records, the documents and this file; the layout
 that they build is the release's. Figures come from
 those runs unless another run is named (records in `runs/`). Timing is the sign-off command's on
 extracted parasitics, func mode, SS for setup and FF for hold, with 5% derates and 27 ps of setup
-uncertainty. Release 5.0 (commit 74d3566, runs tile-11 and top-18), release 4.0 (commit 9ff3219, runs tile-10 and top-16), release 3.0 (commit 0aca067, runs tile-09 and top-14), release 2.0 (commit dcb3c72, runs tile-08 and top-13) and release 1.0 (commit c0d6661, runs tile-07 and top-12) are recorded beside it. The tile's layout is the same in releases 2.0 to 6.0.
+uncertainty. Release 6.0 (commit d2de3a4, runs tile-12 and top-20), release 5.0 (commit 74d3566, runs tile-11 and top-18), release 4.0 (commit 9ff3219, runs tile-10 and top-16), release 3.0 (commit 0aca067, runs tile-09 and top-14), release 2.0 (commit dcb3c72, runs tile-08 and top-13) and release 1.0 (commit c0d6661, runs tile-07 and top-12) are recorded beside it. The tile's layout is the same in releases 2.0 to 7.0.
 
 | Target | Specification | Tile | Top | Run |
 |---|---|---|---|---|
-| Core clock | 888 ps, setup at SS, hold at SS and FF | setup +137.9 ps, hold +10.1 ps | setup +27.2 ps, hold +8.8 ps | tile-12, top-20 |
-| Shift mode | 10 ns on every clock | setup +1.88 ns, hold +10.1 ps | setup +2.66 ns, hold +5.7 ps | tile-12, top-20 |
+| Core clock | 888 ps, setup at SS, hold at SS and FF | setup +137.9 ps, hold +10.1 ps | setup +24.3 ps, hold +7.7 ps | tile-13, top-21 |
+| Shift mode | 10 ns on every clock | setup +1.88 ns, hold +10.1 ps | setup +2.66 ns, hold +7.7 ps | tile-13, top-21 |
 | Fragments a cycle, peak workload | at least 64 | 8 a tile | 64.0 | top bench `workload` |
 | Footprints a cycle, no splits | at least 1.0 | 1.0 | | tile bench `nosplit` |
 | Accept to first quad | at most 12 cycles | 6 | | tile bench `latency` |
-| Tile outline | 4:1 at 58%, die at most 3,970 um2 | 3.99:1 at 58.5%, 3,967.8 um2 | | tile-12 |
-| Channels between tiles | at most 10 um | | 4.3 um | top-20, own check |
-| SLVT share | at most 35% a level | 0.2% | 9.5% | top-20, own check |
-| Static IR drop | tile 0.6%, top 1.8% | 0.159%; 0.180% at its worst placement | 1.30% VDD, 1.57% VSS at 66.0 mW (SRAMs at 2 mW) | tile-12, top-20; tile placements on top-14's feeds, `make tile-placement-ir` |
-| Slew, capacitance | Liberty's limits | met | met | tile-12, top-20 |
-| Size | planned 16,000 / 78,000 cells (twice the first synthesis) | 8,116 synthesized | 38,903 of its own synthesized, 67,459 placed | tile-12, top-20 |
-| DRC, LVS | no error beyond a stock block's | clean | clean (SRAMs as black boxes) | tile-12, top-20 |
-| Coverage, mutants | 90% lines and branches; 85% / 70% mutants | 96.2% / 97.8%; 29 of 30, 20 of 20 | 98.3% / 98.0%; 28 of 30, 20 of 20 | tile-12, top-20 |
-| Scan | 4 chains a tile, 40 at the top, flushed | 4 flushed | 40 flushed | own check, top-20 |
-| MBIST | passes, and fails on a stuck bit | | through the TAP on the final netlist: 121 tck, 1,362 clk cycles to done; stuck bit read back | own check, top-13, top-14, top-16, top-18 and top-20; runs/mbist.rst |
-| Flat timing across the tile boundary | met at SS and FF | | met in func and shift: whole hierarchy setup +29.0 ps at SS, hold +8.8 ps at FF (shift +5.8 ps), hold into a tile +24.6 ps | own check, top-20 (runs/top_signoff.rst) |
-| Global route | no overflow before detailed routing | 0 | 32 tracks, 24 after the incremental route (release 5.0: 28, release 4.0: 29, release 3.0: 89, release 2.0: 226, release 1.0: 499) | top-20 |
-| Sign-off verdict | SIGNOFF PASS at every level | SIGNOFF PASS | SIGNOFF PASS | tile-12, top-20 |
+| Tile outline | 4:1 at 58%, die at most 3,970 um2 | 3.99:1 at 58.5%, 3,967.8 um2 | | tile-13 |
+| Channels between tiles | at most 10 um | | 4.3 um | top-21, own check |
+| SLVT share | at most 35% a level | 0.2% | 10.3% | top-21, own check |
+| Static IR drop | tile 0.6%, top 1.8% | 0.159%; 0.180% at its worst placement | 1.35% VDD, 1.32% VSS at 66.4 mW (SRAMs at 2 mW) | tile-13, top-21; tile placements on top-14's feeds, `make tile-placement-ir` |
+| Slew, capacitance | Liberty's limits | met | met | tile-13, top-21 |
+| Size | planned 16,000 / 78,000 cells (twice the first synthesis) | 8,116 synthesized | 38,903 of its own synthesized, 66,969 placed | tile-13, top-21 |
+| DRC, LVS | no error beyond a stock block's | clean | clean (SRAMs as black boxes) | tile-13, top-21 |
+| Coverage, mutants | 90% lines and branches; 85% / 70% mutants | 96.2% / 97.8%; 29 of 30, 20 of 20 | 98.3% / 98.0%; 28 of 30, 20 of 20 | tile-13, top-21 |
+| Scan | 4 chains a tile, 40 at the top, flushed | 4 flushed | 40 flushed | own check, top-21 |
+| MBIST | passes, and fails on a stuck bit | | through the TAP on the final netlist: 121 tck, 1,362 clk cycles to done; stuck bit read back | own check, top-13, top-14, top-16, top-18, top-20 and top-21; runs/mbist.rst |
+| Flat timing across the tile boundary | met at SS and FF | | met in func and shift: whole hierarchy setup +24.2 ps at SS, hold +7.7 ps at FF (shift +7.7 ps), hold into a tile +21.0 ps | own check, top-21 (runs/top_signoff.rst) |
+| Global route | no overflow before detailed routing | 0 | 7 tracks, 5 after the incremental route (release 6.0: 32, release 5.0: 28, release 4.0: 29, release 3.0: 89, release 2.0: 226, release 1.0: 499) | top-21 |
+| Sign-off verdict | SIGNOFF PASS at every level | SIGNOFF PASS | SIGNOFF PASS | tile-13, top-21 |
 
 ## Status
 
 RTL freeze is declared at commit d4a316f (specification, RTL freeze); no RTL changed since.
 
-Both levels are signed off in one `make signoff` from a clean checkout (release 6.0, commit
-d2de3a4). After release 1.0 the top's remaining congestion was traced to three causes
+Both levels are signed off in one `make signoff` from a clean checkout (release 7.0, commit
+0e7b2aa). After release 1.0 the top's remaining congestion was traced to three causes
 (runs/top_closure.rst): the rasterizer pins' buffers stood beyond the ends of the port strip, the
 neighbour unit's compare chains, which the ingress's classing did not reach, spread over slot 3's
 and 4's SRAM pairs, and each queue's D1 registers spread over the whole ingress by bit, so that
@@ -126,40 +126,55 @@ after the incremental route). Setup at SS rose from +25.7 to +27.2 ps, sign-off'
 from 43.3 to 37.5 ps, and the VSS drop rose from 1.36% to 1.57%, worst beside slot 3's new delay
 cells.
 
+Release 7.0 changes one setting of the top's flow. The nets that cross the ingress's centre were
+counted on the global routes (1,610 nets, 1,806 crossings between y = 42 and 88 um, the neighbour
+unit's own logic about 590 of them, the crossbar about 530), and every edge along that line stood
+within a track or two of its adjusted capacity. The flow held every net whose pins lay more than
+60 um apart to M4-M7, which took M2 and M3 from nearly all of these wires; the bar now stands
+above the ingress's width, at 190 um (runs/top_closure.rst, trials top-21a to top-21i over up to
+six placement seeds). Global-route overflow at the flow's seed fell from 32 to 7 tracks (24 to 5
+after the incremental route), setup at SS fell from +27.2 to +24.3 ps, hold at FF from +8.8 to
++7.7 ps, sign-off's clock skew from 37.5 to 27.3 ps, and the VSS drop from 1.57% to 1.32% (VDD
+1.30% to 1.35%); the skew and drop moved with the new placement and tree, not by design.
+
 Open:
 
-- Global route of the top still ends with 32 overflowed tracks (24 after the incremental route),
-  each edge one track over, nearly all in the ingress's centre, most on the band's M5 strap
-  columns at x = 509, 520 and 531 um and at the neighbour unit's history shift logic. Some 1,130
-  wires cross the ingress's centre between y = 50 and 85 um (the crossbar about 525, which needs
-  each port's bus across once, the neighbour unit about 390), at some 90% of the adjusted
-  capacity. A taller die, a wider ingress, M5 straps at 21.6 um, M6 straps at 10.8 um, the port
-  FIFOs in boxes, padding of the wide cells and split M5 strap pairs did not remove it (trials
-  top-17j to top-17o, top-19b, top-19c, top-19g to top-19i), and the spread between placement
-  seeds (7 to 24 tracks) is larger than any of them moved. Detailed routing starts with it and
-  ends with no violation.
-- Sign-off reads 37.5 ps of clock skew on the top in run top-20 (43.3 ps in top-18, 25.9 ps in
-  top-16), above the tree's 20 ps target: the spread of all 8,162 `clk` registers at SS, of which
-  90% lie within 23 ps; the latest are mostly slot 3's and the distribution stages' output
-  registers, the earliest the neighbour unit's. Port skew is 15.1 ps at SS in func, within its
-  limit of 44.4 ps.
+- Global route of the top still ends with 7 overflowed tracks (5 after the incremental route),
+  each edge one track over. Of the last five, two lie over slot 3's inner SRAM (queue buses from
+  the west D1 column on M6, the only east-west layer over an SRAM) and three in the ingress. Over six placement seeds
+  the incremental route ends with 4 to 12 tracks. The ingress's centre line is within a track or
+  two of its adjusted capacity over the ingress's whole height; routing the same database at a
+  20% adjustment in place of 25% ended with none, so about 7% more capacity, or as much less
+  demand, is what remains (a measurement only; the flow keeps 25%). A taller die, the ingress in
+  the slot rows, density screens, local padding at the overflowed edges, split M5 strap pairs, M6
+  straps at 10.8 um and the neighbour unit's history held entry by entry in a column did not
+  remove it (trials top-17j to top-17o, top-19b to top-19i, top-21b to top-21i). Detailed routing
+  starts with it and ends with no violation.
+- Sign-off reads 27.3 ps of clock skew on the top in run top-21 (37.5 ps in top-20, 43.3 ps in
+  top-18, 25.9 ps in top-16), above the tree's 20 ps target: the spread of all 8,162 `clk`
+  registers at SS, of which 90% lie within 18 ps; the latest are the port registers and the
+  neighbour unit's, the earliest the eastern slots'. The flow's own extraction reads the same
+  arrivals within -9 to +6 ps of sign-off's (release 6.0), but the router's repair of a routed
+  tree judges skew over every sink of the clock, the SRAM branch and the tiles' early pins
+  included, and could not aim at the registers' spread (runs/top_closure.rst). Port skew is 14.3
+  ps at SS in func, within its limit of 44.4 ps.
 - The band's rails are fed every 10.8 um since release 5.0, and the top's IR drop rose from 1.03%
-  to 1.36% (VSS) then, and to 1.57% with release 6.0's delay cells beside slot 3's SRAM clock
-  branch buffer, the worst point; 0.23 points of the 1.8% remain. The drop there is local to the
-  row of the branch buffer at the top of slot 3's gap (11.0 mV on VSS in run top-20, against at
-  most 4.5 mV in the gap's other rows), so the buffer's row and its rail feed are the place to look;
-  neither moving the cells nor a strap in the gap was tried.
-- The SRAMs of slot 4 still lead the registers' mean by up to 65 ps at FF on the routed top (41
-  to 65 ps over all slots, `make clock-tables`): the delay cells are chosen at the tree, and the
-  arrivals move at global route.
-- Hold buffers: the routed top of run top-20 holds 6,667 cells that hold repair put in, 3,669 on
-  the tile dispatch outputs and 2,695 on the input ports. These follow the port budgets, which hold data from the
+  to 1.36% (VSS) then, and to 1.57% in release 6.0, beside slot 3's SRAM clock branch buffer and
+  its two delay cells. In release 7.0 that branch took one delay cell, and the drop is 1.35% (VDD)
+  and 1.32% (VSS), both worst at other SRAM branch buffers; 0.45 points of the 1.8% remain. The
+  branch buffers' rows are where the drop peaks, and how many delay cells a branch takes follows
+  the tree; neither moving the cells nor a strap in the SRAM gaps was tried.
+- The SRAMs still lead the registers' mean by up to 67 ps at FF on the routed top (52.5 to 67.3
+  ps over all slots in release 7.0, `make clock-tables`), against the 50 ps aim: the delay cells
+  are chosen at the tree, and the arrivals move at global route.
+- Hold buffers: the routed top of run top-21 holds 6,917 cells that hold repair put in, 3,881 on
+  the input ports and 2,667 on the tile dispatch outputs. These follow the port budgets, which hold data from the
   mean clock arrival with 0 ps while the 5% derates on the uncommon clock paths take more than the
   launch's clock-to-output (runs/top_signoff.rst, runs/top_closure.rst).
 - Flat timing picks the register that the port budgets count from by the router's own clock
   arrivals, among the top's registers as sign-off does. Where several lie within a fraction of a
   picosecond of the mean its pick can differ from sign-off's: in run top-13 func setup at SS read
-  +31.8 ps where sign-off read +37.2 ps; in run top-14 they read +30.7 and +31.2 ps, in run top-16 +40.2 and +40.0 ps, in run top-20 +29.0 and +27.2 ps. Hold agrees with sign-off's within 0.2 ps.
+  +31.8 ps where sign-off read +37.2 ps; in run top-14 they read +30.7 and +31.2 ps, in run top-16 +40.2 and +40.0 ps, in run top-20 +29.0 and +27.2 ps, in run top-21 +24.2 and +24.3 ps. Hold agrees with sign-off's within 0.2 ps.
 - The flow's timer against sign-off's (runs/timing_correlation.rst): on the top-15 layout (the
   release 4.0 layout) the flow's extraction reads the 100 worst setup ends 10.2 ps worse on average
   (-21.1 to +10.5 ps), hold within 1.5 ps, and on sign-off's parasitics within 0.2 ps at the worst
