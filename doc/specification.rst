@@ -1175,7 +1175,8 @@ at 5.4 um most of the top's remaining global-route overflow stood on those
 columns in the ingress (runs/, top closure record). Feeding the band's rails
 every 10.8 um raised the top's drop from 1.03% to 1.36% (runs top-16 and
 top-18), and the two delay cells beside slot 3's SRAM clock buffer took it to
-1.57% (run top-20).
+1.57% (run top-20). The layout of release 7.0 reads 1.35% on VDD and 1.32% on
+VSS (run top-21).
 
 The static IR-drop limit is 3% per rail at 1.25 times the peak-workload
 power. Drop scales with current, so the limit at the simulated peak power is
