@@ -206,7 +206,7 @@ Open:
 | `make signoff` | both levels from a clean build to GDS, the sign-off command at each (8 cores; `RECORD=srr_top` writes that level's figures to `runs/signoff.csv`, the others are compared with it), then the project's own checks |
 | `make patch-cases LEVEL=srr_top` | the top's slew patch on two bad settings, from the routed top (not in `make test`: it needs the routed top) |
 | `make checks LEVEL=... CHECK_STAGE=placed\|routed` | floorplan and scan targets, SLVT share, scan flush, unknown outputs after reset, and at the top MBIST through the TAP with and without a stuck bit |
-| `make checks-cases` | the project's own checks on their bad inputs made from the built layouts of both levels and sign-off's exported netlists (20 cases, 20 of 20 on the release 6.0 layout in the release's clone; not in `make test`: it needs the routed levels and sign-off's folders) |
+| `make checks-cases` | the project's own checks on their bad inputs made from the built layouts of both levels and sign-off's exported netlists (20 cases, 20 of 20 on the release 7.0 layout in the release's clone; not in `make test`: it needs the routed levels and sign-off's folders) |
 | `make mutant-proof LEVEL=... MUTANT=tb/mutants/NAME.patch`, `make model-check LEVEL=srr_top MODULE=...`, `make mutant-proofs` | a mutant against the RTL by k-induction (SBY with Yosys, ABC and yices), with the miter and invariants of `tests/mutant_proofs/NAME.sv` (or of the file that `PROOF=` names); a module's model in `tests/mutant_proofs/MODULE_model.sv` against its RTL; `mutant-proofs` runs the three proofs and the neighbour unit's model check, then each of the three miters on a mutant that shows at the ports and the model check on a bad model, which must fail (not in `make test`: it takes about 34 minutes on one core) |
 | `make check-flat-timing LEVEL=srr_top` | timing of the whole hierarchy and across the tile boundary from both levels' netlists and parasitics, func and shift at SS and FF, with the port budgets counted from the top's own registers |
 | `make clock-tables LEVEL=srr_top` | the clock tables of the integration notes (section Clocks) at SS, TT and FF, from the routed top and sign-off's parasitics, under `build/clock_tables/srr_top/` |
