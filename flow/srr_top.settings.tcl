@@ -255,6 +255,17 @@ set routing_adjustment 0.25
 set filler_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
   FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
 
+# Clock leaves on the routed top: leaves whose registers lie outside a window of this width (ps, at
+# the slow corner on the flow's extraction) around the registers' median arrival take a slower or
+# faster threshold voltage of the same cell, the leaf buffer first and then the buffer ahead of it.
+# The flow's extraction reads the core clock's registers some 5% later than sign-off.
+set clock_balance_clock clk
+set clock_balance_window 12
+set clock_balance_rounds 6
+set clock_balance_least_gain 0.1
+set clock_balance_vt_pattern {^(.*_ASAP7_75t_)(R|L|SL)$}
+set clock_balance_vts {R L SL}
+
 # repair on the routed top
 set eco_setup_margin 20
 set eco_hold_margin 5
