@@ -57,6 +57,11 @@ top-20  sign-off      +27.2    0        +5.7      32       0     8820       top_
 top-21a global route  n/a      n/a      n/a       3-15     n/a   n/a        top_closure.rst
 tile-13 sign-off      +137.9   0        +10.1     0        0     2111       top_signoff.rst
 top-21  sign-off      +24.3    0        +7.7      7        0     8813       top_signoff.rst
+top-22a global route  n/a      n/a      n/a       10-31    n/a   n/a        top_closure.rst
+top-22b global route  n/a      n/a      n/a       5-19     n/a   n/a        top_closure.rst
+top-22c global route  n/a      n/a      n/a       7-14     n/a   n/a        top_closure.rst
+top-22d global route  n/a      n/a      n/a       3-11     n/a   n/a        top_closure.rst
+top-22  sign-off      +24.9    0        +7.7      7        0     n/a        top_closure.rst
 ======= ============= ======== ======== ========= ======== ===== ========== ==================
 
 The tile's hold at placement is the ideal-clock figure on a scan input, before hold repair.
@@ -107,3 +112,10 @@ route) follow the count of the nets across the ingress's centre on the release 6
 is the flow that is kept. Runs tile-13 and top-21 are one ``make signoff`` from a clean checkout
 of commit 0e7b2aa (release 7.0). The hold figure of top-21 is a scan input inside the neighbour
 unit at FF, the same in func and shift mode.
+
+Trials top-22a to top-22d (at up to five placement seeds, each stopped after the incremental
+global route) try the placer's own buffers, the router's adjustment at placement, the spreading
+of registers and larger hold cells on the release 7.0 flow; none is kept. Run top-22 is sign-off's
+slack and electrical checks alone on the layout that ``make all`` built from commit 752c33a in a
+working tree, whose eco stage balances the core clock's leaves by threshold voltage: clock skew
+17.8 ps at SS against top-21's 27.3 ps.
