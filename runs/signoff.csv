@@ -15,7 +15,7 @@ srr_tile,synth_cells,8116
 srr_tile,timed_endpoints,15786
 srr_tile,wire_length_um,51394.9
 srr_top,bench_fragments_per_cycle,64
-srr_top,cell_area_um2,8813.36
+srr_top,cell_area_um2,8812.97
 srr_top,core_area_um2,96427
 srr_top,die_area_um2,99638.6
 srr_top,excepted_endpoints,681
@@ -23,8 +23,8 @@ srr_top,exceptions,28
 srr_top,hold_slack_ns,0.007735
 srr_top,max_delays_ns,10.888
 srr_top,period_ns,0.888
-srr_top,power_mw,66.3566
-srr_top,setup_slack_ns,0.024327
+srr_top,power_mw,66.3477
+srr_top,setup_slack_ns,0.024948
 srr_top,synth_cells,38903
 srr_top,timed_endpoints,42564
-srr_top,wire_length_um,735478
+srr_top,wire_length_um,735482
