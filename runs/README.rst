@@ -62,6 +62,8 @@ top-22b global route  n/a      n/a      n/a       5-19     n/a   n/a        top_
 top-22c global route  n/a      n/a      n/a       7-14     n/a   n/a        top_closure.rst
 top-22d global route  n/a      n/a      n/a       3-11     n/a   n/a        top_closure.rst
 top-22  sign-off      +24.9    0        +7.7      7        0     n/a        top_closure.rst
+tile-14 sign-off      +137.9   0        +10.1     0        0     2111       top_signoff.rst
+top-23  sign-off      +24.9    0        +7.7      7        0     8813       top_signoff.rst
 ======= ============= ======== ======== ========= ======== ===== ========== ==================
 
 The tile's hold at placement is the ideal-clock figure on a scan input, before hold repair.
@@ -118,4 +120,6 @@ global route) try the placer's own buffers, the router's adjustment at placement
 of registers and larger hold cells on the release 7.0 flow; none is kept. Run top-22 is sign-off's
 slack and electrical checks alone on the layout that ``make all`` built from commit 752c33a in a
 working tree, whose eco stage balances the core clock's leaves by threshold voltage: clock skew
-17.8 ps at SS against top-21's 27.3 ps.
+17.8 ps at SS against top-21's 27.3 ps. Runs tile-14 and top-23 are one ``make signoff`` from a
+clean checkout of commit 752c33a (release 8.0); the top's layout before its eco stage is release
+7.0's.
