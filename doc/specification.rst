@@ -544,6 +544,10 @@ setup and 8 ps for hold.
 The top's clock tree drives each tile's ``clk`` pin early by the tile's own
 insertion delay, taken from the tile's timing view, so that the tile's
 registers, the slot registers and the ingress registers share one arrival. The
+tree is balanced on estimated wires; on the routed top, each leaf buffer whose
+registers lie outside a 12 ps window around the registers' median arrival takes
+a slower or faster threshold voltage of the same cell, which moves no wire (the
+top's closure record, section Clock leaves on the routed top). The
 SRAM clock pins are fed about 50 ps ahead of that arrival from a branch of
 their own, because the SRAM needs 50 ps of hold at every pin (an estimate on
 the SRAM's typical-only model). Every clock gate is an ``ICGx*`` cell behind
