@@ -17,12 +17,13 @@ manual gives what the chip needs to place, clock, power, constrain and test
 the macro.
 
 Figures name the run that made them (records in ``runs/``). Unless stated
-otherwise they come from run top-21, the whole sign-off run of the top as
-laid out by commit 0e7b2aa (release 7.0, the flow of trial top-21a of the top
-closure record, section Congestion after release 6.0: the ingress's centre
-line as a cut), which passed in both modes at SS, TT and FF, and from the
-flow's logs and the project's checks of that release build. The tile is that
-of run tile-05, whose layout runs tile-06 to tile-13 signed off unchanged.
+otherwise they come from run top-23, the whole sign-off run of the top as
+laid out by commit 752c33a (release 8.0, the flow of release 7.0 with the
+core clock's leaf buffers balanced by threshold voltage after routing, as
+described in section Insertion delay), which passed in both modes at SS, TT
+and FF, and from the flow's logs and the project's checks of that release
+build. The tile is that of run tile-05, whose layout runs tile-06 to tile-14
+signed off unchanged.
 Figures marked *layout* change whenever the top is laid out again and must
 then be taken again from its sign-off run and views. The die, the pin order
 and the bump grid have stayed the same in every layout.
@@ -118,12 +119,12 @@ Pins
 
 Every signal pin is a 0.024 x 0.084 um rectangle on M5 on the north or south
 edge of the die, on the M5 track grid (pitch 0.048 um). The figures below are
-the pin centres of the final DEF of run top-21. The centre group is placed by
+the pin centres of the final DEF of run top-23. The centre group is placed by
 the floorplan in list order at a pitch of 0.144 um outwards from ``clk``, and
 the tile and dispatch pins straight over or under the tile pins on their nets,
 so these positions stay the same from one layout to the next except where
-noted. The table reads the same for runs top-18 and top-20, and the pins
-equal those of run top-08 but for the top's own scan pins.
+noted. The table reads the same for runs top-18, top-20 and top-21, and the
+pins equal those of run top-08 but for the top's own scan pins.
 
 .. list-table::
    :header-rows: 1
@@ -170,7 +171,7 @@ Keep-outs
 ---------
 
 The macro uses every routing layer. Its signals and clocks route on M2 to M7
-(sign-off run top-21: no net above M7, no wire on M1 outside the cells). Over
+(sign-off run top-23: no net above M7, no wire on M1 outside the cells). Over
 the tiles only M7 is open to the top, and it carries the straps that feed
 them. M8 and M9 carry the supply mesh over the whole die (section Power). The
 abstract obstructs M1 to M9 over the die, so the chip routes nothing across
@@ -223,10 +224,10 @@ Insertion delay
 The tables give the clock arrival from each clock pin, in ps, midway between
 the early (95%) and late (105%) arrivals, as the sign-off command takes it.
 *Layout*: they were measured with the router's timer on the final database of
-run top-21 and the parasitics of its sign-off run, one corner a session.
+run top-23 and the parasitics of its sign-off run, one corner a session.
 ``make clock-tables LEVEL=srr_top`` makes them again from a build.
 The means at the registers agree within 0.11 ps with the ``clock_arrival``
-figures of run top-21's sign-off report at every corner. The tile's own tree
+figures of run top-23's sign-off report at every corner. The tile's own tree
 is taken from its Liberty view (``min_clock_tree_path`` and
 ``max_clock_tree_path`` at the pin's rising slew), and the tile registers'
 arrival is the pin's plus the middle of the two, so it is an estimate.
@@ -240,17 +241,17 @@ arrival is the pin's plus the middle of the two, so it is an estimate.
      - TT
      - FF
    * - Top's registers (8,162), mean
-     - 466.2
-     - 355.4
-     - 292.5
+     - 467.2
+     - 355.9
+     - 292.8
    * - Top's registers, range
-     - 449.8 to 477.0
-     - 340.6 to 363.6
-     - 277.6 to 299.8
+     - 456.8 to 474.6
+     - 345.4 to 361.7
+     - 280.4 to 298.9
    * - Top's registers, earliest early and latest late
-     - 418.2, 509.7
-     - 317.8, 388.4
-     - 259.4, 320.1
+     - 423.5, 506.8
+     - 321.2, 387.0
+     - 262.1, 319.3
    * - Tile clock pins
      - 272.5 to 290.3
      - 210.5 to 226.3
@@ -277,7 +278,7 @@ arrival is the pin's plus the middle of the two, so it is an estimate.
      - TT
      - FF
    * - ``pclk`` registers (166), mean and range
-     - 118.0 (114.9 to 120.5)
+     - 118.0 (114.8 to 120.4)
      - 90.2 (86.6 to 92.6)
      - 75.3 (70.8 to 77.6)
    * - ``tck`` registers (50), mean and range
@@ -286,13 +287,18 @@ arrival is the pin's plus the middle of the two, so it is an estimate.
      - 69.3 (67.6 to 71.2)
 
 The top's tree drives each tile's clock pin early by the tile's own insertion
-and the SRAM clock pins 52.5 to 107.5 ps ahead of the registers, for the
+and the SRAM clock pins 52.8 to 108.4 ps ahead of the registers, for the
 SRAMs' hold (an estimate on their typical-only view), so every register of the
-macro sees about one arrival. The 629 top registers on the rasterizer ports'
-paths stand within 7 ps of the mean at every corner (``make clock-tables``
-reads -1.4 to +6.1 ps at SS), and sign-off run top-21 read a port skew of
-14.3 ps in func at SS over its 640 port registers. These and the tiles' registers
-behind the dispatch ports are the registers that face the chip.
+macro sees about one arrival. After routing, the top's eco stage changes leaf
+buffers of the core clock to another threshold voltage of the same cell, which
+moves no wire, to bring the registers' arrivals together (the top closure
+record, section Clock leaves on the routed top). In sign-off run top-23 the
+top's registers lie within 17.8 ps of each other at SS (27.3 ps in run
+top-21). The 629 top registers on the rasterizer ports' paths stand within
+3 ps of the mean at every corner (``make clock-tables`` reads -2.4 to +2.9 ps
+at SS), and sign-off run top-23 read a port skew of 9.3 ps in func at SS over
+its 640 port registers. These and the tiles' registers behind the dispatch
+ports are the registers that face the chip.
 
 What the chip's tree balances
 -----------------------------
@@ -301,10 +307,10 @@ Every port budget counts from the mean clock arrival at the macro's registers,
 not from the clock pin (section Port budgets). The chip's tree must therefore
 reach ``clk`` early by the macro's insertion delay, so that the chip's
 registers on the rasterizer and dispatch interfaces are clocked at the same
-time as that mean (466.2 ps after the pin at SS, 355.4 at TT, 292.5 at FF on
-run top-21's layout). The chip should take the figure from the
+time as that mean (467.2 ps after the pin at SS, 355.9 at TT, 292.8 at FF on
+run top-23's layout). The chip should take the figure from the
 ``clock_tree_path`` arcs of the Liberty views and balance at each corner,
-since the macro's insertion scales by 1.59 from FF to SS and a chip tree that
+since the macro's insertion scales by 1.60 from FF to SS and a chip tree that
 scales otherwise leaves skew at the other corners. Any skew between the chip's
 registers and the macro's mean comes out of the budgets. A chip clock that
 arrives late takes it from the input budgets and from the hold margin of the
@@ -414,9 +420,9 @@ The Liberty views carry no driver, so the chip times the ports with its own
 drivers and loads, and the budgets hold as long as its slews and loads stay
 near these.
 
-In sign-off run top-21 the worst port paths were ``rast0_data[102]`` into
-``g_port[0].u_port.r1_left_x[10]`` at +24.3 ps of setup at SS and
-``u_tile7/disp_quad[60]`` to ``disp7_quad[60]`` at +136.0 ps of output setup
+In sign-off run top-23 the worst port paths were ``rast0_data[113]`` into
+``g_port[0].u_port.r1_up_y[11]`` at +24.9 ps of setup at SS and
+``u_tile7/disp_quad[60]`` to ``disp7_quad[60]`` at +135.6 ps of output setup
 at SS (*layout*).
 
 Resets
@@ -560,18 +566,18 @@ land on these points, with these rails, for the IR figures below to hold.
 
 The supply pins of the abstract include the M9 straps, 83 a rail, which the
 chip's bump pads land on. This was seen on the abstract that the release
-build of run top-21 made from its final database, and the hand-off LEF of the
+build of run top-23 made from its final database, and the hand-off LEF of the
 signed-off layout is the one to read.
 
 Current and IR drop
 -------------------
 
-The macro draws 66.4 mW at TT on the peak workload (sign-off run top-21, on
+The macro draws 66.3 mW at TT on the peak workload (sign-off run top-23, on
 the top bench's ``workload`` run with all four rasterizer ports saturated with
 failing 4x4-rate footprints). That is 95 mA at 0.7 V, about 4.5 mA a bump of
 each rail on average, and 118 mA at the 1.25 times peak power at which the
 drop limit is set. The power divides into 20.6 mW for the eight tiles (2.575
-mW each, run tile-13), 32 mW for the sixteen SRAMs at the specification's 2 mW
+mW each, run tile-14), 32 mW for the sixteen SRAMs at the specification's 2 mW
 each, and 13.7 mW for the top's own cells, 4.1 mW of it in the clock tree.
 
 The static IR-drop limit is 3% per rail at 1.25 times the peak-workload power,
@@ -593,12 +599,12 @@ cells.
      - 0.6%
      - 0.146%
      - 0.159%
-     - tile-05, tile-13
+     - tile-05, tile-14
    * - Top
      - 1.8%
      - 1.35% (9.46 mV)
      - 1.32% (9.25 mV)
-     - top-21
+     - top-23
    * - Sum
      - 2.4%
      - 1.50%
@@ -611,7 +617,7 @@ each bump as an ideal source at three points along each strap of its rail
 under its pad (126 points a rail), so the drop of the package and the chip's
 own distribution to the bumps is not in these figures and must be budgeted by
 the chip. The largest current in one segment of the grid was 1.51 mA on VDD
-and 1.60 mA on VSS, both on M8 (run top-21, ``ir/VDD.current.csv`` and
+and 1.60 mA on VSS, both on M8 (run top-23, ``ir/VDD.current.csv`` and
 ``ir/VSS.current.csv``), and no electromigration limit was checked.
 *Layout*: the power and drop figures change with every layout.
 
@@ -650,7 +656,7 @@ and the reset synchronizers and the TAP are left out of them.
      - k = 1 and 3
 
 *Layout*: the lengths and inversions of all 40 chains are those that the
-project's scan flush check read on the routed top of run top-21's release
+project's scan flush check read on the routed top of run top-23's release
 build, where it passed all 40 chains. The
 ASAP7 scan flop has only an inverted output, so a chain may invert, and the
 tester's patterns must take each chain's parity from the final netlist. The
@@ -756,14 +762,14 @@ cycles for done to reach the TAP. At 888 ps the 1,293 cycles take 1.15 us,
 about 115 ``tck`` cycles at 10 ns. The top bench's ``mbist``
 test shows a passing run in mid-traffic, and ``mbist_fault`` exactly the fail
 bits of SRAMs with a stuck bit, both on RTL and on the synthesized and final
-netlists in sign-off run top-21, as in runs top-13, top-14, top-18 and
-top-20. The bench polls ``MBIST_STATUS`` every 20 idle ``tck`` cycles and
+netlists in sign-off run top-23, as in runs top-13, top-14, top-18, top-20
+and top-21. The bench polls ``MBIST_STATUS`` every 20 idle ``tck`` cycles and
 prints no cycle count.
 ``make check-mbist LEVEL=srr_top`` runs MBIST through the TAP alone on the final netlist and
 reports the ``tck`` and ``clk`` cycles from the run bit's update to the status
-capture that shows done. On the final netlist of run top-21, as in runs
-top-13, top-14, top-18 and top-20, it read 121 ``tck`` and 1,362 ``clk``
-cycles.
+capture that shows done. On the final netlist of run top-23, as in runs
+top-13, top-14, top-18, top-20 and top-21, it read 121 ``tck`` and 1,362
+``clk`` cycles.
 
 Caveats and open items
 ======================
@@ -783,7 +789,7 @@ abstract and a simulation model, and no layout:
   into the chip's GDS, and with its own views every figure above that touches
   an SRAM must be taken again.
 
-What sign-off run top-21 did not cover:
+What sign-off run top-23 did not cover:
 
 * DRC ran on 208 of the die's 1,040 windows. 130,972 markers lie in 16 rules
   that stock blocks break too and were not judged.
@@ -795,16 +801,16 @@ What sign-off run top-21 did not cover:
   power is left out.
 * Timing ran on the tiles' Liberty views. The project's flat timing across
   the tile boundary, which checks the tile's own budgets, passed in both
-  modes at SS and FF on the netlists and sign-off parasitics of runs top-21
-  and tile-13.
+  modes at SS and FF on the netlists and sign-off parasitics of runs top-23
+  and tile-14.
 
 Open items of the project:
 
-* Global routing of the top of run top-21 ended with 7 overflowed tracks,
-  5 after the incremental route, which detailed routing cleared with no
-  violation (the top closure record, section Congestion after release 6.0:
-  the ingress's centre line as a cut). The rule to route in detail only
-  without overflow is not met.
+* Global routing of the top of run top-23, the same as that of run top-21,
+  ended with 7 overflowed tracks, 5 after the incremental route, which
+  detailed routing cleared with no violation (the top closure record,
+  section Congestion after release 6.0: the ingress's centre line as a cut).
+  The rule to route in detail only without overflow is not met.
 * Two mutants survive in the top (4 and 16) and one in the tile (0). Each is
   proved equivalent at the ports from reset by k-induction (``make
   mutant-proofs``), so no test can catch it.

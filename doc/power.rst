@@ -11,11 +11,12 @@ itself, the bump pattern and the limits are given in the Hatchetfish-SRR
 specification, section "Power grid and IR drop".
 
 Every figure here comes from the sign-off command's ``power`` and ``ir``
-checks: the tile's from run tile-13, the top's from run top-21, and the
+checks: the tile's from run tile-14, the top's from run top-23, and the
 placed tile's from the runs of ``make tile-placement-ir`` described in section
 Tile placements. The tile's layout is that of run tile-05, which runs tile-06
-to tile-13 signed off unchanged, and the top's is laid out with the flow of
-trial top-21a (release 7.0). Power
+to tile-14 signed off unchanged, and the top's is laid out with the flow of
+trial top-21a and the clock leaves balanced by threshold voltage after
+routing (release 8.0). Power
 is taken at the typical corner (TT, 0.7 V) in func mode, with the core clock
 at 888 ps, parasitics extracted from the routed layout and the activity of
 each level's ``workload`` bench run on its final netlist. Glitches are not
@@ -39,32 +40,32 @@ view and on the specification's 2 mW, and are estimates.
    :widths: 40 30 30
 
    * - Power (mW)
-     - ``srr_tile`` (tile-13)
-     - ``srr_top`` (top-21)
+     - ``srr_tile`` (tile-14)
+     - ``srr_top`` (top-23)
    * - Total
      - 2.575
-     - 66.36
+     - 66.35
    * - Internal
      - 1.827
-     - 7.822
+     - 7.813
    * - Switching
      - 0.744
-     - 5.813
+     - 5.812
    * - Leakage
      - 0.004
-     - 0.123
+     - 0.124
    * - Macros
      - 0
      - 52.65
    * - Clock network
      - 0.942
-     - 4.070
+     - 4.062
    * - Sequential
      - 1.335
-     - 4.200
+     - 4.199
    * - Combinational
      - 0.297
-     - 5.436
+     - 5.435
    * - Workload window
      - 1,751 ns
      - 2,523 ns
@@ -130,7 +131,7 @@ from the bumps to the tiles' pins and the band's cells.
      - Drop (mV)
      - Worst pin (um)
      - Limit (%)
-   * - ``srr_tile``, pins fed along their length (tile-13)
+   * - ``srr_tile``, pins fed along their length (tile-14)
      - VDD
      - 0.146
      - 1.02
@@ -154,7 +155,7 @@ from the bumps to the tiles' pins and the band's cells.
      - 1.26
      - ``clkbuf_leaf_2_clk`` (61.56, 14.58), at u_tile5
      - 0.6
-   * - ``srr_top`` (top-21)
+   * - ``srr_top`` (top-23)
      - VDD
      - 1.352
      - 9.46
@@ -179,7 +180,9 @@ layer rule of long nets changed in placement and routing. Its VSS drop at slot
 3's branch buffer, at (398.25, 73.71) um, is 1.301% (``ir/VSS.voltage.csv``),
 and the worst VSS point is slot 0's branch buffer at 1.321%, 0.48 points under
 the top's share of 1.8%. The VDD drop at slot 1's branch buffer rose from
-1.299% in run top-20 to 1.352%.
+1.299% in run top-20 to 1.352%. Run top-23's layout differs from top-21's
+only in the threshold voltage of 153 clock buffers and in the hold buffers of
+the routed repair, and its worst points and drops read as top-21's.
 
 The levels' drops add. Taking the worst of each level, wherever it lies,
 gives at most 1.352% + 0.170% = 1.52% on VDD and 1.321% + 0.180% = 1.50% on
@@ -195,17 +198,18 @@ table as on run top-13's. Each runs the ``power`` and ``ir`` checks alone on
 the tile's layout of run tile-09 (verdict SIGNOFF PARTIAL, since the other
 checks are left out), with the tile's own workload, 2.575 mW at every
 placement. The table was not made again for the layouts of runs top-18,
-top-20 and top-21. ``make tile-feed-points`` on top-18's layout writes sources
-files identical to those of top-14's layout for all eight placements. Top-20's
-final DEF holds the same supply wires and vias and the same tile placements as
-top-18's. Top-21's layout changes only the layers of long signal nets, which
-placement sets after the grid is built. Its final DEF holds the supply wires
-and vias of its own grid stage, whose floorplan and grid steps are unchanged
-since release 6.0, and the same tile placements. The tile's layout is the same
-in runs tile-09 and tile-13, so the runs would read the same inputs. The worst
-pins are the same at every placement: ``clkbuf_leaf_14_clk`` (61.668, 14.31)
-on VDD and ``clkbuf_leaf_2_clk`` (61.56, 14.58) on VSS, in the tile's
-coordinates.
+top-20, top-21 and top-23. ``make tile-feed-points`` on top-18's layout writes
+sources files identical to those of top-14's layout for all eight placements.
+Top-20's final DEF holds the same supply wires and vias and the same tile
+placements as top-18's. Top-21's layout changes only the layers of long signal
+nets, which placement sets after the grid is built. Its final DEF holds the
+supply wires and vias of its own grid stage, whose floorplan and grid steps
+are unchanged since release 6.0, and the same tile placements. Top-23's final
+DEF holds the same supply wires and vias and the same tile placements as
+top-21's. The tile's layout is the same in runs tile-09, tile-13 and tile-14,
+so the runs would read the same inputs. The worst pins are the same at every
+placement: ``clkbuf_leaf_14_clk`` (61.668, 14.31) on VDD and
+``clkbuf_leaf_2_clk`` (61.56, 14.58) on VSS, in the tile's coordinates.
 
 .. list-table::
    :header-rows: 1
@@ -284,39 +288,39 @@ instance each.
 
 .. figure:: images/ir_srr_tile_VDD.png
 
-   VDD drop of ``srr_tile`` fed along its pins, run tile-13. Generated by
+   VDD drop of ``srr_tile`` fed along its pins, run tile-14. Generated by
    ``make ir-pictures`` (``scripts/ir_picture.py``) from the run's
    ``ir/VDD.voltage.csv``.
 
 .. figure:: images/ir_srr_tile_VSS.png
 
-   VSS drop of ``srr_tile`` fed along its pins, run tile-13. Generated by
+   VSS drop of ``srr_tile`` fed along its pins, run tile-14. Generated by
    ``make ir-pictures`` (``scripts/ir_picture.py``) from the run's
    ``ir/VSS.voltage.csv``.
 
 .. figure:: images/ir_srr_tile_placed_VDD.png
 
    VDD drop of ``srr_tile`` at placement u_tile5, fed at the top's M7 vias
-   (tile-09 layout, top-14 feed points, the same as top-21's), from the
+   (tile-09 layout, top-14 feed points, the same as top-23's), from the
    u_tile5 run of ``make tile-placement-ir``. Generated by ``make
    ir-pictures`` (``scripts/ir_picture.py``).
 
 .. figure:: images/ir_srr_tile_placed_VSS.png
 
    VSS drop of ``srr_tile`` at placement u_tile5, its worst, fed at the top's
-   M7 vias (tile-09 layout, top-14 feed points, the same as top-21's), from
+   M7 vias (tile-09 layout, top-14 feed points, the same as top-23's), from
    the u_tile5 run of ``make tile-placement-ir``. Generated by ``make
    ir-pictures`` (``scripts/ir_picture.py``).
 
 .. figure:: images/ir_srr_top_VDD.png
 
-   VDD drop of ``srr_top``, run top-21, 2 um bins. Generated by
+   VDD drop of ``srr_top``, run top-23, 2 um bins. Generated by
    ``make ir-pictures`` (``scripts/ir_picture.py``) from the run's
    ``ir/VDD.voltage.csv``.
 
 .. figure:: images/ir_srr_top_VSS.png
 
-   VSS drop of ``srr_top``, run top-21, 2 um bins. Generated by
+   VSS drop of ``srr_top``, run top-23, 2 um bins. Generated by
    ``make ir-pictures`` (``scripts/ir_picture.py``) from the run's
    ``ir/VSS.voltage.csv``.
 
@@ -330,7 +334,7 @@ and IR at each placement on 4 cores, one after another, into
 ``table.rst`` there. It fails when a placement's run fails. The pictures are
 drawn again from given sign-off folders with::
 
-   make ir-pictures TILE_RUN=tile-13 TOP_RUN=top-21 \
+   make ir-pictures TILE_RUN=tile-14 TOP_RUN=top-23 \
        TILE_SIGNOFF=<tile folder> TOP_SIGNOFF=<top folder> \
        PLACED_RUN="tile-09, top-14 feed" PLACED_SIGNOFF=<placement folder>
 
@@ -358,16 +362,18 @@ The top's earlier layouts read as follows in their sign-off runs, all on the
 same tile layout, feed points and SRAM power. The top's M7 straps over the
 tiles have not moved, so the table of the eight placements holds for each
 (``make tile-feed-points`` gives the same files on the layouts of top-14,
-top-16 and top-18, top-20's supply wiring is top-18's, and top-21's is built
-by the same grid scripts). The band's M5 straps stand 10.8 um apart in top-18,
-top-20 and top-21 and stood 5.4 um apart in top-16. Top-18's drop is higher on
-both rails than that of any earlier layout, and top-20's VSS drop is higher
-still, at the delay cells beside slot 3's SRAM clock buffer. Top-21's VDD drop
-is the highest of all, and its VSS drop lies below top-18's.
+top-16 and top-18, top-20's supply wiring is top-18's, top-21's is built by
+the same grid scripts, and top-23's is top-21's). The band's M5 straps stand
+10.8 um apart in top-18, top-20, top-21 and top-23 and stood 5.4 um apart in
+top-16. Top-18's drop is higher on both rails than that of any earlier layout,
+and top-20's VSS drop is higher still, at the delay cells beside slot 3's SRAM
+clock buffer. Top-21's VDD drop is the highest of all, and its VSS drop lies
+below top-18's. Top-23 changes the threshold voltage of 153 of top-21's clock
+buffers and reads the same drops at the same points.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 12 12 10 10 10 10 10 10
+   :widths: 16 12 12 9 9 9 9 9 9 9
 
    * - Figure
      - top-11 (layout of top-08)
@@ -378,6 +384,7 @@ is the highest of all, and its VSS drop lies below top-18's.
      - top-18 (release 5.0)
      - top-20 (release 6.0)
      - top-21 (release 7.0)
+     - top-23 (release 8.0)
    * - Power (mW)
      - 67.24
      - 66.33
@@ -387,6 +394,7 @@ is the highest of all, and its VSS drop lies below top-18's.
      - 65.90
      - 66.00
      - 66.36
+     - 66.35
    * - Clock network (mW)
      - 4.09
      - 3.69
@@ -396,6 +404,7 @@ is the highest of all, and its VSS drop lies below top-18's.
      - 3.68
      - 3.73
      - 4.07
+     - 4.06
    * - VDD drop (%)
      - 0.887
      - 0.905
@@ -405,6 +414,7 @@ is the highest of all, and its VSS drop lies below top-18's.
      - 1.301
      - 1.299
      - 1.352
+     - 1.352
    * - VSS drop (%)
      - 1.082
      - 1.003
@@ -413,4 +423,5 @@ is the highest of all, and its VSS drop lies below top-18's.
      - 1.031
      - 1.359
      - 1.569
+     - 1.321
      - 1.321
