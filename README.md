@@ -14,7 +14,7 @@ memory BIST.
 
 ![srr_top routed](doc/images/srr_top.png)
 
-The routed top of run top-21 (release 7.0), 1037.8 um wide and 96.0 um high: eight tiles along the
+The routed top of run top-23 (release 8.0), 1037.8 um wide and 96.0 um high: eight tiles along the
 south, each queue slot's SRAM pair above its tile (slots 3 and 4 at their tiles' outer ends, their
 inner SRAMs facing the ingress), the ingress and control at the centre between them.
 
@@ -25,42 +25,43 @@ The routed tile of run tile-05, 125.6 x 31.6 um. Both pictures are drawn from th
 
 ## Targets and results
 
-Release 7.0 is commit 0e7b2aa: a fresh clone of it with an empty `build/` ran `make signoff` to its
-end in one go in 1 h 57 min (runs tile-13 and top-21, runs/top_signoff.rst), SIGNOFF PASS at both
+Release 8.0 is commit 752c33a: a fresh clone of it with an empty `build/` ran `make signoff` to its
+end in one go in 1 h 55 min (runs tile-14 and top-23, runs/top_signoff.rst), SIGNOFF PASS at both
 levels with the locked limits checked, and every own check of that commit passing, flat timing in
 both modes included. Later commits change the records, the documents and this file; the layout
 that they build is the release's. Figures come from
 those runs unless another run is named (records in `runs/`). Timing is the sign-off command's on
 extracted parasitics, func mode, SS for setup and FF for hold, with 5% derates and 27 ps of setup
-uncertainty. Release 6.0 (commit d2de3a4, runs tile-12 and top-20), release 5.0 (commit 74d3566, runs tile-11 and top-18), release 4.0 (commit 9ff3219, runs tile-10 and top-16), release 3.0 (commit 0aca067, runs tile-09 and top-14), release 2.0 (commit dcb3c72, runs tile-08 and top-13) and release 1.0 (commit c0d6661, runs tile-07 and top-12) are recorded beside it. The tile's layout is the same in releases 2.0 to 7.0.
+uncertainty. Release 7.0 (commit 0e7b2aa, runs tile-13 and top-21), release 6.0 (commit d2de3a4, runs tile-12 and top-20), release 5.0 (commit 74d3566, runs tile-11 and top-18), release 4.0 (commit 9ff3219, runs tile-10 and top-16), release 3.0 (commit 0aca067, runs tile-09 and top-14), release 2.0 (commit dcb3c72, runs tile-08 and top-13) and release 1.0 (commit c0d6661, runs tile-07 and top-12) are recorded beside it. The tile's layout is the same in releases 2.0 to 8.0.
 
 | Target | Specification | Tile | Top | Run |
 |---|---|---|---|---|
-| Core clock | 888 ps, setup at SS, hold at SS and FF | setup +137.9 ps, hold +10.1 ps | setup +24.3 ps, hold +7.7 ps | tile-13, top-21 |
-| Shift mode | 10 ns on every clock | setup +1.88 ns, hold +10.1 ps | setup +2.66 ns, hold +7.7 ps | tile-13, top-21 |
+| Core clock | 888 ps, setup at SS, hold at SS and FF | setup +137.9 ps, hold +10.1 ps | setup +24.9 ps, hold +7.7 ps | tile-14, top-23 |
+| Shift mode | 10 ns on every clock | setup +1.88 ns, hold +10.1 ps | setup +2.66 ns, hold +7.7 ps | tile-14, top-23 |
 | Fragments a cycle, peak workload | at least 64 | 8 a tile | 64.0 | top bench `workload` |
 | Footprints a cycle, no splits | at least 1.0 | 1.0 | | tile bench `nosplit` |
 | Accept to first quad | at most 12 cycles | 6 | | tile bench `latency` |
-| Tile outline | 4:1 at 58%, die at most 3,970 um2 | 3.99:1 at 58.5%, 3,967.8 um2 | | tile-13 |
-| Channels between tiles | at most 10 um | | 4.3 um | top-21, own check |
-| SLVT share | at most 35% a level | 0.2% | 10.3% | top-21, own check |
-| Static IR drop | tile 0.6%, top 1.8% | 0.159%; 0.180% at its worst placement | 1.35% VDD, 1.32% VSS at 66.4 mW (SRAMs at 2 mW) | tile-13, top-21; tile placements on top-14's feeds, `make tile-placement-ir` |
-| Slew, capacitance | Liberty's limits | met | met | tile-13, top-21 |
-| Size | planned 16,000 / 78,000 cells (twice the first synthesis) | 8,116 synthesized | 38,903 of its own synthesized, 66,969 placed | tile-13, top-21 |
-| DRC, LVS | no error beyond a stock block's | clean | clean (SRAMs as black boxes) | tile-13, top-21 |
-| Coverage, mutants | 90% lines and branches; 85% / 70% mutants | 96.2% / 97.8%; 29 of 30, 20 of 20 | 98.3% / 98.0%; 28 of 30, 20 of 20 | tile-13, top-21 |
-| Scan | 4 chains a tile, 40 at the top, flushed | 4 flushed | 40 flushed | own check, top-21 |
-| MBIST | passes, and fails on a stuck bit | | through the TAP on the final netlist: 121 tck, 1,362 clk cycles to done; stuck bit read back | own check, top-13, top-14, top-16, top-18, top-20 and top-21; runs/mbist.rst |
-| Flat timing across the tile boundary | met at SS and FF | | met in func and shift: whole hierarchy setup +24.2 ps at SS, hold +7.7 ps at FF (shift +7.7 ps), hold into a tile +21.0 ps | own check, top-21 (runs/top_signoff.rst) |
-| Global route | no overflow before detailed routing | 0 | 7 tracks, 5 after the incremental route (release 6.0: 32, release 5.0: 28, release 4.0: 29, release 3.0: 89, release 2.0: 226, release 1.0: 499) | top-21 |
-| Sign-off verdict | SIGNOFF PASS at every level | SIGNOFF PASS | SIGNOFF PASS | tile-13, top-21 |
+| Tile outline | 4:1 at 58%, die at most 3,970 um2 | 3.99:1 at 58.5%, 3,967.8 um2 | | tile-14 |
+| Channels between tiles | at most 10 um | | 4.3 um | top-23, own check |
+| SLVT share | at most 35% a level | 0.2% | 10.4% | top-23, own check |
+| Static IR drop | tile 0.6%, top 1.8% | 0.159%; 0.180% at its worst placement | 1.35% VDD, 1.32% VSS at 66.3 mW (SRAMs at 2 mW) | tile-14, top-23; tile placements on top-14's feeds, `make tile-placement-ir` |
+| Slew, capacitance | Liberty's limits | met | met | tile-14, top-23 |
+| Size | planned 16,000 / 78,000 cells (twice the first synthesis) | 8,116 synthesized | 38,903 of its own synthesized, 66,964 placed | tile-14, top-23 |
+| DRC, LVS | no error beyond a stock block's | clean | clean (SRAMs as black boxes) | tile-14, top-23 |
+| Coverage, mutants | 90% lines and branches; 85% / 70% mutants | 96.2% / 97.8%; 29 of 30, 20 of 20 | 98.3% / 98.0%; 28 of 30, 20 of 20 | tile-14, top-23 |
+| Scan | 4 chains a tile, 40 at the top, flushed | 4 flushed | 40 flushed | own check, top-23 |
+| MBIST | passes, and fails on a stuck bit | | through the TAP on the final netlist: 121 tck, 1,362 clk cycles to done; stuck bit read back | own check, top-13, top-14, top-16, top-18, top-20, top-21 and top-23; runs/mbist.rst |
+| Flat timing across the tile boundary | met at SS and FF | | met in func and shift: whole hierarchy setup +24.8 ps at SS, hold +7.7 ps at FF (shift +7.7 ps), hold into a tile +21.4 ps | own check, top-23 (runs/top_signoff.rst) |
+| Clock skew, top registers | 20 ps, the tree's target | | 17.8 ps at SS, 18.5 ps at FF over the 8,162 `clk` registers; port skew 9.3 ps (limit 44.4 ps) | top-23 |
+| Global route | no overflow before detailed routing | 0 | 7 tracks, 5 after the incremental route (release 7.0: 7, release 6.0: 32, release 5.0: 28, release 4.0: 29, release 3.0: 89, release 2.0: 226, release 1.0: 499) | top-23 |
+| Sign-off verdict | SIGNOFF PASS at every level | SIGNOFF PASS | SIGNOFF PASS | tile-14, top-23 |
 
 ## Status
 
 RTL freeze is declared at commit d4a316f (specification, RTL freeze); no RTL changed since.
 
-Both levels are signed off in one `make signoff` from a clean checkout (release 7.0, commit
-0e7b2aa). After release 1.0 the top's remaining congestion was traced to three causes
+Both levels are signed off in one `make signoff` from a clean checkout (release 8.0, commit
+752c33a). After release 1.0 the top's remaining congestion was traced to three causes
 (runs/top_closure.rst): the rasterizer pins' buffers stood beyond the ends of the port strip, the
 neighbour unit's compare chains, which the ingress's classing did not reach, spread over slot 3's
 and 4's SRAM pairs, and each queue's D1 registers spread over the whole ingress by bit, so that
@@ -137,6 +138,20 @@ after the incremental route), setup at SS fell from +27.2 to +24.3 ps, hold at F
 +7.7 ps, sign-off's clock skew from 37.5 to 27.3 ps, and the VSS drop from 1.57% to 1.32% (VDD
 1.30% to 1.35%); the skew and drop moved with the new placement and tree, not by design.
 
+Release 8.0 adds one step to the top's eco stage. Grouped by the buffer that drives them, sign-off's
+register clock arrivals of release 7.0 lay within 3.4 ps inside each of the 593 leaves, and the
+27.3 ps of skew lay between the leaves (the eastern slots' and queue 7's distribution earliest, the
+port FIFOs' latest); the stage's own extraction read each leaf within 1.5 ps of sign-off
+(one standard deviation). On the extracted routed top, each leaf whose registers lie outside a
+12 ps window around the registers' median arrival now takes a slower or faster threshold voltage
+of the same cell, which moves no wire, the leaf buffer first and else the buffer ahead of it
+(runs/top_closure.rst, section Clock leaves on the routed top). On release 7.0's routed top it
+changed 153 cells: sign-off's clock skew fell from 27.3 to 17.8 ps at SS (22.2 to 18.5 ps at FF),
+port skew from 14.3 to 9.3 ps, and setup at SS rose from +24.3 to +24.9 ps, with hold, power and
+IR drop as before. Four more trials on the congestion (the placer's own buffers, placement at the
+router's adjustment, register spreading, larger hold cells; trials top-22a to top-22d) did not
+move the overflow beyond the seed-to-seed spread.
+
 Open:
 
 - Global route of the top still ends with 7 overflowed tracks (5 after the incremental route),
@@ -148,33 +163,33 @@ Open:
   demand, is what remains (a measurement only; the flow keeps 25%). A taller die, the ingress in
   the slot rows, density screens, local padding at the overflowed edges, split M5 strap pairs, M6
   straps at 10.8 um and the neighbour unit's history held entry by entry in a column did not
-  remove it (trials top-17j to top-17o, top-19b to top-19i, top-21b to top-21i). Detailed routing
+  remove it (trials top-17j to top-17o, top-19b to top-19i, top-21b to top-21i, top-22a to top-22d). Detailed routing
   starts with it and ends with no violation.
-- Sign-off reads 27.3 ps of clock skew on the top in run top-21 (37.5 ps in top-20, 43.3 ps in
-  top-18, 25.9 ps in top-16), above the tree's 20 ps target: the spread of all 8,162 `clk`
-  registers at SS, of which 90% lie within 18 ps; the latest are the port registers and the
-  neighbour unit's, the earliest the eastern slots'. The flow's own extraction reads the same
-  arrivals within -9 to +6 ps of sign-off's (release 6.0), but the router's repair of a routed
-  tree judges skew over every sink of the clock, the SRAM branch and the tiles' early pins
-  included, and could not aim at the registers' spread (runs/top_closure.rst). Port skew is 14.3
-  ps at SS in func, within its limit of 44.4 ps.
+- Clock skew is within the tree's 20 ps target since release 8.0 (17.8 ps at SS, 18.5 ps at FF),
+  with 2.2 and 1.5 ps in hand. The step that balances the leaves works on the flow's extraction,
+  which reads a leaf a few picoseconds off sign-off; the ends of the spread are now leaves that
+  either cannot move further (queue 7's distribution leaves, already RVT behind a clock gate that
+  the step leaves as it is) or that the flow's extraction read early and slowed. A narrower window
+  was not tried.
 - The band's rails are fed every 10.8 um since release 5.0, and the top's IR drop rose from 1.03%
   to 1.36% (VSS) then, and to 1.57% in release 6.0, beside slot 3's SRAM clock branch buffer and
   its two delay cells. In release 7.0 that branch took one delay cell, and the drop is 1.35% (VDD)
-  and 1.32% (VSS), both worst at other SRAM branch buffers; 0.45 points of the 1.8% remain. The
+  and 1.32% (VSS), both worst at other SRAM branch buffers, and release 8.0 reads the same; 0.45
+  points of the 1.8% remain. The
   branch buffers' rows are where the drop peaks, and how many delay cells a branch takes follows
   the tree; neither moving the cells nor a strap in the SRAM gaps was tried.
-- The SRAMs still lead the registers' mean by up to 67 ps at FF on the routed top (52.5 to 67.3
-  ps over all slots in release 7.0, `make clock-tables`), against the 50 ps aim: the delay cells
-  are chosen at the tree, and the arrivals move at global route.
-- Hold buffers: the routed top of run top-21 holds 6,917 cells that hold repair put in, 3,881 on
+- The SRAMs still lead the registers' mean by up to 68 ps at FF on the routed top (52.8 to 67.6
+  ps over all slots in release 8.0, `make clock-tables`), against the 50 ps aim: the delay cells
+  are chosen at the tree, and the arrivals move at global route. The eco stage's leaf balance
+  leaves the SRAM branch as it is.
+- Hold buffers: the routed top of run top-23 holds 6,912 cells that hold repair put in, 3,877 on
   the input ports and 2,667 on the tile dispatch outputs. These follow the port budgets, which hold data from the
   mean clock arrival with 0 ps while the 5% derates on the uncommon clock paths take more than the
   launch's clock-to-output (runs/top_signoff.rst, runs/top_closure.rst).
 - Flat timing picks the register that the port budgets count from by the router's own clock
   arrivals, among the top's registers as sign-off does. Where several lie within a fraction of a
   picosecond of the mean its pick can differ from sign-off's: in run top-13 func setup at SS read
-  +31.8 ps where sign-off read +37.2 ps; in run top-14 they read +30.7 and +31.2 ps, in run top-16 +40.2 and +40.0 ps, in run top-20 +29.0 and +27.2 ps, in run top-21 +24.2 and +24.3 ps. Hold agrees with sign-off's within 0.2 ps.
+  +31.8 ps where sign-off read +37.2 ps; in run top-14 they read +30.7 and +31.2 ps, in run top-16 +40.2 and +40.0 ps, in run top-20 +29.0 and +27.2 ps, in run top-21 +24.2 and +24.3 ps, in run top-23 +24.8 and +24.9 ps. Hold agrees with sign-off's within 0.2 ps.
 - The flow's timer against sign-off's (runs/timing_correlation.rst): on the top-15 layout (the
   release 4.0 layout) the flow's extraction reads the 100 worst setup ends 10.2 ps worse on average
   (-21.1 to +10.5 ps), hold within 1.5 ps, and on sign-off's parasitics within 0.2 ps at the worst
@@ -206,7 +221,7 @@ Open:
 | `make signoff` | both levels from a clean build to GDS, the sign-off command at each (8 cores; `RECORD=srr_top` writes that level's figures to `runs/signoff.csv`, the others are compared with it), then the project's own checks |
 | `make patch-cases LEVEL=srr_top` | the top's slew patch on two bad settings, from the routed top (not in `make test`: it needs the routed top) |
 | `make checks LEVEL=... CHECK_STAGE=placed\|routed` | floorplan and scan targets, SLVT share, scan flush, unknown outputs after reset, and at the top MBIST through the TAP with and without a stuck bit |
-| `make checks-cases` | the project's own checks on their bad inputs made from the built layouts of both levels and sign-off's exported netlists (20 cases, 20 of 20 on the release 7.0 layout in the release's clone; not in `make test`: it needs the routed levels and sign-off's folders) |
+| `make checks-cases` | the project's own checks on their bad inputs made from the built layouts of both levels and sign-off's exported netlists (20 cases, 20 of 20 on the release 8.0 layout in the release's clone; not in `make test`: it needs the routed levels and sign-off's folders) |
 | `make mutant-proof LEVEL=... MUTANT=tb/mutants/NAME.patch`, `make model-check LEVEL=srr_top MODULE=...`, `make mutant-proofs` | a mutant against the RTL by k-induction (SBY with Yosys, ABC and yices), with the miter and invariants of `tests/mutant_proofs/NAME.sv` (or of the file that `PROOF=` names); a module's model in `tests/mutant_proofs/MODULE_model.sv` against its RTL; `mutant-proofs` runs the three proofs and the neighbour unit's model check, then each of the three miters on a mutant that shows at the ports and the model check on a bad model, which must fail (not in `make test`: it takes about 34 minutes on one core) |
 | `make check-flat-timing LEVEL=srr_top` | timing of the whole hierarchy and across the tile boundary from both levels' netlists and parasitics, func and shift at SS and FF, with the port budgets counted from the top's own registers |
 | `make clock-tables LEVEL=srr_top` | the clock tables of the integration notes (section Clocks) at SS, TT and FF, from the routed top and sign-off's parasitics, under `build/clock_tables/srr_top/` |
