@@ -273,6 +273,21 @@ setup and hold. The residual is the flow's extraction, as on the top-11 layout, 
 the safe side at setup on this layout; hold agrees within 1.5 ps over the worst 100. No extraction
 setting is changed.
 
+Clock arrivals on the release 7.0 layout
+----------------------------------------
+
+The eco stage's extraction of the routed top of run top-21 (release 7.0, slow corner) was set
+beside sign-off's arrivals at the 8,162 ``clk`` register clock pins, grouped by the 593 leaf
+buffers that drive them. With the flow's arrivals divided by its 5% late derate, each leaf's
+mean lies 3.4 ps above sign-off's on average, with a standard deviation of 1.5 ps, and the
+differences range from -1.1 to +8.9 ps; after the common offset the leaves differ by -5.4 to +4.5
+ps. The
+flow's leaf spread (449.7 to 476.5 ps after the offset) matches sign-off's (450.0 to 476.0 ps),
+which is what lets the eco stage balance the leaves on its own extraction (top closure record,
+section Clock leaves on the routed top). On the balanced layout (run top-22) sign-off read 17.8 ps
+of spread where the flow's extraction read 12.4 ps (11.8 ps without its derate), the difference
+being these per-leaf residuals.
+
 Not done
 --------
 
