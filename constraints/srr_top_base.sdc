@@ -80,7 +80,8 @@ set_output_delay {*}$tap_outside -min 0 [get_ports tap_tdo]
 # asynchronous resets
 # A reset pin changes at no set time against its clock, so it takes no outside delay. It clears
 # the flops of its synchronizers, which time its release, and drops the ready outputs at once,
-# so every path from the pin is bounded by one period of its clock and has no hold check.
+# so every path from the pin is bounded by one period of its clock and has no hold check. trst_n
+# resets the TAP's flops directly, with the same bound.
 # The pins count from the clock's own edge, not from a register's arrival: the bound leaves clock
 # latency out, and a reference pin would add the whole tree's latency to the pin alone.
 set_input_delay -clock clk 0 [get_ports rst_n]

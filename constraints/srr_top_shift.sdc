@@ -39,8 +39,8 @@ set core_scan_in [get_ports [lmap index $core_chains {string cat "scan_in\[$inde
 set core_scan_out [get_ports [lmap index $core_chains {string cat "scan_out\[$index\]"}]]
 
 # core clock ports at half the shift period
-# With test_mode high each reset synchronizer passes its pin straight through, so the reset
-# pins are timed like the other inputs of their clock.
+# With test_mode high the core and APB reset synchronizers pass their pins straight through, so
+# those reset pins are timed like the other inputs of their clock.
 set core_inputs [get_ports {rast*_valid rast*_data[*] disp*_credit[*] rst_n}]
 set core_outputs [get_ports {rast*_ready disp*_valid[*] disp*_quad[*]}]
 set core_outside [at_mean_arrival clk]
@@ -64,10 +64,15 @@ set_output_delay {*}$apb_outside -min 0 $apb_outputs
 set tap_outside [at_mean_arrival tck]
 set_input_delay {*}$tap_outside -max 2000 [get_ports {tap_tms tap_tdi}]
 set_input_delay {*}$tap_outside -min 0 [get_ports {tap_tms tap_tdi}]
-set_input_delay {*}$tap_outside -max 5000 [get_ports trst_n]
-set_input_delay {*}$tap_outside -min 0 [get_ports trst_n]
 set_output_delay {*}$tap_outside -max 2000 [get_ports tap_tdo]
 set_output_delay {*}$tap_outside -min 0 [get_ports tap_tdo]
+
+# test reset
+# trst_n resets the TAP's flops directly, also in shift, where the tester holds it high. As in
+# func, it takes no outside delay, its paths are bounded by one tck period and take no hold check.
+set_input_delay -clock tck 0 [get_ports trst_n]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports trst_n]
+set_false_path -hold -from [get_ports trst_n]
 
 # reset feedthroughs
 # With test_mode high the core and APB reset pins reach rast*_ready and apb_pready through the

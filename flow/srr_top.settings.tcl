@@ -110,7 +110,7 @@ set scan_map {
   {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} {SDFHx\1_ASAP7_75t_\2}
   {^DFFLQNx([123])_ASAP7_75t_(R|L|SL)$} {SDFLx\1_ASAP7_75t_\2}
 }
-set scan_exclude {u_core_reset_sync.* u_pclk_reset_sync.* u_tck_reset_sync.* u_tap.*}
+set scan_exclude {u_core_reset_sync.* u_pclk_reset_sync.* u_tap.*}
 set scan_chains {clk {0 1 2 3 4 5 6} pclk {7}}
 set top_core_chains {0 1 2 3 4 5 6}
 set scan_in_port scan_in

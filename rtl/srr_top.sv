@@ -77,7 +77,6 @@ module srr_top
   logic core_reset_n;
   logic ready_reset_n;
   logic pclk_reset_n;
-  logic tck_reset_n;
 
   logic [PORTS-1:0] rast_valid;
   logic [PORTS-1:0][127:0] rast_data;
@@ -92,6 +91,7 @@ module srr_top
   logic [PORTS-1:0] disc_valid;
   logic [PORTS-1:0] disc;
   logic [PORTS-1:0] pop;
+  logic [QUEUES-1:0] queue_open_next;
   logic [PORTS-1:0] head_valid;
   logic [PORTS-1:0][2:0] head_queue;
   logic [PORTS-1:0][127:0] head_data;
@@ -155,13 +155,6 @@ module srr_top
     .reset_out_n (pclk_reset_n)
   );
 
-  srr_reset_sync u_tck_reset_sync (
-    .clk         (tck),
-    .reset_in_n  (trst_n),
-    .test_mode   (test_mode),
-    .reset_out_n (tck_reset_n)
-  );
-
   // rasterizer ports
 
   assign rast_valid = {rast3_valid, rast2_valid, rast1_valid, rast0_valid};
@@ -199,6 +192,7 @@ module srr_top
       .r1_up_y       (r1_up_y[p]),
       .disc_valid    (disc_valid[p]),
       .disc          (disc[p]),
+      .queue_open_next (queue_open_next),
       .pop           (pop[p]),
       .head_valid    (head_valid[p]),
       .head_queue    (head_queue[p]),
@@ -229,6 +223,7 @@ module srr_top
     .head_queue    (head_queue),
     .head_data     (head_data),
     .pop           (pop),
+    .queue_open_next (queue_open_next),
     .credit_return (credit_return),
     .bus_valid     (bus_valid),
     .bus_data      (bus_data)
@@ -634,7 +629,7 @@ module srr_top
   // test access and memory test
   srr_top_tap u_tap (
     .tck     (tck),
-    .reset_n (tck_reset_n),
+    .reset_n (trst_n),
     .tms     (tap_tms),
     .tdi     (tap_tdi),
     .tdo     (tap_tdo),

@@ -8,6 +8,7 @@ module srr_top_arbiter
   input  logic [PORTS-1:0][2:0]        head_queue,
   input  logic [PORTS-1:0][127:0]      head_data,
   output logic [PORTS-1:0]             pop,
+  output logic [QUEUES-1:0]            queue_open_next,
 
   input  logic [QUEUES-1:0]            credit_return,
   output logic [QUEUES-1:0]            bus_valid,
@@ -20,6 +21,7 @@ module srr_top_arbiter
   logic [QUEUES-1:0][CREDIT_WIDTH-1:0] credit;
   logic [QUEUES-1:0][CREDIT_WIDTH-1:0] credit_next;
   logic [QUEUES-1:0] credit_available;
+  logic [QUEUES-1:0] credit_plenty;
   logic [QUEUES-1:0][1:0] pointer;
   logic [QUEUES-1:0][PORTS-1:0] request;
   logic [QUEUES-1:0][PORTS-1:0] grant;
@@ -70,6 +72,13 @@ module srr_top_arbiter
     end
   end
 
+  // a queue has a credit in the next cycle unless its last one is taken now and none returns
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      queue_open_next[q] = credit_return_q[q] || credit_plenty[q] || (credit_available[q] && !bus_valid[q]);
+    end
+  end
+
   // pointers and queue credits
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
@@ -83,6 +92,7 @@ module srr_top_arbiter
       for (int q = 0; q < QUEUES; q++) begin
         credit[q] <= CREDIT_WIDTH'(QUEUE_DEPTH);
         credit_available[q] <= 1'b1;
+        credit_plenty[q] <= 1'b1;
         pointer[q] <= '0;
       end
     end else begin
@@ -90,6 +100,7 @@ module srr_top_arbiter
       for (int q = 0; q < QUEUES; q++) begin
         credit[q] <= credit_next[q];
         credit_available[q] <= credit_next[q] != '0;
+        credit_plenty[q] <= credit_next[q] > CREDIT_WIDTH'(1);
         if (bus_valid[q]) begin
           pointer[q] <= granted_port[q] + 2'd1;
         end

@@ -85,7 +85,6 @@ module srr_top_mbist
       tail_count <= '0;
       idle_count <= '0;
       done <= 1'b0;
-      fail <= '0;
     end else begin
       case (state)
         STATE_IDLE: begin
@@ -93,7 +92,6 @@ module srr_top_mbist
             state <= STATE_DRAIN;
             idle_count <= '0;
             done <= 1'b0;
-            fail <= '0;
           end
         end
 
@@ -151,9 +149,16 @@ module srr_top_mbist
         end
       endcase
 
-      if (test_active) begin
-        fail <= fail | test_fail;
-      end
+    end
+  end
+
+  // fail bits are cleared at a start and kept through a core reset, so a status read that still
+  // sees done through its synchronizer takes the finished run's bits with it
+  always_ff @(posedge clk) begin
+    if (reset_n && run_sync && !run_previous && state == STATE_IDLE) begin
+      fail <= '0;
+    end else if (test_active) begin
+      fail <= fail | test_fail;
     end
   end
 

@@ -68,7 +68,10 @@ module srr_top_tap
     endcase
   end
 
-  always_ff @(posedge tck) begin
+  // trst_n resets the tap asynchronously and needs no tck. At its release every flop but the
+  // state's lowest bit already has its reset value as its next value, so a release near a tck
+  // edge ends in test-logic-reset or run-test/idle
+  always_ff @(posedge tck or negedge reset_n) begin
     if (!reset_n) begin
       state <= TEST_LOGIC_RESET;
     end else begin
@@ -76,18 +79,27 @@ module srr_top_tap
     end
   end
 
-  // instruction register
-  always_ff @(posedge tck) begin
-    if (!reset_n || state == TEST_LOGIC_RESET) begin
-      instruction <= IR_IDCODE;
+  // instruction register, shifted on the rising edge and updated on the falling one
+  always_ff @(posedge tck or negedge reset_n) begin
+    if (!reset_n) begin
       ir_shift <= IR_IDCODE;
     end else begin
       case (state)
-        CAPTURE_IR: ir_shift <= IR_IDCODE;
-        SHIFT_IR:   ir_shift <= {tdi, ir_shift[3:1]};
-        UPDATE_IR:  instruction <= ir_shift;
-        default:    ;
+        TEST_LOGIC_RESET: ir_shift <= IR_IDCODE;
+        CAPTURE_IR:       ir_shift <= IR_IDCODE;
+        SHIFT_IR:         ir_shift <= {tdi, ir_shift[3:1]};
+        default:          ;
       endcase
+    end
+  end
+
+  always_ff @(negedge tck or negedge reset_n) begin
+    if (!reset_n) begin
+      instruction <= IR_IDCODE;
+    end else if (state == TEST_LOGIC_RESET) begin
+      instruction <= IR_IDCODE;
+    end else if (state == UPDATE_IR) begin
+      instruction <= ir_shift;
     end
   end
 
@@ -111,7 +123,7 @@ module srr_top_tap
     endcase
   end
 
-  always_ff @(posedge tck) begin
+  always_ff @(posedge tck or negedge reset_n) begin
     if (!reset_n) begin
       dr_shift <= '0;
     end else begin
@@ -130,9 +142,11 @@ module srr_top_tap
     end
   end
 
-  // mbist run level
-  always_ff @(posedge tck) begin
-    if (!reset_n || state == TEST_LOGIC_RESET) begin
+  // mbist run level, updated on the falling edge
+  always_ff @(negedge tck or negedge reset_n) begin
+    if (!reset_n) begin
+      run <= 1'b0;
+    end else if (state == TEST_LOGIC_RESET) begin
       run <= 1'b0;
     end else if (state == UPDATE_DR && instruction == IR_MBIST_CTRL) begin
       run <= dr_shift[0];
@@ -140,8 +154,10 @@ module srr_top_tap
   end
 
   // tdo on the falling edge
-  always_ff @(negedge tck) begin
-    if (state == SHIFT_IR) begin
+  always_ff @(negedge tck or negedge reset_n) begin
+    if (!reset_n) begin
+      tdo <= 1'b0;
+    end else if (state == SHIFT_IR) begin
       tdo <= ir_shift[0];
     end else if (state == SHIFT_DR) begin
       tdo <= dr_shift[0];
