@@ -81,7 +81,7 @@
       "+test=config",
       "+test=mbist",
       "+test=mbist_fault +sram_stuck_path=u_hi,u_slot0.u_ram.u_lo,u_slot1.u_ram.u_lo,u_slot2.u_ram.u_lo,u_slot4.u_ram.u_lo,u_slot5.u_ram.u_lo,u_slot6.u_ram.u_lo,u_slot7.u_ram.u_lo +sram_stuck_bit=5",
-      "+test=reset_alone +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=reset_alone +verilator+rand+reset+2 +verilator+seed+15",
       "+test=reset_transfer",
       "+test=reset_phase +verilator+rand+reset+2 +verilator+seed+7",
       "+test=reset_phase +seed=2 +verilator+rand+reset+2 +verilator+seed+3"

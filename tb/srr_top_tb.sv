@@ -169,6 +169,7 @@ module srr_top_tb;
   bit trace_apb;
   bit trace_accept;
   string first_failure;
+  bit tck_stopped;
 
   // traffic knobs
   bit [3:0] source_on;
@@ -181,6 +182,7 @@ module srr_top_tb;
   int knob_odd;
   int knob_gap;
   int knob_sparse;
+  int knob_tail;
   logic [127:0] force_ones;
 
   // directed footprints go ahead of the random sources, and a one-shot offer is withdrawn after one edge
@@ -292,6 +294,10 @@ module srr_top_tb;
     random_state ^= random_state >> 7;
     random_state ^= random_state << 17;
     return random_state[63:32];
+  endfunction
+
+  function automatic void reseed(int value);
+    random_state = 64'h9e37_79b9_7f4a_7c15 ^ (64'(value) * 64'hbf58_476d_1ce4_e5b9);
   endfunction
 
   function automatic int random_below(int limit);
@@ -669,6 +675,8 @@ module srr_top_tb;
       coverage = '1;
     end else if (pick < knob_empty + knob_full + knob_sparse) begin
       coverage = scattered_coverage(fp[120], 1 + random_below(fp[120] ? 5 : 2));
+    end else if (pick < knob_empty + knob_full + knob_sparse + knob_tail) begin
+      coverage = {16'hffff, 16'(random_word()), random_word()};
     end else begin
       for (int q = 0; q < 16; q++) begin
         case (random_below(4))
@@ -1680,12 +1688,13 @@ module srr_top_tb;
     end
   endtask
 
-  // a lone footprint offered for one clk edge only, the given number of edges from the run bit update
+  // a lone footprint offered for one clk edge only, the given number of edges from the run bit update on
+  // the falling edge of tck in Update-DR; it can be offered from the third edge on
   task automatic offer_at_update(int port, footprint_t fp, int arrival);
     real update;
     int index;
     @(tap_update_coming);
-    update = $realtime + TCK_PERIOD / 2.0;
+    update = $realtime;
     do begin
       @(cycle_done);
       index = int'($floor(($realtime - update) / clk_period)) + 1;
@@ -1738,16 +1747,165 @@ module srr_top_tb;
     wait_cycles(100);
   endtask
 
+  // tck stops low at the next falling edge
+  task automatic tck_stop();
+    @(negedge tck);
+    tck_stopped = 1'b1;
+  endtask
+
+  // tck starts again with a rising edge, so tms is set before it
+  task automatic tck_resume(bit tms);
+    tap_tms = tms;
+    tap_tdi = 1'b0;
+    tck_stopped = 1'b0;
+    @(posedge tck);
+    tap_state = tap_next(tap_state, tms);
+  endtask
+
+  // clk edges from now until every port's ready is low, sampled a quarter cycle after each edge
+  task automatic edges_to_block(int limit, output int edges);
+    edges = 0;
+    do begin
+      @(posedge clk);
+      edges++;
+      #(clk_period / 4.0);
+    end while (rast_ready !== 4'h0 && edges < limit);
+  endtask
+
+  // the run bit is set on the falling edge of tck in Update-DR, once with tck stopped there and once
+  // with tck running. Ready must be low within four clk edges of that edge, where an update on the
+  // next rising edge would take more than five.
+  task automatic mbist_update_edge_phase();
+    logic unused;
+    logic [63:0] captured;
+    logic [16:0] status;
+    int edges;
+
+    source_on = '0;
+    drain(4000);
+    wait_ready(4'hf, 600);
+    tap_instruction(IR_MBIST_CTRL);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b1, 1'b1, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tck_stop();
+    run_level = 1'b1;
+    run_block_from = $realtime + 5.0 * clk_period;
+    edges_to_block(200, edges);
+    check(edges <= 4, $sformatf("with tck stopped in Update-DR, ready %b %0d clk edges after the falling edge",
+                                rast_ready, edges));
+    $display("mbist update: tck stopped in Update-DR, ready low after %0d clk edges", edges);
+
+    // long enough for a whole run, so the first status read shows done
+    wait_cycles(3000);
+    tck_resume(1'b0);
+    tap_instruction(IR_MBIST_STATUS);
+    mbist_status(status);
+    check(status === 17'h1, $sformatf("status %h after a run requested with tck stopped in Update-DR", status));
+    mbist_set_run(1'b0);
+    wait_ready(4'hf, 600);
+
+    tap_instruction(IR_MBIST_CTRL);
+    fork
+      tap_data(1, 64'h1, captured, 1);
+      begin
+        @(tap_update_coming);
+        edges_to_block(40, edges);
+      end
+    join
+    check(edges <= 4, $sformatf("with tck running, ready %b %0d clk edges after the falling edge in Update-DR",
+                                rast_ready, edges));
+    $display("mbist update: tck running, ready low after %0d clk edges", edges);
+    tap_idle(20);
+    mbist_set_run(1'b0);
+    wait_ready(4'hf, 600);
+  endtask
+
+  // a core reset that falls between the rising edge into Select-DR-Scan and the Capture-DR edge of a
+  // status scan, at ten positions. The read shows the finished run or 0, never done without its fail bits.
+  task automatic mbist_reset_read_phase(logic [15:0] expected);
+    logic [63:0] value;
+    logic [16:0] status;
+    real offset;
+
+    source_on = '0;
+    drain(4000);
+    for (int position = 0; position < 10; position++) begin
+      offset = 0.4 + 2.0 * position;
+      mbist_start();
+      mbist_wait_done(expected);
+      fork
+        tap_data(17, '0, value);
+        begin
+          wait (tap_state == TAP_SELECT_DR);
+          #(offset);
+          rst_n = 1'b0;
+          #(20.0 * clk_period);
+          rst_n = 1'b1;
+        end
+      join
+      $display("mbist reset read: rst_n %0.1f ns after Select-DR-Scan, status %h", offset, value[16:0]);
+      check(value[16:0] === {expected, 1'b1} || value[16:0] === 17'h0,
+            $sformatf("status %h read across a core reset %0.1f ns after Select-DR-Scan, expected %h or 0",
+                      value[16:0], offset, {expected, 1'b1}));
+      mbist_status(status);
+      check(status === 17'h0, $sformatf("status %h after a core reset that followed a finished run", status));
+      mbist_set_run(1'b0);
+      wait_ready(4'hf, 600);
+    end
+  endtask
+
+  // trst_n with tck stopped in Run-Test/Idle during a run clears the run bit, so ready returns
+  task automatic trst_stopped_clock_phase();
+    int waited;
+    source_on = 4'hf;
+    wait_accepting(400);
+    mbist_start();
+    tck_stop();
+    wait_cycles(2000);
+    trst_n = 1'b0;
+    run_level = 1'b0;
+    wait_cycles(100);
+    trst_n = 1'b1;
+    waited = 0;
+    while (rast_ready !== 4'hf && waited < 3000) begin
+      @(cycle_done);
+      waited++;
+    end
+    check(rast_ready === 4'hf, $sformatf("ready %b 3000 cycles after trst_n with tck stopped during a run", rast_ready));
+    $display("trst_n with tck stopped: ready %b %0d cycles after the release", rast_ready, waited);
+    tck_stopped = 1'b0;
+    tap_after_release();
+    tap_read_idcode("after trst_n with tck stopped");
+    wait_accepting(600);
+    wait_cycles(100);
+  endtask
+
   // tests
 
+  // rate in hundredths of a fragment a cycle, rounded down so that 64.00 is shown only at 64 or more
+  function automatic string rate_text(longint quads, longint cycles);
+    longint hundredths;
+    hundredths = 400 * quads / cycles;
+    return $sformatf("%0d.%02d", hundredths / 100, hundredths % 100);
+  endfunction
+
   task automatic test_workload();
+    longint lowest_quads;
+    longint lowest_cycles;
+    real window_start;
+    real window_end;
+
     for (int t = 0; t < 8; t++)
-      buffer_size[t] = 32;
+      buffer_size[t] = 63;
     consume_pct = 100;
     return_pct = 100;
     pair_pct = 100;
     knob_rate4 = 100;
-    knob_full = 85;
+    knob_full = 90;
+    knob_tail = 10;
     knob_empty = 0;
     knob_boundary = 100;
     knob_walk = 0;
@@ -1755,17 +1913,39 @@ module srr_top_tb;
     knob_odd = 0;
     knob_gap = 0;
     knob_sparse = 0;
-    source_on = 4'hf;
-    wait_accepting(400);
-    wait_cycles(700);
-    window_on = 1'b1;
-    $display("workload: window opens with %0d footprints in flight", outstanding);
-    wait_cycles(800);
-    window_on = 1'b0;
-    $display("workload: window closes with %0d footprints in flight", outstanding);
-    $display("FIGURE fragments_per_cycle %0.2f", 4.0 * window_quads / window_cycles);
-    check(4 * window_quads >= 64 * window_cycles,
-          $sformatf("peak workload gave %0.2f fragments a cycle, below 64", 4.0 * window_quads / window_cycles));
+    lowest_quads = -1;
+    lowest_cycles = 1;
+
+    // each seed from a core reset, with the queues filled before the window opens
+    for (int run = 0; run < 4; run++) begin
+      reseed(seed + run);
+      source_on = 4'hf;
+      pulse_rst_n(0.5 * clk_period, 16);
+      wait_cycles(2500);
+      window_quads = 0;
+      window_cycles = 0;
+      window_on = 1'b1;
+      if (run == 0)
+        window_start = $realtime;
+      $display("workload: seed %0d window opens with %0d footprints in flight", seed + run, outstanding);
+      wait_cycles(40000);
+      window_on = 1'b0;
+      if (run == 0)
+        window_end = $realtime;
+      $display("workload: seed %0d gives %s fragments a cycle over %0d cycles, %0d footprints in flight at the close",
+               seed + run, rate_text(window_quads, window_cycles), window_cycles, outstanding);
+      check(4 * window_quads >= 64 * window_cycles,
+            $sformatf("peak workload at seed %0d gave %s fragments a cycle, below 64", seed + run,
+                      rate_text(window_quads, window_cycles)));
+      if (lowest_quads < 0 || window_quads * lowest_cycles < lowest_quads * window_cycles) begin
+        lowest_quads = window_quads;
+        lowest_cycles = window_cycles;
+      end
+    end
+
+    $display("FIGURE fragments_per_cycle %s", rate_text(lowest_quads, lowest_cycles));
+    $display("FIGURE power_from_ns %0.3f", window_start);
+    $display("FIGURE power_to_ns %0.3f", window_end);
     $display("stall: longest all-port stall %0d cycles, accepted %0d, quads %0d", stall_longest, accepted_total, quads_total);
     drain(3000);
   endtask
@@ -1915,8 +2095,10 @@ module srr_top_tb;
     wait_accepting(400);
     wait_cycles(300);
     drain(4000);
-    if (fault)
+    if (fault) begin
+      mbist_reset_read_phase(expected);
       return;
+    end
 
     // scans that pause in the middle of both register paths
     tap_instruction_paused(IR_IDCODE, 2);
@@ -1927,14 +2109,15 @@ module srr_top_tb;
     check(value[8:0] === 9'h16a, $sformatf("paused BYPASS scan: shifted 0b5, read %h", value[8:0]));
 
     mbist_tms_reset_phase();
-    mbist_offer_phase(1, 2);
+    mbist_update_edge_phase();
+    mbist_offer_phase(3, 4);
   endtask
 
   // footprints offered from before the run level's rise until after ready has fallen
   task automatic test_mbist_edges();
     tap_resync();
     wait_ready(4'hf, 600);
-    mbist_offer_phase(1, 5);
+    mbist_offer_phase(3, 7);
   endtask
 
   task automatic test_reset_alone();
@@ -2037,6 +2220,8 @@ module srr_top_tb;
     mbist_set_run(1'b0);
     wait_accepting(600);
     wait_cycles(150);
+
+    trst_stopped_clock_phase();
     drain(4000);
 
     for (int round = 0; round < 8; round++)
@@ -2144,6 +2329,41 @@ module srr_top_tb;
     drain(4000);
   endtask
 
+  // power-on reset, longer than every minimum
+  task automatic power_up();
+    #61.3;
+    presetn = 1'b1;
+    #1.8;
+    trst_n = 1'b1;
+    #4.6;
+    rst_n = 1'b1;
+  endtask
+
+  // the three resets fall together before the first clock edge and rise six pclk cycles later, with tck
+  // low throughout. They start high so that each pin falls in simulation and the asynchronous resets act.
+  task automatic power_up_tck_stopped();
+    int waited;
+    #0.1;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    trst_n = 1'b0;
+    #(6.0 * PCLK_PERIOD);
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    trst_n = 1'b1;
+    check(tap_tdo === 1'b0, $sformatf("tdo %b after a power-up with tck stopped", tap_tdo));
+    waited = 0;
+    while (rast_ready !== 4'hf && waited < 5000) begin
+      @(cycle_done);
+      waited++;
+    end
+    check(rast_ready === 4'hf, $sformatf("ready %b 5000 cycles after a power-up with tck stopped", rast_ready));
+    check(tap_tdo === 1'b0, $sformatf("tdo %b 5000 cycles after a power-up with tck stopped", tap_tdo));
+    $display("power-up with tck stopped: ready %b after %0d cycles, tdo %b", rast_ready, waited, tap_tdo);
+    tck_stopped = 1'b0;
+    tap_after_release();
+  endtask
+
   // clocks
 
   initial begin
@@ -2158,15 +2378,25 @@ module srr_top_tb;
     forever #(PCLK_PERIOD / 2.0) pclk = ~pclk;
   end
 
+  // a stopped tck stays low and starts again on its own grid
   initial begin
     tck = 1'b0;
     #3.73;
-    forever #(TCK_PERIOD / 2.0) tck = ~tck;
+    forever begin
+      #(TCK_PERIOD / 2.0);
+      if (tck)
+        tck = 1'b0;
+      else if (!tck_stopped)
+        tck = 1'b1;
+    end
   end
 
   initial begin
     real limit;
+    #0.01;
     limit = 120000.0;
+    if (test_name == "workload")
+      limit += 4 * 43000 * clk_period;
     #(limit);
     fatal($sformatf("watchdog: run still going at %0.0f ns", limit));
   end
@@ -2180,11 +2410,13 @@ module srr_top_tb;
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
-    random_state = 64'h9e37_79b9_7f4a_7c15 ^ (64'(seed) * 64'hbf58_476d_1ce4_e5b9);
+    reseed(seed);
 
-    rst_n = 1'b0;
-    presetn = 1'b0;
-    trst_n = 1'b0;
+    // reset_alone powers up with tck stopped
+    tck_stopped = test_name == "reset_alone";
+    rst_n = tck_stopped;
+    presetn = tck_stopped;
+    trst_n = tck_stopped;
     rast_valid = '0;
     rast_data = '0;
     disp_credit = '0;
@@ -2207,6 +2439,7 @@ module srr_top_tb;
     first_failure = "";
     source_on = '0;
     force_ones = '0;
+    knob_tail = 0;
     for (int p = 0; p < 4; p++) begin
       offer_once[p] = 1'b0;
       offer_live[p] = 1'b0;
@@ -2272,13 +2505,10 @@ module srr_top_tb;
     threshold_palette = '{16'h3c00, 16'h3800, 16'h4000, 16'h0000, 16'h7c00, 16'h7e00, 16'hbc00, 16'h0001,
                           16'h3a00, 16'h4400};
 
-    // power-on reset, longer than every minimum
-    #61.3;
-    presetn = 1'b1;
-    #1.8;
-    trst_n = 1'b1;
-    #4.6;
-    rst_n = 1'b1;
+    if (tck_stopped)
+      power_up_tck_stopped();
+    else
+      power_up();
 
     case (test_name)
       "workload": test_workload();
