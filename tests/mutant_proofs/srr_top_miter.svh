@@ -138,7 +138,6 @@ module srr_top_miter
     `SAME(u_core_reset_sync.stage1) `SAME(u_core_reset_sync.stage2)
     `SAME(u_ready_reset_sync.stage1) `SAME(u_ready_reset_sync.stage2)
     `SAME(u_pclk_reset_sync.stage1) `SAME(u_pclk_reset_sync.stage2)
-    `SAME(u_tck_reset_sync.stage1) `SAME(u_tck_reset_sync.stage2)
     `SAME(accept_gate)
     `SAME(slot_test_active) `SAME(slot_test_write) `SAME(slot_test_read) `SAME(test_fail)
 

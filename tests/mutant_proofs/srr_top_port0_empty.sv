@@ -18,7 +18,7 @@
   always_comb begin
     `SAME(u_neighbour.n1_valid)
     `SAME(u_arbiter.credit_return_q) `SAME(u_arbiter.credit) `SAME(u_arbiter.credit_available)
-    `SAME(u_arbiter.pointer)
+    `SAME(u_arbiter.credit_plenty) `SAME(u_arbiter.pointer)
     `SAME(u_mbist.element) `SAME(slot_test_data)
   end
 
@@ -33,9 +33,10 @@
       `SAME(g_port[p].u_port.ready_q) `SAME(g_port[p].u_port.r1_valid)
       `SAME(g_port[p].u_port.r1_data) `SAME(g_port[p].u_port.r1_left_x) `SAME(g_port[p].u_port.r1_up_y)
       `SAME(g_port[p].u_port.entry_disc) `SAME(g_port[p].u_port.disc_q)
-      `SAME(g_port[p].u_port.disc_valid_q) `SAME(g_port[p].u_port.disc_pointer_q)
-      `SAME(g_port[p].u_port.write_pointer) `SAME(g_port[p].u_port.disc_pointer)
-      `SAME(g_port[p].u_port.read_pointer) `SAME(g_port[p].u_port.count) `SAME(g_port[p].u_port.done)
+      `SAME(g_port[p].u_port.disc_valid_q) `SAME(g_port[p].u_port.disc_slot_q)
+      `SAME(g_port[p].u_port.written_slot) `SAME(g_port[p].u_port.slot_valid)
+      `SAME(g_port[p].u_port.slot_known) `SAME(g_port[p].u_port.older) `SAME(g_port[p].u_port.count)
+      `SAME(g_port[p].u_port.offer) `SAME(g_port[p].u_port.offer_index)
       `LATCH(g_port[p].u_port.u_r1_gate)
     end
     for (genvar i = 0; i < SKID_DEPTH; i++) begin : g_entry
@@ -46,23 +47,68 @@
     end
   end
 
-  // skid fifo counts: r1 and the fifo hold at most four footprints, three while ready, and the
-  // entries still waiting for their disc are those in the neighbour unit's n1 stage
+  // skid slots: r1 and the slots hold at most four footprints, three while ready, one valid slot
+  // for each counted footprint, and the only slot still waiting for its disc is the last one
+  // written while the neighbour unit's n1 stage holds it
   for (genvar p = 0; p < PORTS; p++) begin : g_count
     logic [4:0] held;
     logic [3:0] count;
-    logic [3:0] done;
+    logic [3:0] occupied;
+    logic [SKID_DEPTH-1:0] slot_valid;
+    logic [SKID_DEPTH-1:0] slot_known;
+    logic [SKID_DEPTH-1:0] written_slot;
+    logic [SKID_DEPTH-1:0] offer;
+    logic [1:0] offer_index;
+    logic n1_valid;
 
     assign count = gold.g_port[p].u_port.count;
-    assign done = gold.g_port[p].u_port.done;
     assign held = 5'(count) + 5'(gold.g_port[p].u_port.r1_valid);
+    assign slot_valid = gold.g_port[p].u_port.slot_valid;
+    assign slot_known = gold.g_port[p].u_port.slot_known;
+    assign written_slot = gold.g_port[p].u_port.written_slot;
+    assign offer = gold.g_port[p].u_port.offer;
+    assign offer_index = gold.g_port[p].u_port.offer_index;
+    assign n1_valid = gold.u_neighbour.n1_valid[p];
+
+    always_comb begin
+      occupied = '0;
+      for (int i = 0; i < SKID_DEPTH; i++) begin
+        occupied = occupied + 4'(slot_valid[i]);
+      end
+    end
 
     always_comb begin
       if (invariants) begin
         assert (held <= 5'd4);
         assert (!gold.g_port[p].u_port.ready_q || held <= 5'd3);
-        assert (done <= count);
-        assert (count - done == 4'(gold.u_neighbour.n1_valid[p]));
+        assert (occupied == count);
+        assert ((slot_known & ~slot_valid) == '0);
+        assert ((slot_valid & ~slot_known) == (n1_valid ? written_slot : '0));
+        assert (!n1_valid || (written_slot != '0 && (written_slot & (written_slot - 1'b1)) == '0));
+      end
+    end
+
+    // the offer is at most one slot, valid and with its disc, and its index names it
+    always_comb begin
+      if (invariants) begin
+        assert ((offer & (offer - 1'b1)) == '0);
+        assert ((offer & ~(slot_valid & slot_known)) == '0);
+        assert (offer == '0 || offer[offer_index]);
+      end
+    end
+
+    // of two valid slots exactly one is the older, so at most one can be offered
+    for (genvar i = 0; i < SKID_DEPTH; i++) begin : g_age
+      for (genvar j = 0; j < SKID_DEPTH; j++) begin : g_pair
+        always_comb begin
+          if (invariants && slot_valid[i] && slot_valid[j]) begin
+            if (i == j) begin
+              assert (!gold.g_port[p].u_port.older[i][j]);
+            end else begin
+              assert (gold.g_port[p].u_port.older[i][j] != gold.g_port[p].u_port.older[j][i]);
+            end
+          end
+        end
       end
     end
   end
