@@ -429,11 +429,13 @@ Resets
 ======
 
 ``rst_n`` (``clk``), ``presetn`` (``pclk``) and ``trst_n`` (``tck``) are
-asynchronous, active low. Each enters a two-flop synchronizer that asserts at
-once and releases on the second edge of its clock. Every ready and credit
-output falls in the same moment, so no port accepts a transfer once the logic
-behind it is in reset. Each clock must run while its reset is low, and the
-minimum lengths count edges of a running clock.
+asynchronous, active low. ``rst_n`` and ``presetn`` each enter a two-flop
+synchronizer that asserts at once and releases on the second edge of its
+clock. Every ready and credit output falls in the same moment, so no port
+accepts a transfer once the logic behind it is in reset. ``clk`` and ``pclk``
+must run while their resets are low, and their minimum lengths count edges of
+the running clock. ``trst_n`` resets the TAP directly, as it falls and
+without ``tck``.
 
 .. list-table::
    :header-rows: 1
@@ -446,9 +448,10 @@ minimum lengths count edges of a running clock.
      - 16 ``clk`` cycles
      - Clears the core domain at the first edge and the tiles at the third,
        with every footprint in the block, the queues, all credits, ``cfg_ok``
-       and MBIST done and fail. Keeps the APB registers, the TAP and the
-       MBIST run bit. After release the core fetches a configuration set by
-       itself and raises rasterizer ready once ``cfg_ok`` is set.
+       and MBIST done, after which the MBIST status reads 0. Keeps the APB
+       registers, the TAP and the MBIST run bit. After release the core
+       fetches a configuration set by itself and raises rasterizer ready once
+       ``cfg_ok`` is set.
    * - ``presetn``
      - 4 ``pclk`` cycles
      - Sets the APB registers to their reset values and holds rasterizer
@@ -456,9 +459,11 @@ minimum lengths count edges of a running clock.
        the core's set. On release a transfer carries the reset values to the
        core.
    * - ``trst_n``
-     - 4 ``tck`` cycles
-     - Puts the TAP in Test-Logic-Reset with ``IDCODE`` and clears the MBIST
-       run bit, which aborts a run. Keeps everything on ``clk`` and ``pclk``.
+     - 40 ns (4 ``tck`` periods)
+     - Puts the TAP in Test-Logic-Reset with ``IDCODE``, clears the MBIST run
+       bit, which aborts a run, and sets ``tap_tdo`` to 0, all as it falls and
+       with or without ``tck``. The TAP leaves reset as ``trst_n`` rises.
+       Keeps everything on ``clk`` and ``pclk``.
 
 The outcomes in each phase of a transfer between clocks are those of the
 interface specification, section Resets during transfers between clocks.
@@ -471,7 +476,8 @@ should:
 
 #. hold ``scan_en`` and ``test_mode`` at 0 (``test_mode`` at 1 passes the
    reset pins straight to the flops),
-#. start ``clk``, ``pclk`` and ``tck`` with all three resets low,
+#. start ``clk`` and ``pclk`` with all three resets low (``tck`` may start
+   later),
 #. hold each reset low for at least its minimum length,
 #. release them in any order.
 
@@ -485,16 +491,19 @@ that, so the chip waits for ready and not for a count.
 Configuration after a core reset
 --------------------------------
 
-After ``rst_n`` alone the core asks for a configuration set of its own accord
-and captures ``CTRL`` and ``THRESH`` as they stand in the APB registers,
-values written without a ``COMMIT`` included. Software needs to write nothing,
-but the registers must hold the set it wants, and ``presetn`` must be high,
-or ready stays low. After ``presetn`` the registers and the core hold the
-reset values (all three tests enabled, a square of 16 pixels, both thresholds
-1.0), so software that wants another set writes ``CTRL`` and ``THRESH`` and
-then ``COMMIT``. Footprints accepted after ``COMMIT`` reads ``busy`` at 0 use
+After ``rst_n`` alone the core asks for a configuration set of its own accord.
+Ready rises with the first set captured, which may have been copied during the
+reset, and one more transfer follows with ``CTRL`` and ``THRESH`` as they
+stand then, values written without a ``COMMIT`` included. Software needs to
+write nothing, but the registers must hold the set it wants, and ``presetn``
+must be high, or ready stays low. After ``presetn`` the registers and the core
+hold the reset values (all three tests enabled, a square of 16 pixels, both
+thresholds 1.0), so software that wants another set writes ``CTRL`` and
+``THRESH`` and then ``COMMIT``. Footprints accepted after ``COMMIT`` reads ``busy`` at 0 use
 the new set throughout (the interface specification, section APB writes
-during traffic and during a transfer).
+during traffic and during a transfer). To change the set around either reset,
+software writes ``COMMIT`` and waits until ``COMMIT`` reads 0 (the interface
+specification, section Resets during transfers between clocks).
 
 Dispatch receivers
 ==================
@@ -700,7 +709,9 @@ has no boundary register and no ``EXTEST``, ``SAMPLE`` or ``PRELOAD``, so the
 chip reaches it through its own TAP or daisy chain. ``tap_tdo`` changes on the
 falling edge of ``tck``, is always driven and is 0 outside Shift-IR and
 Shift-DR. Every register shifts bit 0 first. The instruction register is 4
-bits wide, captures 0001 and holds ``IDCODE`` after Test-Logic-Reset.
+bits wide, captures 0001 and holds ``IDCODE`` after Test-Logic-Reset. It and
+the MBIST run bit are updated on the falling edge of ``tck`` in Update-IR and
+Update-DR, so ``tck`` may stop at 0 after that edge.
 
 .. list-table::
    :header-rows: 1
@@ -717,7 +728,8 @@ bits wide, captures 0001 and holds ``IDCODE`` after Test-Logic-Reset.
    * - 0010
      - ``MBIST_CTRL``
      - 1
-     - The run bit. Capture loads its value, update sets it.
+     - The run bit. Capture loads its value, update sets it at the falling
+       edge of ``tck``.
    * - 0011
      - ``MBIST_STATUS``
      - 17
@@ -748,7 +760,8 @@ until the ingress, the distribution registers and all eight queues are empty,
 with the tiles taking the queued footprints and sending quads meanwhile, so
 the dispatch receivers must keep returning credits. The test overwrites the
 queues and traffic resumes on empty queues when the run bit falls. A core
-reset clears done and the fail bits, and ``trst_n`` aborts a run.
+reset clears done, and a status capture across it shows either the finished
+run or 0. ``trst_n`` aborts a run.
 
 From the RTL, a run takes 1,293 ``clk`` cycles from the first edge at which
 the synchronized run level is 1 to done, when the block is already empty: one

@@ -152,11 +152,12 @@ A footprint transfers at every ``clk`` edge at which ``rastN_valid`` and
 transfer, and the source offers it again until it does. The block does not
 require valid or data to be held, and ready does not depend on valid in the
 same cycle. Ready is 0 while the core reset is asserted (from the moment
-``rst_n`` falls), while ``cfg_ok`` is 0 (the specification, section 7), while
-the MBIST block stands (the specification, section 8) and while the port's
-skid FIFO is full. The neighbour unit writes bit 125 of every accepted
-footprint. Footprints from one port to one queue reach their tile in the order
-accepted.
+``rst_n`` falls), from the cycle after ``cfg_ok`` falls or the MBIST block
+rises (the specification, sections 7 and 8) until the cycle after both return,
+and while the port's skid buffer is full. The neighbour unit writes bit 125 of
+every accepted footprint. Footprints from one port to one queue reach their
+tile in the order accepted, and footprints from one port to different queues
+may pass each other.
 
 Dispatch ports
 --------------
@@ -209,26 +210,35 @@ APB port
 The register block is an APB slave with a 12-bit byte address. An access
 completes at the ``pclk`` edge that ends its access phase with ``apb_psel``,
 ``apb_penable`` and ``apb_pready`` at 1. A write takes effect at that edge,
-and a read returns its data on ``apb_prdata`` in the access phase.
-``apb_pready`` is 1 except while the ``pclk`` domain is in reset, when it is
-0, so accesses have no wait states in operation and an access during the reset
-waits until it ends. ``apb_pslverr`` is 1 with ``apb_pready`` on an access to
-an unmapped address and 0 otherwise.
+and a read returns its data on ``apb_prdata`` in the access phase. A read
+returns the value that the register holds in the setup phase. ``apb_pready``
+is 1 in every access phase in operation and 0 in other cycles and while the
+``pclk`` domain is in reset, so accesses have no wait states in operation and
+an access during the reset waits until it ends. ``apb_pslverr`` is 1 with
+``apb_pready`` on an access to an unmapped address and 0 otherwise.
 
 Test access port
 ----------------
 
 The TAP follows IEEE 1149.1 on ``tck`` with ``trst_n``. ``tap_tms`` and
 ``tap_tdi`` are sampled on the rising edge, and ``tap_tdo`` changes on the
-falling edge. ``tap_tdo`` is always driven, and is 0 outside the Shift-IR and
-Shift-DR states. Every register shifts bit 0 out first.
+falling edge. The instruction register and the MBIST run bit are updated on
+the falling edge in Update-IR and Update-DR, so ``tck`` may stop at 0 after
+that edge. ``tap_tdo`` is always driven, and is 0 outside the Shift-IR and
+Shift-DR states. Every register shifts bit 0 out first. ``trst_n`` puts the
+TAP in Test-Logic-Reset, clears the run bit and sets ``tap_tdo`` to 0 as it
+falls, without ``tck``.
 
 Clock, reset and test pins
 --------------------------
 
-The clocks are free running and asynchronous to each other. The resets are
-asynchronous, active low, and must stay low for at least their minimum lengths
-(the specification, section 6.2). ``scan_en`` and ``test_mode`` are static:
+The clocks are asynchronous to each other. ``clk`` and ``pclk`` are free
+running, and ``tck`` may stop at 0 (section 1.4). The block works with ``clk``
+at any period from 888 ps to 2 ns, and with ``pclk`` and ``tck`` at 10 ns (the
+top bench's ``random``, ``config``, ``mbist``, ``full`` and ``reset_alone``
+runs at both ends of that range). The resets are asynchronous, active low,
+and must stay low for at least their minimum lengths (the specification,
+section 6.2). ``scan_en`` and ``test_mode`` are static:
 
 .. list-table::
    :header-rows: 1
@@ -458,8 +468,9 @@ TAP instructions
 ================
 
 The instruction register is 4 bits wide. It captures 0001 and is set to
-``IDCODE`` in Test-Logic-Reset. Entering Test-Logic-Reset, by ``trst_n`` or
-by ``tap_tms``, also sets the MBIST run bit to 0.
+``IDCODE`` in Test-Logic-Reset. ``trst_n`` sets it and clears the MBIST run
+bit as it falls. Entering Test-Logic-Reset by ``tap_tms`` does so at the
+falling edge of ``tck`` in that state.
 
 .. list-table::
    :header-rows: 1
@@ -476,7 +487,8 @@ by ``tap_tms``, also sets the MBIST run bit to 0.
    * - 0010
      - ``MBIST_CTRL``
      - 1
-     - The run bit. Capture loads its current value, update sets it.
+     - The run bit. Capture loads its current value, update sets it at the
+       falling edge of ``tck``.
    * - 0011
      - ``MBIST_STATUS``
      - 17
@@ -494,14 +506,18 @@ Where requests meet
 Four ports on one queue
 -----------------------
 
-Each queue grants one port a cycle. Among ports whose head footprints request
-one queue in one cycle, the grant goes round-robin from the queue's pointer,
-which starts at port 0 after the core reset and moves past each port granted.
-A requesting port is therefore granted within four grants of that queue. The
-other ports keep their heads, and their later footprints wait behind them.
-Footprints from one port to one queue keep their order. A testbench that does
-not model the pointer may treat the interleave of different ports in one queue
-as free, and check the order within each port and the bound of four grants.
+Each port offers one footprint a cycle, its oldest whose queue has a credit,
+and each queue grants one port a cycle. Among ports whose offered footprints
+request one queue in one cycle, the grant goes round-robin from the queue's
+pointer, which starts at port 0 after the core reset and moves past each port
+granted. A port whose request for a queue stands is therefore granted within
+four grants of that queue. A port not granted offers the same footprint again
+while its queue keeps a credit and no older footprint's queue regains one.
+Footprints from one port to one queue keep their order, and footprints from
+one port to different queues may pass each other. A testbench that does not
+model the pointer may treat the interleave of different ports in one queue,
+and of one port's queues, as free, and check the order within each port and
+queue and the bound of four grants.
 
 The neighbour history is written when footprints are accepted, before
 arbitration, so the ``disc`` flag of a footprint does not depend on the
@@ -537,7 +553,8 @@ can only be sent against the count held at the start of the cycle.
    * - Queue credits, one per queue in the arbiter
      - The number of queue entries, also the maximum (the specification,
        section 3.4)
-     - No grant to that queue. Ports whose head goes there wait.
+     - No grant to that queue. Footprints for it wait in their ports, and
+       the ports' footprints for other queues go on.
      - Reached only with the queue empty. A credit comes back only for an
        entry read, so the count never exceeds it.
    * - Tile credits, one per slot
@@ -556,10 +573,12 @@ Queues full and dispatch credits withheld
 When a receiver withholds credits, its tile stops sending, its loop and
 recirculation buffer fill, and it stops taking footprints from its input
 buffer. The input buffer fills, ``in_credit`` stops, the slot stops reading,
-and the queue fills. The arbiter's credits for that queue reach 0, ports whose
-heads go to it wait, their skid FIFOs fill and their ready falls. Ports whose heads go to other queues continue. No footprint is
-lost, duplicated or reordered, and when credits return every stage resumes
-from where it stopped.
+and the queue fills. The arbiter's credits for that queue reach 0, and
+footprints for it wait in their ports' skid buffers while the ports'
+footprints for other queues go on. A port's ready falls once its skid buffer
+is full. No footprint is lost or duplicated, none passes another from its port
+to its queue, and when credits return every stage resumes from where it
+stopped.
 
 APB writes during traffic and during a transfer
 -----------------------------------------------
@@ -571,7 +590,9 @@ APB writes during traffic and during a transfer
    * - Request
      - Outcome
    * - ``CTRL`` or ``THRESH`` written during traffic, no ``COMMIT``
-     - Reads return the new value at once. The traffic is unaffected.
+     - Reads return the new value at once. The traffic is unaffected, unless
+       the write comes during a reset or after it before ``COMMIT`` first
+       reads 0 (section 5.7).
    * - ``COMMIT`` written during traffic
      - A transfer copies the registers and the core captures them at one
        ``clk`` edge. Footprints accepted after ``busy`` reads 0 again use the
@@ -603,8 +624,8 @@ values into the core, because the core's own request starts a transfer.
 MBIST requested during traffic
 ------------------------------
 
-When the run bit is written to 1 during traffic, rasterizer ready falls in the
-cycle in which the synchronized run level rises, and footprints offered
+When the run bit is written to 1 during traffic and the synchronized run level
+rises, rasterizer ready falls in the next cycle, and footprints offered
 afterwards are not accepted. Every footprint already accepted reaches its tile.
 The test starts once the ingress, the distribution registers and the queues
 are empty, which takes as long as the tiles need to take the queued
@@ -652,9 +673,17 @@ and ``presetn`` alone none on MBIST.
      - The core's request starts a transfer once the ``pclk`` side is idle.
      - As above.
    * - Outcome in every phase
-     - The core holds the APB registers' values, copied after its release,
-       and ``cfg_ok`` is set.
-     - The core holds the reset values and ``cfg_ok`` is set.
+     - ``cfg_ok`` is set with the first set captured. The core then holds
+       the APB registers' values as the transfer that follows copies them.
+     - ``cfg_ok`` is set with the reset values. The core then holds the APB
+       registers' values as the transfer that follows copies them.
+
+After either reset, ready rises with the first set captured, which may have
+been copied during the reset, and one more transfer follows with ``CTRL`` and
+``THRESH`` as they stand then. Writes made during a reset, or before
+``COMMIT`` first reads 0 after it, can so reach the core without a
+``COMMIT``. To change the set around a reset, write ``COMMIT`` and wait until
+``COMMIT`` reads 0.
 
 .. list-table:: MBIST
    :header-rows: 1
@@ -668,18 +697,19 @@ and ``presetn`` alone none on MBIST.
        1, and ready stays 0 until it is 0.
      - The run bit falls, the wait ends and ready returns.
    * - Test running
-     - The test stops, the queues are empty, done and the fail bits are 0. No
-       run starts while the run bit stays 1.
+     - The test stops and the queues are empty. Done is 0, so the status
+       reads 0. No run starts while the run bit stays 1.
      - The run bit falls and the test is aborted. Done stays 0.
    * - Test finished
-     - Done and the fail bits are cleared. No run starts while the run bit
-       stays 1.
+     - Done is cleared, and the fail bits read 0 once the TAP sees done at 0.
+       No run starts while the run bit stays 1.
      - The run bit falls and the queues are released. Done and the fail bits
        are kept.
 
-In every case the status that the TAP reads follows the core's done and fail
-levels within three ``tck`` cycles. To run MBIST again after any of these, the
-tester writes the run bit to 0 and then to 1.
+In every case the status that the TAP reads follows the core's done within
+three ``tck`` cycles. Across a core reset every capture of the status shows
+either the finished run (done 1 and its fail bits) or 0. To run MBIST again
+after any of these, the tester writes the run bit to 0 and then to 1.
 
 Infinite and NaN slopes
 -----------------------
@@ -723,12 +753,12 @@ Right after a reset
        ready stays 0 until ``cfg_ok`` is set. Credits on ``dispN_credit``
        within 16 cycles may be lost (section 1.2).
    * - ``presetn``
-     - ``apb_pready`` stays 0 until the reset synchronizer releases at the
-       second ``pclk`` edge after ``presetn`` rises (the third, if the rise
-       comes too close to the first). The access then completes at the next
-       edge and acts as in operation.
+     - ``apb_pready`` stays 0 until the third ``pclk`` edge after
+       ``presetn`` rises (the fourth, if the rise comes too close to the
+       first), one edge after the reset synchronizer releases. The access
+       then completes at the next edge and acts as in operation.
    * - ``trst_n``
-     - The TAP stays in Test-Logic-Reset until its synchronizer releases.
-       ``tap_tms`` is first sampled at the third rising edge of ``tck`` after
-       ``trst_n`` rises (the fourth, if the rise comes too close to the
+     - The TAP stays in Test-Logic-Reset while ``trst_n`` is low.
+       ``tap_tms`` is first sampled at the first rising edge of ``tck`` after
+       ``trst_n`` rises (the second, if the rise comes too close to the
        first).

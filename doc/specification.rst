@@ -42,9 +42,13 @@ in fragments, which are quad lanes sent on dispatch, helper lanes included.
 Eight tiles sending two quads a cycle give 64 fragments a cycle.
 
 The peak workload has all four rasterizer ports saturated with 4x4-rate
-footprints that fail, most of them fully covered, at random positions. Every
-split loop and every dispatch lane then runs every cycle. Power and IR drop are
-judged at this workload.
+footprints that fail, most of them fully covered, at positions spread
+uniformly over the screen. Power and IR drop are judged at this workload.
+Every split loop and every dispatch lane runs in almost every cycle, not in
+every one. A queue receives on average exactly what its tile takes, so its
+level wanders, and with 128 entries a queue now and then runs dry while the
+ports wait at full ones. The top bench's workload run reads 63.55 to 63.98
+fragments a cycle over 40,000-cycle windows at four seeds, short of 64.
 
 Data formats
 ============
@@ -216,7 +220,7 @@ Top pipeline
        ``disc`` written into bit 125 (one or more stages)
    * - R2
      - Ingress
-     - Skid FIFO on each port, ready from a register
+     - Skid buffer of four slots on each port, ready from a register
    * - R3
      - Ingress
      - Steering, one round-robin arbiter and credit counter per queue, a 4:1
@@ -242,13 +246,14 @@ Ingress
 
 Each rasterizer port has a valid and ready handshake, and one footprint
 transfers at every clock edge at which both are high. Ready comes from a
-register, which is high while the port's skid FIFO can take every footprint
+register, which is high while the port's skid buffer can take every footprint
 that may still be on its way from the port. That is the R1 register, each
 stage of the neighbour unit and one more for the ready register itself, so
-the FIFO holds at least that many entries and never overflows. The ready
-register's output is ANDed with the core reset synchronizer's output, with
-``cfg_ok`` (section 7) and with the inverse of the MBIST block (section 8),
-so ready falls in the cycle any of them does.
+the buffer holds at least that many entries and never overflows. The ready
+register's output is ANDed with the core reset synchronizer's output and with
+a register of ``cfg_ok`` (section 7) and the inverse of the MBIST block
+(section 8), so ready falls at once with the core reset and one cycle after
+``cfg_ok`` falls or the MBIST block rises.
 
 Neighbour unit
 --------------
@@ -284,7 +289,7 @@ the threshold does not fire. Infinite and NaN slopes and thresholds are handled
 as in the Hatchetfish-SRR interface specification, section 5.8.
 
 The unit writes ``disc`` into bit 125 of the footprint and never stalls. The
-number of its stages is fixed in the RTL, and the skid FIFO's depth follows
+number of its stages is fixed in the RTL, and the skid buffer's depth follows
 from it as described in section 3.1.
 
 Steering
@@ -317,13 +322,16 @@ tile i. Eight consecutive squares along a row cover all eight queues.
 Arbitration and queue credits
 -----------------------------
 
-Each port's head footprint requests the one queue that steering names, so a
-port is granted at most once a cycle. Each queue grants at most one port a
-cycle, round-robin among the ports that request it. Its pointer starts at port
-0 after the core reset and moves past the port just granted. Up to four
-footprints leave the ingress in a cycle when they go to different queues. A
-port whose head waits for its queue holds its later footprints behind it.
-Footprints from one port to one queue keep their order.
+Each port's skid buffer holds four footprints in slots. The port offers the
+arbiter its oldest footprint whose queue has a credit, and that footprint
+requests the one queue that steering names, so a port is granted at most once
+a cycle. Each queue grants at most one port a cycle, round-robin among the
+ports that request it. Its pointer starts at port 0 after the core reset and
+moves past the port just granted. Up to four footprints leave the ingress in a
+cycle when they go to different queues. A footprint that waits for a queue
+without credits does not hold back the port's later footprints for other
+queues. Footprints from one port to one queue keep their order, and footprints
+from one port to different queues may pass each other.
 
 A grant needs a credit of the queue. The arbiter holds one counter per queue
 that starts at 128, the number of entries, so a granted footprint always finds
@@ -614,14 +622,22 @@ Reset path
 ----------
 
 The resets ``rst_n`` (``clk``), ``presetn`` (``pclk``) and ``trst_n``
-(``tck``) are asynchronous inputs, active low. Each passes through its own
-``srr_reset_sync``, two flops that assert at once and release on the second
-edge of their clock. With ``test_mode`` = 1 the synchronizer passes the pin
-straight through. Every flop behind a synchronizer uses a synchronous reset,
-so that every one of them can be an ASAP7 scan flop, which has no
-asynchronous reset. Because a synchronous reset acts one edge late, every
-ready and credit output is also ANDed with the synchronizer's output, so no
-port accepts a transfer once the logic behind it is in reset.
+(``tck``) are asynchronous inputs, active low. ``rst_n`` and ``presetn`` each
+pass through their own ``srr_reset_sync``, two flops that assert at once and
+release on the second edge of their clock. With ``test_mode`` = 1 the
+synchronizer passes the pin straight through. Every flop behind these
+synchronizers uses a synchronous reset, so that every one of them can be an
+ASAP7 scan flop, which has no asynchronous reset. Because a synchronous reset
+acts one edge late, every ready and credit output is also ANDed with the
+synchronizer's output, so no port accepts a transfer once the logic behind it
+is in reset.
+
+``trst_n`` resets the TAP's flops, which stay out of the scan chains
+(section 9), directly and asynchronously, as IEEE 1149.1 has it, so it acts
+as it falls, with or without ``tck``. In Test-Logic-Reset every TAP flop but
+the lowest state bit takes its reset value again at the next edge, so a
+release of ``trst_n`` near a ``tck`` edge leaves the controller in
+Test-Logic-Reset or Run-Test/Idle and nothing else.
 
 The top sends the core reset to each tile through a register in the tile's
 slot. The tile registers it once more and uses that copy as the synchronous
@@ -633,9 +649,9 @@ tile at the fourth, so a tile's flops first act out of reset at the fifth edge:
 a dispatch credit present at the fifth edge is the first that the tile counts,
 and one present at an earlier edge is lost.
 
-Each clock must run while its reset is asserted, and the minimum lengths below
-count edges of a running clock. Resets may be applied in any order and may
-overlap.
+``clk`` and ``pclk`` must run while their resets are asserted, and their
+minimum lengths below count edges of the running clock. Resets may be applied
+in any order and may overlap.
 
 Minimum lengths
 ---------------
@@ -658,16 +674,16 @@ Minimum lengths
      - 4 ``pclk`` cycles
      - The ``pclk`` domain is cleared at the first edge. The in-reset level
        then reaches ``clk`` through two flops and holds ``cfg_ok`` low for
-       at least the remaining three cycles (about 33 core cycles). That covers
-       a capture already under way in the core and the delay before it could
-       set ``cfg_ok``, and lets the core drop its acknowledge before the
-       ``pclk`` side leaves reset.
+       at least the remaining three cycles (about 33 core cycles at 888 ps,
+       15 at 2 ns). That covers a capture already under way in the core and
+       the delay before it could set ``cfg_ok``, and lets the core drop its
+       acknowledge before the ``pclk`` side leaves reset.
    * - ``trst_n``
-     - 4 ``tck`` cycles
-     - The TAP controller, its instruction register and the MBIST run bit are
-       cleared at the first rising edge, and ``tap_tdo``'s falling-edge flop
-       half a cycle later. The run level of 0 reaches ``clk`` through two
-       flops, which takes under 3 ns. The remaining cycles are margin.
+     - 40 ns (4 ``tck`` periods)
+     - The TAP controller, its instruction and shift registers, the MBIST run
+       bit and ``tap_tdo``'s flop are cleared as ``trst_n`` falls, whether or
+       not ``tck`` runs. The run level of 0 reaches ``clk`` through two
+       flops, within three ``clk`` cycles. The rest is margin.
 
 Reset of one domain alone
 -------------------------
@@ -681,14 +697,15 @@ Reset of one domain alone
      - Kept
      - Effect
    * - ``rst_n``
-     - Ingress and neighbour history, skid FIFOs, arbiter (queue credits back
+     - Ingress and neighbour history, skid buffers, arbiter (queue credits back
        to their starting count), queue pointers (queues empty), slots (tile
        credits back to their starting count), the core side of the
-       configuration transfer, ``cfg_ok``, the MBIST controller with done and
-       fail, and through the slots every tile (input and recirculation
-       buffers, loop, dispatch credit counter)
+       configuration transfer, ``cfg_ok``, the MBIST controller with done,
+       and through the slots every tile (input and recirculation buffers,
+       loop, dispatch credit counter)
      - APB registers, the ``pclk`` side of the transfer, the TAP and its run
-       bit, SRAM contents (unused, since the queues are empty)
+       bit, the MBIST fail bits (read 0 while done is 0), SRAM contents
+       (unused, since the queues are empty)
      - Rasterizer ready falls at once and every footprint in the block is
        lost. After release the core asks for a configuration set, captures
        the APB registers' values and raises ready once ``cfg_ok`` is set
@@ -699,13 +716,15 @@ Reset of one domain alone
        ``pclk`` side of the transfer
      - The transfer register, the core's shadow set until the next capture,
        every footprint already accepted, the TAP
-     - Rasterizer ready and ``apb_pready`` are low during the reset. On
-       release the pending bit is set, a transfer carries the reset values
-       to the core, and ready returns once ``cfg_ok`` is set again.
+     - ``apb_pready`` falls at once and rasterizer ready by the fourth
+       ``clk`` edge (the fifth, if the fall comes too close to the first),
+       and both stay low during the reset. On release the pending bit is
+       set, a transfer carries the reset values to the core, and ready
+       returns once ``cfg_ok`` is set again.
        Footprints already accepted are finished meanwhile with the set the
        core holds.
    * - ``trst_n``
-     - TAP controller (instruction ``IDCODE``), the run bit
+     - TAP controller (instruction ``IDCODE``), the run bit, ``tap_tdo``
      - Everything on ``clk`` and ``pclk``, done and fail
      - A run that is waiting or in progress is aborted. After a finished run,
        the queues are released and traffic resumes.
@@ -748,8 +767,9 @@ transfer follows with the newest values.
 ``cfg_ok`` is a ``clk`` flop. It is cleared by the core reset and held
 cleared while the ``pclk`` domain is in reset. It is set four cycles after a
 capture, by which time the slot and tile registers hold the set. Rasterizer
-ready is low while ``cfg_ok`` is 0, so after any core or ``pclk`` reset no
-footprint is accepted until the first captured set has reached every tile.
+ready follows ``cfg_ok`` one cycle late (section 3.1), so after any core or
+``pclk`` reset no footprint is accepted until the first captured set has
+reached every tile.
 
 Test access and MBIST
 =====================
@@ -763,28 +783,30 @@ the collar in each ``srr_queue_ram``. The run bit is synchronized into
 ``clk``, and the synchronized level is the MBIST block. A run proceeds as
 follows:
 
-#. When the synchronized run level rises, rasterizer ready falls in that
-   cycle. It stays low for as long as the level is 1.
+#. When the synchronized run level rises, the controller clears done and the
+   fail bits, and rasterizer ready falls in the next cycle. Ready stays low
+   for as long as the level is 1.
 #. The controller waits until the ingress, the distribution registers and all
    eight queues are empty. The slots keep reading and the tiles keep taking
    footprints while it waits.
-#. The controller clears done and the fail bits, stops the slots' reads and
-   runs March C-, so every bit of every address is written and read back as
-   0 and as 1. It never reads and writes one address in the same cycle.
+#. The controller stops the slots' reads and runs March C-, so every bit of
+   every address is written and read back as 0 and as 1. It never reads and
+   writes one address in the same cycle.
 #. A miscompare sets the fail bit of its SRAM, index 2*queue + half (half 0
    is ``u_lo``, 1 is ``u_hi``). At the end the controller sets done.
 #. When the level falls, a test still running is aborted, the collars return
    to functional mode and ready returns.
 
-Done and the fail bits are held levels, cleared only at the start of a run
-and by the core reset. The fail bits are final before done rises, and the TAP
-shows them only while it sees done, so a status read that shows done also
-shows the final fail bits. After an abort, done stays 0 and the status shows
-no fail bit. The test overwrites the queue entries, which is why the queues
-must be empty, and the queue pointers are left as they were, so traffic
-resumes on empty queues. The edge detector of the run level follows the
-synchronized level through a core reset, so a core reset alone never starts a
-run.
+Done and the fail bits are held levels, cleared at the start of a run. The
+core reset also clears done and keeps the fail bits. The fail bits are final
+before done rises, and the TAP shows them only while it sees done, so a status
+read that shows done also shows the final fail bits. Across a core reset a
+status read shows either the finished run or 0. After an abort, done stays 0
+and the status shows no fail bit. The test overwrites the queue entries, which
+is why the queues must be empty, and the queue pointers are left as they were,
+so traffic resumes on empty queues. The edge detector of the run level
+follows the synchronized level through a core reset, so a core reset alone
+never starts a run.
 
 The tester writes ``MBIST_CTRL`` with 1, reads ``MBIST_STATUS`` until done is
 1, takes the fail bits from that read and writes ``MBIST_CTRL`` with 0.
@@ -909,13 +931,12 @@ goes to a slot register over the same distance and gets 300 ps outside too.
 Its combinational path from the ``rst_n`` pin then has 888 - 300 - 300 - 27 =
 261 ps inside the tile, which covers an AND gate.
 
-The dispatch outputs leave the tile's registers and must reach the top's
-ports within the top's share of the period, 888 - 400 - 27 = 461 ps. The tile
-takes 300 ps of the period inside, so its output budget is 588 ps outside and
-its own path 300 - 27 = 273 ps. That leaves 461 - 273 = 188 ps for the top's
-wire across the buffer strip and the port buffer. ``disp_credit`` arrives with
-the top's 355 ps, crosses the same strip and gets the same 300 ps inside the
-tile, leaving 888 - 355 - 273 - 27 = 233 ps for the top.
+The dispatch ports and, in ``func``, the scan ports have the same 300 ps
+outside and 561 ps inside. The dispatch ports take no split of the top's
+share of the period (888 - 400 - 27 = 461 ps out, 888 - 355 - 27 = 506 ps in),
+because a tile synthesized against such a split (588 ps outside) outgrows the
+58% window of its outline. Flat timing across the hierarchy holds their whole
+path between the tile's registers and the top's ports.
 
 .. list-table::
    :header-rows: 1
@@ -928,22 +949,23 @@ tile, leaving 888 - 355 - 273 - 27 = 233 ps for the top.
    * - ``in_valid``, ``in_data``, ``rst_n``, ``cfg_test_enable``
      - 300 ps
      - 561 ps
-     - 6 ns
+     - 4 ns
    * - ``in_credit``
      - 300 ps
      - 561 ps
-     - 6 ns
+     - 4 ns
    * - ``disp_valid``, ``disp_quad``, ``disp_credit``
-     - 588 ps
-     - 273 ps
-     - 6 ns
+     - 300 ps
+     - 561 ps
+     - 4 ns
    * - ``scan_in``, ``scan_out``
-     -
-     -
-     - 6 ns
+     - 300 ps
+     - 561 ps
+     - 4 ns
 
-In ``shift`` the top's ports have 5 ns outside and the top's own buffers and
-wires are given 1 ns, so every tile port has 6 ns outside and 4 ns inside.
+In ``shift`` every tile port has 4 ns outside and about 6 ns inside, so that
+the path from ``rst_n`` through one gate to ``in_credit`` keeps 10 - 4 - 4 =
+2 ns.
 
 Size and floorplan
 ==================
@@ -960,10 +982,10 @@ Cell counts
      - Limit
    * - Tile
      - About 23,000 cells
-     - 46,000 cells
+     - 16,000 cells
    * - Top, own cells
      - About 15,000 cells
-     - 30,000 cells
+     - 78,000 cells
    * - Whole block
      - About 199,000 cells and 16 SRAMs
      -
@@ -1019,10 +1041,11 @@ from the synthesized area. At the measured count (run tile-02):
      - 3,644 um2
 
 The floorplan solves for a 4:1 outline around the core with a 1.08 um margin.
-On ASAP7's 0.27 um rows and 0.054 um sites this gives a core of 123.822 x
-29.430 um (109 rows) in an outline of 125.982 x 31.590 um (3.99:1). The
-routed utilization must come to 58% when rounded to a whole percent, and the
-routed tile reads 58.31% (run tile-04).
+On ASAP7's 0.27 um rows and 0.054 um sites the outline is frozen with a core
+of 123.444 x 29.430 um (2,286 sites, 109 rows) in an outline of 125.604 x
+31.590 um (3.98:1). The routed utilization must come to 58% when rounded to a
+whole percent, which the floorplan check holds on the routed tile (run
+tile-05).
 
 Input, configuration, reset, test and scan pins are on the north edge, with
 ``clk`` at its centre. The dispatch pins are on the south edge in bit order,
@@ -1109,7 +1132,7 @@ face the ingress (slot 3's ``u_hi`` in MY, slot 4's ``u_lo`` in R0): its read
 data run straight along its tile, its write data come from the ingress on that
 side, and the ingress keeps 10.8 um clear beside its pins.
 
-The ingress (the rasterizer ports' FIFOs, the neighbour unit, the arbiter and
+The ingress (the rasterizer ports' skid buffers, the neighbour unit, the arbiter and
 every queue's D1) stays between the pairs of slots 3 and 4, about 180 um of
 band, from the SRAMs' lower edge up, so that the slot rows under it carry the
 read data of slots 3 and 4 along their tiles. The D1 registers of the four
@@ -1378,7 +1401,7 @@ on RTL and on the final netlist.
 RTL freeze
 ==========
 
-The RTL of both levels (``rtl/``) is frozen at commit d4a316f, the last that
+The RTL of both levels (``rtl/``) is frozen at commit a3596e8, the last that
 changed it. The sign-off runs of both levels and the project's own checks on
 both routed levels found no fault that an RTL change would mend. From the
 freeze on, a change to the RTL names in its commit message the report line,

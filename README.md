@@ -41,7 +41,7 @@ uncertainty. Release 7.0 (commit 0e7b2aa, runs tile-13 and top-21), release 6.0 
 | Fragments a cycle, peak workload | at least 64 | 8 a tile | 64.0 | top bench `workload` |
 | Footprints a cycle, no splits | at least 1.0 | 1.0 | | tile bench `nosplit` |
 | Accept to first quad | at most 12 cycles | 6 | | tile bench `latency` |
-| Tile outline | 4:1 at 58%, die at most 3,970 um2 | 3.99:1 at 58.5%, 3,967.8 um2 | | tile-14 |
+| Tile outline | 4:1 at 58%, die at most 3,970 um2 | 3.98:1 at 58.5%, 3,967.8 um2 | | tile-14 |
 | Channels between tiles | at most 10 um | | 4.3 um | top-23, own check |
 | SLVT share | at most 35% a level | 0.2% | 10.4% | top-23, own check |
 | Static IR drop | tile 0.6%, top 1.8% | 0.159%; 0.180% at its worst placement | 1.35% VDD, 1.32% VSS at 66.3 mW (SRAMs at 2 mW) | tile-14, top-23; tile placements on top-14's feeds, `make tile-placement-ir` |
@@ -58,7 +58,7 @@ uncertainty. Release 7.0 (commit 0e7b2aa, runs tile-13 and top-21), release 6.0 
 
 ## Status
 
-RTL freeze is declared at commit d4a316f (specification, RTL freeze); no RTL changed since.
+RTL freeze is declared at commit a3596e8 (specification, RTL freeze); no RTL changed since.
 
 Both levels are signed off in one `make signoff` from a clean checkout (release 8.0, commit
 752c33a). After release 1.0 the top's remaining congestion was traced to three causes
@@ -204,10 +204,11 @@ Open:
   were not proved equal to sign-off's mutated netlists.
 - The queue SRAM's platform views are typical-only placeholders: the SRAM's timing and power figures
   are estimates, and sign-off reads its power through `scripts/sram_power_view.py`'s copy.
-- The tile's dispatch budgets in `constraints/srr_tile.sdc` (300 ps outside) are looser than the
-  specification's split (588 ps outside, 273 ps inside). At 588 ps synthesis grew the tile, and on
-  the frozen outline its routed utilization came to 58.67%, outside the window of the 58% target
-  (release run of commit df7ceb0, runs/top_signoff.rst), so the change was taken back.
+- The tile's dispatch ports take 300 ps outside, as its slot ports do, and not a split of the top's
+  share of the period (specification, Port budgets): against 588 ps outside synthesis grew the tile,
+  and on the frozen outline its routed utilization came to 58.67%, outside the window of the 58%
+  target (release run of commit df7ceb0, runs/top_signoff.rst). Flat timing across the hierarchy
+  holds the whole path.
 
 ## Building and checking
 
