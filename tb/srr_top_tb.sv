@@ -1895,6 +1895,8 @@ module srr_top_tb;
   task automatic test_workload();
     longint lowest_quads;
     longint lowest_cycles;
+    int seed_count;
+    string rate;
     real window_start;
     real window_end;
 
@@ -1915,9 +1917,10 @@ module srr_top_tb;
     knob_sparse = 0;
     lowest_quads = -1;
     lowest_cycles = 1;
+    seed_count = 4;
 
     // each seed from a core reset, with the queues filled before the window opens
-    for (int run = 0; run < 4; run++) begin
+    for (int run = 0; run < seed_count; run++) begin
       reseed(seed + run);
       source_on = 4'hf;
       pulse_rst_n(0.5 * clk_period, 16);
@@ -1932,18 +1935,21 @@ module srr_top_tb;
       window_on = 1'b0;
       if (run == 0)
         window_end = $realtime;
+      rate = rate_text(window_quads, window_cycles);
       $display("workload: seed %0d gives %s fragments a cycle over %0d cycles, %0d footprints in flight at the close",
-               seed + run, rate_text(window_quads, window_cycles), window_cycles, outstanding);
-      check(4 * window_quads >= 64 * window_cycles,
-            $sformatf("peak workload at seed %0d gave %s fragments a cycle, below 64", seed + run,
-                      rate_text(window_quads, window_cycles)));
+               seed + run, rate, window_cycles, outstanding);
       if (lowest_quads < 0 || window_quads * lowest_cycles < lowest_quads * window_cycles) begin
         lowest_quads = window_quads;
         lowest_cycles = window_cycles;
       end
     end
 
-    $display("FIGURE fragments_per_cycle %s", rate_text(lowest_quads, lowest_cycles));
+    // sign-off's goal judges the lowest rate against 64, so a shortfall fails that goal and leaves
+    // this run's power analysis and gate-level runs standing
+    rate = rate_text(lowest_quads, lowest_cycles);
+    if (4 * lowest_quads < 64 * lowest_cycles)
+      $display("workload: the lowest rate, %s fragments a cycle, is below 64", rate);
+    $display("FIGURE fragments_per_cycle %s", rate);
     $display("FIGURE power_from_ns %0.3f", window_start);
     $display("FIGURE power_to_ns %0.3f", window_end);
     $display("stall: longest all-port stall %0d cycles, accepted %0d, quads %0d", stall_longest, accepted_total, quads_total);
