@@ -16,6 +16,12 @@ sdc = ["constraints/srr_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/srr_top_shift.sdc"]
 
+# power at the peak workload's steady state, over the first seed's counted window
+[power]
+workload = "test=workload"
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
+
 # The SRAM's view for sign-off is the platform's Liberty without its placeholder internal power
 # and leakage (written by scripts/sram_power_view.py, make power-sources), so that each SRAM
 # counts the specification's 2 mW of power.macro_mw alone; its timing is the platform's.
@@ -60,10 +66,10 @@ to = ["u_tap.dr_shift"]
 reason = "the fail levels are held from the end of a march until the next start, and the status register takes them only once done is synchronized into tck"
 
 [[crossing]]
-scheme = "reset"
+scheme = "other"
 from = ["trst_n"]
-to = ["u_tck_reset_sync.stage1", "u_tck_reset_sync.stage2"]
-reason = "test reset pin into its own synchronizer"
+to = ["u_tap.dr_shift", "u_tap.instruction", "u_tap.ir_shift", "u_tap.run", "u_tap.state", "u_tap.tdo"]
+reason = "as IEEE 1149.1 has it, trst_n resets the TAP's flops asynchronously, with or without tck; at the release every flop but the lowest state bit already has its reset value as its next value, so a release near a tck edge leaves the controller in Test-Logic-Reset or Run-Test/Idle"
 
 [[crossing]]
 scheme = "reset"
