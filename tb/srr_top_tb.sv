@@ -1081,7 +1081,10 @@ module srr_top_tb;
 
   // test access port
 
+  // kept a function of its own in the simulator's C++: inlined in every tap step, it gave the test
+  // sequence's coroutine more lambdas than the C++ compiler numbers apart in the coverage build
   function automatic tap_state_t tap_next(tap_state_t state, bit tms);
+    /*verilator no_inline_task*/
     case (state)
       TAP_RESET: return tms ? TAP_RESET : TAP_IDLE;
       TAP_IDLE: return tms ? TAP_SELECT_DR : TAP_IDLE;
