@@ -64,6 +64,13 @@ top-22d global route  n/a      n/a      n/a       3-11     n/a   n/a        top_
 top-22  sign-off      +24.9    0        +7.7      7        0     n/a        top_closure.rst
 tile-14 sign-off      +137.9   0        +10.1     0        0     2111       top_signoff.rst
 top-23  sign-off      +24.9    0        +7.7      7        0     8813       top_signoff.rst
+top-24a routed        n/a      n/a      n/a       121      0     n/a        top_closure.rst
+top-24b routed        +27.5    0        n/a       373      0     n/a        top_closure.rst
+top-24c routed        n/a      n/a      n/a       306      0     n/a        top_closure.rst
+top-24d routed        +25.7    0        n/a       53-72    0     n/a        top_closure.rst
+top-24  sign-off      n/a      n/a      n/a       72       n/a   n/a        top_closure.rst
+top-24e routed        +21.9    0        n/a       32       0     n/a        top_closure.rst
+top-24f routed        +20.5    0        n/a       30       0     n/a        top_closure.rst
 ======= ============= ======== ======== ========= ======== ===== ========== ==================
 
 The tile's hold at placement is the ideal-clock figure on a scan input, before hold repair.
@@ -123,3 +130,9 @@ working tree, whose eco stage balances the core clock's leaves by threshold volt
 17.8 ps at SS against top-21's 27.3 ps. Runs tile-14 and top-23 are one ``make signoff`` from a
 clean checkout of commit 752c33a (release 8.0); the top's layout before its eco stage is release
 7.0's.
+
+Trials top-24a to top-24f (at the flow's placement seed, top-24d also at seeds 2 and 3, each run
+to the routed database) lay out the top's RTL changes after release 8.0 on the release 8.0 flow;
+their WNS is the flow's own routed setup figure at SS, not sign-off's. Run top-24 is sign-off's
+slack, electrical, crossings and power checks alone on the top-24d layout; it failed slack (shift
+recovery of ``trst_n``) and crossings, both mended in top-24f, which is commit a3596e8's layout.

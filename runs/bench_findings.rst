@@ -25,7 +25,38 @@ top ``mbist`` (edge case)        a footprint accepted as     the march starts af
                                  lost: the march started     trails the block
                                  on a one-cycle-old idle
                                  flag
+top ``reset_alone`` (tck held    with tck stopped, trst_n    every TAP flop resets asynchronously from
+at 0 from power-up; seed 15)     left the run bit and        ``trst_n`` itself (commit a3596e8)
+                                 tap_tdo at their power-up
+                                 values, so ready never rose
+top ``mbist`` (tck stopped       the run bit and the         both load on the falling edge of ``tck`` in
+after Update-DR)                 instruction loaded at the   Update-DR and Update-IR
+                                 rising edge leaving
+                                 Update-DR/IR
+top ``mbist_fault`` (core reset  a status capture read done  the fail bits are kept through a core reset
+during a status scan)            without its fail bits       and cleared at a start only
+top ``workload`` (four seeds,    63.70 to 63.92 fragments a  ports offer their oldest footprint whose
+40,000-cycle windows)            cycle: a port's head        queue has a credit; the rate reads 63.55 to
+                                 waiting at a full queue     63.98 after it and stays a miss (below)
+                                 held its later footprints
 ================================ =========================== ===========================================
+
+Peak-workload rate
+------------------
+
+The workload run counts fragments over 40,000 cycles at four seeds, each window opening 2,500
+cycles after a core reset with the queues full. Before commit a3596e8 it read 63.83, 63.79, 63.70
+and 63.92 fragments a cycle at seeds 1 to 4, after it 63.55, 63.98, 63.80 and 63.65; its earlier
+800-cycle window opened with every queue full and could not see a queue run dry. Every idle lane
+belongs to a tile whose queue has run dry while the ports wait at full queues. At uniform
+positions each queue receives on average exactly what its tile takes, so its level wanders
+without drift between empty and full, and the four rasterizer ports' oversupply only keeps the
+skid buffers full. A cycle model of the ports, arbiter, queues and tiles, written for this
+analysis and not kept in the project, read at four seeds over 80,000 cycles 62.96 to 63.76
+fragments a cycle with 128-entry queues and head-only ports, 63.02 to 63.83 with ports that pass a
+waiting head, 63.65 to 64.00 with 256 entries and 64.00 at every seed with 512. The 128-entry
+queues of the statement of work, not the ingress's order, set the shortfall; sign-off's goal
+``bench_fragments_per_cycle`` stays failed and listed as pending.
 
 Mutants
 -------
@@ -119,10 +150,13 @@ tile 0  Every register and clock gate latch is equal in both          none
         is fewer than fill places past the read pointer.
 top 4   Every register outside the boxes is equal, but the MBIST      the tiles, SRAMs,
         idle register and idle count. In each port R1 and the skid    APB, both configuration
-        FIFO hold at most 4 footprints, at most 3 while ready is      halves, TAP, distribution
-        set; done is at most count, and count less done is the        stages and slots; the
-        neighbour unit's n1 valid bit of the port. The accept gate    neighbour unit but for its
-                                                                      n1 valid register (a model)
+        slots hold at most 4 footprints, at most 3 while ready is     halves, TAP, distribution
+        set; one valid slot per counted footprint, known slots only   stages and slots; the
+        among valid ones, and the one valid slot without its disc is  neighbour unit but for its
+        the last written while the port's n1 valid bit is set. The    n1 valid register (a model)
+        offer is one-hot or zero within the valid and known slots,
+        its index names it, and the age order is antisymmetric over
+        valid slots. The accept gate
         is set only in the idle state with the previous run level
         low. A footprint in R1 means the idle state, or the drain
         state with both idle counts 0. The idle registers differ
