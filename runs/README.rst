@@ -71,6 +71,9 @@ top-24d routed        +25.7    0        n/a       53-72    0     n/a        top_
 top-24  sign-off      n/a      n/a      n/a       72       n/a   n/a        top_closure.rst
 top-24e routed        +21.9    0        n/a       32       0     n/a        top_closure.rst
 top-24f routed        +20.5    0        n/a       30       0     n/a        top_closure.rst
+top-24g sign-off      +20.4    0        +8.8      30       n/a   n/a        top_closure.rst
+tile-15 sign-off      +137.9   0        +10.1     0        0     2111       top_signoff.rst
+top-25  sign-off      n/a      n/a      n/a       30       0     n/a        top_signoff.rst
 ======= ============= ======== ======== ========= ======== ===== ========== ==================
 
 The tile's hold at placement is the ideal-clock figure on a scan input, before hold repair.
@@ -136,3 +139,8 @@ to the routed database) lay out the top's RTL changes after release 8.0 on the r
 their WNS is the flow's own routed setup figure at SS, not sign-off's. Run top-24 is sign-off's
 slack, electrical, crossings and power checks alone on the top-24d layout; it failed slack (shift
 recovery of ``trst_n``) and crossings, both mended in top-24f, which is commit a3596e8's layout.
+Run top-24g is sign-off's crossings, slack and power checks alone on the top-24f layout in a
+working tree, the same final DEF as release 9.0's: crossings and slack passed; power failed,
+because the bench's workload run then failed its own rate check and power needs it to pass on the
+final netlist. Runs tile-15 and top-25 are ``make signoff`` from a clean checkout of commit
+ff2b4db (release 9.0); top-25 had not ended when this record was written.

@@ -14,7 +14,7 @@ memory BIST.
 
 ![srr_top routed](doc/images/srr_top.png)
 
-The routed top of run top-23 (release 8.0), 1037.8 um wide and 96.0 um high: eight tiles along the
+The routed top of run top-25 (release 9.0), 1037.8 um wide and 96.0 um high: eight tiles along the
 south, each queue slot's SRAM pair above its tile (slots 3 and 4 at their tiles' outer ends, their
 inner SRAMs facing the ingress), the ingress and control at the centre between them.
 
@@ -25,43 +25,41 @@ The routed tile of run tile-05, 125.6 x 31.6 um. Both pictures are drawn from th
 
 ## Targets and results
 
-Release 8.0 is commit 752c33a: a fresh clone of it with an empty `build/` ran `make signoff` to its
-end in one go in 1 h 55 min (runs tile-14 and top-23, runs/top_signoff.rst), SIGNOFF PASS at both
-levels with the locked limits checked, and every own check of that commit passing, flat timing in
-both modes included. Later commits change the records, the documents and this file; the layout
-that they build is the release's. Figures come from
-those runs unless another run is named (records in `runs/`). Timing is the sign-off command's on
-extracted parasitics, func mode, SS for setup and FF for hold, with 5% derates and 27 ps of setup
-uncertainty. Release 7.0 (commit 0e7b2aa, runs tile-13 and top-21), release 6.0 (commit d2de3a4, runs tile-12 and top-20), release 5.0 (commit 74d3566, runs tile-11 and top-18), release 4.0 (commit 9ff3219, runs tile-10 and top-16), release 3.0 (commit 0aca067, runs tile-09 and top-14), release 2.0 (commit dcb3c72, runs tile-08 and top-13) and release 1.0 (commit c0d6661, runs tile-07 and top-12) are recorded beside it. The tile's layout is the same in releases 2.0 to 8.0.
+Release 9.0 is commit ff2b4db: a fresh clone of it with an empty `build/` ran `make signoff`
+(runs tile-15 and top-25, runs/top_signoff.rst) with the locked limits checked. The tile signed
+off with SIGNOFF PASS; the top's sign-off had passed 20 checks and failed none when this was written, with macros, ir, routing, exceptions, clocks, constrained, sdc, levels, goals and record still running (runs/top_signoff.rst); its verdict, the top's own checks and sign-off's figures for power, IR drop and clock skew are not yet on record. The top's sign-off first stopped at its start on files that an aborted earlier run had left in its folder; the folder was emptied and the rest of `make signoff` (the top's sign-off, then the own checks) runs in the same clone. The top's sign-off is expected to end SIGNOFF OPEN on one item, the goal `bench_fragments_per_cycle` (63.55 against 64), which `signoff/pending` lists. Later commits change the
+records, the documents and this file; the layout that they build is the release's. Figures come
+from those runs unless another run is named (records in `runs/`). Timing is the sign-off
+command's on extracted parasitics, func mode, SS for setup and FF for hold, with 5% derates and
+27 ps of setup uncertainty. Release 8.0 (commit 752c33a, runs tile-14 and top-23), release 7.0 (commit 0e7b2aa, runs tile-13 and top-21), release 6.0 (commit d2de3a4, runs tile-12 and top-20), release 5.0 (commit 74d3566, runs tile-11 and top-18), release 4.0 (commit 9ff3219, runs tile-10 and top-16), release 3.0 (commit 0aca067, runs tile-09 and top-14), release 2.0 (commit dcb3c72, runs tile-08 and top-13) and release 1.0 (commit c0d6661, runs tile-07 and top-12) are recorded beside it. The tile's layout is the same in releases 2.0 to 9.0.
 
 | Target | Specification | Tile | Top | Run |
 |---|---|---|---|---|
-| Core clock | 888 ps, setup at SS, hold at SS and FF | setup +137.9 ps, hold +10.1 ps | setup +24.9 ps, hold +7.7 ps | tile-14, top-23 |
-| Shift mode | 10 ns on every clock | setup +1.88 ns, hold +10.1 ps | setup +2.66 ns, hold +7.7 ps | tile-14, top-23 |
-| Fragments a cycle, peak workload | at least 64 | 8 a tile | 64.0 | top bench `workload` |
+| Core clock | 888 ps, setup at SS, hold at SS and FF | setup +137.9 ps, hold +10.1 ps | setup +20.4 ps, hold +8.8 ps | tile-15, top-24g (the release's layout; top-25's slack check also passed) |
+| Shift mode | 10 ns on every clock | setup +1.88 ns, hold +10.1 ps | setup +2.68 ns, hold +8.8 ps | tile-15, top-24g (the release's layout) |
+| Fragments a cycle, peak workload | at least 64 | 8 a tile | 63.55, missed: the lowest of four seeds over 40,000 cycles (63.55, 63.98, 63.80, 63.65; pending) | top bench `workload`, top-25 |
 | Footprints a cycle, no splits | at least 1.0 | 1.0 | | tile bench `nosplit` |
 | Accept to first quad | at most 12 cycles | 6 | | tile bench `latency` |
-| Tile outline | 4:1 at 58%, die at most 3,970 um2 | 3.98:1 at 58.5%, 3,967.8 um2 | | tile-14 |
-| Channels between tiles | at most 10 um | | 4.3 um | top-23, own check |
-| SLVT share | at most 35% a level | 0.2% | 10.4% | top-23, own check |
-| Static IR drop | tile 0.6%, top 1.8% | 0.159%; 0.180% at its worst placement | 1.35% VDD, 1.32% VSS at 66.3 mW (SRAMs at 2 mW) | tile-14, top-23; tile placements on top-14's feeds, `make tile-placement-ir` |
-| Slew, capacitance | Liberty's limits | met | met | tile-14, top-23 |
-| Size | planned 16,000 / 78,000 cells (twice the first synthesis) | 8,116 synthesized | 38,903 of its own synthesized, 66,964 placed | tile-14, top-23 |
-| DRC, LVS | no error beyond a stock block's | clean | clean (SRAMs as black boxes) | tile-14, top-23 |
-| Coverage, mutants | 90% lines and branches; 85% / 70% mutants | 96.2% / 97.8%; 29 of 30, 20 of 20 | 98.3% / 98.0%; 28 of 30, 20 of 20 | tile-14, top-23 |
-| Scan | 4 chains a tile, 40 at the top, flushed | 4 flushed | 40 flushed | own check, top-23 |
-| MBIST | passes, and fails on a stuck bit | | through the TAP on the final netlist: 121 tck, 1,362 clk cycles to done; stuck bit read back | own check, top-13, top-14, top-16, top-18, top-20, top-21 and top-23; runs/mbist.rst |
-| Flat timing across the tile boundary | met at SS and FF | | met in func and shift: whole hierarchy setup +24.8 ps at SS, hold +7.7 ps at FF (shift +7.7 ps), hold into a tile +21.4 ps | own check, top-23 (runs/top_signoff.rst) |
-| Clock skew, top registers | 20 ps, the tree's target | | 17.8 ps at SS, 18.5 ps at FF over the 8,162 `clk` registers; port skew 9.3 ps (limit 44.4 ps) | top-23 |
-| Global route | no overflow before detailed routing | 0 | 7 tracks, 5 after the incremental route (release 7.0: 7, release 6.0: 32, release 5.0: 28, release 4.0: 29, release 3.0: 89, release 2.0: 226, release 1.0: 499) | top-23 |
-| Sign-off verdict | SIGNOFF PASS at every level | SIGNOFF PASS | SIGNOFF PASS | tile-14, top-23 |
+| Tile outline | 4:1 at 58%, die at most 3,970 um2 | 3.98:1 at 58.5%, 3,967.8 um2 | | tile-15 |
+| Channels between tiles | at most 10 um | | 4.3 um, floorplan as release 8.0's | top-23, own check |
+| SLVT share | at most 35% a level | 0.2% | not yet on record (release 8.0: 10.4%) | top-25, own check |
+| Static IR drop | tile 0.6%, top 1.8% | 0.159%; 0.180% at its worst placement | not yet on record (release 8.0: 1.35% VDD, 1.32% VSS at 66.3 mW) | tile-15, top-25; tile placements on top-14's feeds, `make tile-placement-ir` |
+| Slew, capacitance | Liberty's limits | met | met (electrical check passed) | tile-15, top-25 |
+| Size | planned 16,000 / 78,000 cells (twice the first synthesis) | 8,116 synthesized | 39,532 of its own synthesized | tile-15, top-25 |
+| DRC, LVS | no error beyond a stock block's | clean | clean (SRAMs as black boxes) | tile-15, top-25 |
+| Coverage, mutants | 90% lines and branches; 85% / 70% mutants | 96.2% / 97.8%; 29 of 30, 20 of 20 | coverage passed; 26 of 30, 20 of 20 (survivors 2, 4, 16 and 20) | tile-15, top-25 |
+| Scan | 4 chains a tile, 40 at the top, flushed | 4 flushed | not yet run (release 8.0: 40 flushed) | own check, top-25 |
+| MBIST | passes, and fails on a stuck bit | | not yet run on the release 9.0 netlist (release 8.0: through the TAP on the final netlist, 121 tck, 1,362 clk cycles to done; stuck bit read back) | own check, top-25; runs/mbist.rst |
+| Flat timing across the tile boundary | met at SS and FF | | not yet run (release 8.0: met in func and shift) | own check, top-25 (runs/top_signoff.rst) |
+| Clock skew, top registers | 20 ps, the tree's target | | not yet on record (release 8.0: 17.8 ps at SS, 18.5 ps at FF) | top-25 |
+| Global route | no overflow before detailed routing | 0 | 30 tracks, 26 after the incremental route (release 8.0: 7, release 7.0: 7, release 6.0: 32, release 5.0: 28, release 4.0: 29, release 3.0: 89, release 2.0: 226, release 1.0: 499) | top-25 |
+| Sign-off verdict | SIGNOFF PASS at every level | SIGNOFF PASS | not yet on record; expected SIGNOFF OPEN on the rate goal alone | tile-15, top-25 |
 
 ## Status
 
 RTL freeze is declared at commit a3596e8 (specification, RTL freeze); no RTL changed since.
 
-Both levels are signed off in one `make signoff` from a clean checkout (release 8.0, commit
-752c33a). After release 1.0 the top's remaining congestion was traced to three causes
+Release 8.0 (commit 752c33a) signed off both levels in one `make signoff` from a clean checkout. Release 9.0 (commit ff2b4db) signs off the tile; the top's run had not ended when this was written. After release 1.0 the top's remaining congestion was traced to three causes
 (runs/top_closure.rst): the rasterizer pins' buffers stood beyond the ends of the port strip, the
 neighbour unit's compare chains, which the ingress's classing did not reach, spread over slot 3's
 and 4's SRAM pairs, and each queue's D1 registers spread over the whole ingress by bit, so that
@@ -152,44 +150,46 @@ IR drop as before. Four more trials on the congestion (the placer's own buffers,
 router's adjustment, register spreading, larger hold cells; trials top-22a to top-22d) did not
 move the overflow beyond the seed-to-seed spread.
 
+Release 9.0 changes the top's RTL, bench and sign-off configuration; the tile is release 8.0's.
+Each port's skid buffer became four slots, and the port offers its oldest footprint whose queue
+has a credit, so a footprint waiting at a full queue no longer holds back the port's footprints
+for other queues. `trst_n` resets the TAP directly and needs no `tck`, the instruction and the
+MBIST run bit load on the falling edge of `tck` in Update-IR and Update-DR, and the fail bits are
+kept through a core reset, so a status read across one shows the finished run or 0. The top
+bench has a test for each (runs/bench_findings.rst), and its workload run counts the peak workload
+over 40,000 cycles at four seeds: 63.55, 63.98, 63.80 and 63.65 fragments a cycle (63.70 to
+63.92 before the ports' change). Each queue receives on average exactly what its tile drains, so
+with 128 entries a queue now and then runs dry, whatever order the ingress keeps; sign-off's goal
+of 64 fails and stands in `signoff/pending`. The new netlist overflows global route by 30 tracks
+(26 after the incremental route) at the flow's seed, against release 8.0's 7; the trials on the
+way (runs/top_closure.rst, top-24a to top-24f) put the ingress's margin within the spread that a
+new synthesis brings.
+
 Open:
 
-- Global route of the top still ends with 7 overflowed tracks (5 after the incremental route),
-  each edge one track over. Of the last five, two lie over slot 3's inner SRAM (queue buses from
-  the west D1 column on M6, the only east-west layer over an SRAM) and three in the ingress. Over six placement seeds
-  the incremental route ends with 4 to 12 tracks. The ingress's centre line is within a track or
-  two of its adjusted capacity over the ingress's whole height; routing the same database at a
-  20% adjustment in place of 25% ended with none, so about 7% more capacity, or as much less
-  demand, is what remains (a measurement only; the flow keeps 25%). A taller die, the ingress in
-  the slot rows, density screens, local padding at the overflowed edges, split M5 strap pairs, M6
-  straps at 10.8 um and the neighbour unit's history held entry by entry in a column did not
-  remove it (trials top-17j to top-17o, top-19b to top-19i, top-21b to top-21i, top-22a to top-22d). Detailed routing
-  starts with it and ends with no violation.
-- Clock skew is within the tree's 20 ps target since release 8.0 (17.8 ps at SS, 18.5 ps at FF),
-  with 2.2 and 1.5 ps in hand. The step that balances the leaves works on the flow's extraction,
-  which reads a leaf a few picoseconds off sign-off; the ends of the spread are now leaves that
-  either cannot move further (queue 7's distribution leaves, already RVT behind a clock gate that
-  the step leaves as it is) or that the flow's extraction read early and slowed. A narrower window
-  was not tried.
-- The band's rails are fed every 10.8 um since release 5.0, and the top's IR drop rose from 1.03%
-  to 1.36% (VSS) then, and to 1.57% in release 6.0, beside slot 3's SRAM clock branch buffer and
-  its two delay cells. In release 7.0 that branch took one delay cell, and the drop is 1.35% (VDD)
-  and 1.32% (VSS), both worst at other SRAM branch buffers, and release 8.0 reads the same; 0.45
-  points of the 1.8% remain. The
-  branch buffers' rows are where the drop peaks, and how many delay cells a branch takes follows
-  the tree; neither moving the cells nor a strap in the SRAM gaps was tried.
-- The SRAMs still lead the registers' mean by up to 68 ps at FF on the routed top (52.8 to 67.6
-  ps over all slots in release 8.0, `make clock-tables`), against the 50 ps aim: the delay cells
-  are chosen at the tree, and the arrivals move at global route. The eco stage's leaf balance
-  leaves the SRAM branch as it is.
-- Hold buffers: the routed top of run top-23 holds 6,912 cells that hold repair put in, 3,877 on
-  the input ports and 2,667 on the tile dispatch outputs. These follow the port budgets, which hold data from the
-  mean clock arrival with 0 ps while the 5% derates on the uncommon clock paths take more than the
-  launch's clock-to-output (runs/top_signoff.rst, runs/top_closure.rst).
+- The peak workload gives 63.55 fragments a cycle at the lowest of four seeds over 40,000 cycles,
+  against at least 64 (sign-off's goal `bench_fragments_per_cycle`, pending). A queue receives on
+  average exactly what its tile drains, so its level wanders, and with the statement of work's 128
+  entries a queue runs dry now and then while the ports wait at full queues; the ports' passing of
+  a waiting head did not change that. A cycle model of the queues, not kept in the project, reached
+  64.00 at every seed only with 512 entries (runs/bench_findings.rst, section Peak-workload rate).
+- Global route of the top ends with 30 overflowed tracks (26 after the incremental route) at the
+  flow's seed, all horizontal and in the ingress, where release 8.0's netlist gave 7 (5). Netlists
+  of the new RTL gave 32 to 373 tracks, and release 8.0's ingress with only the TAP and MBIST
+  changed gave 121, so the ingress's margin is within the spread that a new synthesis brings
+  (runs/top_closure.rst, trials top-24a to top-24f). The earlier trials on it are those of
+  releases 5.0 to 8.0 (top-17j to top-17o, top-19b to top-19i, top-21b to top-21i, top-22a to
+  top-22d). Detailed routing starts with it and ends with no violation.
+- Clock skew, IR drop, the power figure and the own checks (floorplan, SLVT share, scan flush, MBIST, flat timing) of release 9.0 were not yet on record when this was written; release 8.0 read 17.8 ps of skew at SS (18.5 ps at FF) against the tree's 20 ps and 1.35% / 1.32% of IR drop against 1.8%. The core clock and shift rows come from sign-off's slack check on the same layout in a working tree (run top-24g, same final DEF).
+- Mutants 2 (a constant of the arbiter's `credit_plenty` compare, which only delays an offer by a cycle) and 20 (the core reset of `slot_test_read` lost) survive the top's benches, with no better test yet; mutants 4 and 16 are proved equivalent at the ports by `make mutant-proofs`.
+- The SRAMs' lead over the registers, the hold buffers by class, the integration notes' clock
+  tables and the power document's figures were not taken again on release 9.0's layout; they give
+  run top-23's (release 8.0: SRAMs 52.8 to 67.6 ps ahead at FF against the 50 ps aim, 6,912 hold
+  buffers).
 - Flat timing picks the register that the port budgets count from by the router's own clock
   arrivals, among the top's registers as sign-off does. Where several lie within a fraction of a
   picosecond of the mean its pick can differ from sign-off's: in run top-13 func setup at SS read
-  +31.8 ps where sign-off read +37.2 ps; in run top-14 they read +30.7 and +31.2 ps, in run top-16 +40.2 and +40.0 ps, in run top-20 +29.0 and +27.2 ps, in run top-21 +24.2 and +24.3 ps, in run top-23 +24.8 and +24.9 ps. Hold agrees with sign-off's within 0.2 ps.
+  +31.8 ps where sign-off read +37.2 ps; in runs top-14 to top-23 they agreed within 1.8 ps. Hold agrees with sign-off's within 0.2 ps.
 - The flow's timer against sign-off's (runs/timing_correlation.rst): on the top-15 layout (the
   release 4.0 layout) the flow's extraction reads the 100 worst setup ends 10.2 ps worse on average
   (-21.1 to +10.5 ps), hold within 1.5 ps, and on sign-off's parasitics within 0.2 ps at the worst
@@ -201,7 +201,8 @@ Open:
   top 4's and top 16's), as was the model check on a bad neighbour unit model. The base case reaches
   only the first two `clk` cycles after the reset, so a mutant that shows later ends undecided
   (exit 2) and not with a counterexample. The mutant patches are written from sign-off's text and
-  were not proved equal to sign-off's mutated netlists.
+  were not proved equal to sign-off's mutated netlists. `make mutant-proofs` on commit d71c13e: 11
+  passed, 0 failed, in about 50 minutes.
 - The queue SRAM's platform views are typical-only placeholders: the SRAM's timing and power figures
   are estimates, and sign-off reads its power through `scripts/sram_power_view.py`'s copy.
 - The tile's dispatch ports take 300 ps outside, as its slot ports do, and not a split of the top's
@@ -223,7 +224,7 @@ Open:
 | `make patch-cases LEVEL=srr_top` | the top's slew patch on two bad settings, from the routed top (not in `make test`: it needs the routed top) |
 | `make checks LEVEL=... CHECK_STAGE=placed\|routed` | floorplan and scan targets, SLVT share, scan flush, unknown outputs after reset, and at the top MBIST through the TAP with and without a stuck bit |
 | `make checks-cases` | the project's own checks on their bad inputs made from the built layouts of both levels and sign-off's exported netlists (20 cases, 20 of 20 on the release 8.0 layout in the release's clone; not in `make test`: it needs the routed levels and sign-off's folders) |
-| `make mutant-proof LEVEL=... MUTANT=tb/mutants/NAME.patch`, `make model-check LEVEL=srr_top MODULE=...`, `make mutant-proofs` | a mutant against the RTL by k-induction (SBY with Yosys, ABC and yices), with the miter and invariants of `tests/mutant_proofs/NAME.sv` (or of the file that `PROOF=` names); a module's model in `tests/mutant_proofs/MODULE_model.sv` against its RTL; `mutant-proofs` runs the three proofs and the neighbour unit's model check, then each of the three miters on a mutant that shows at the ports and the model check on a bad model, which must fail (not in `make test`: it takes about 34 minutes on one core) |
+| `make mutant-proof LEVEL=... MUTANT=tb/mutants/NAME.patch`, `make model-check LEVEL=srr_top MODULE=...`, `make mutant-proofs` | a mutant against the RTL by k-induction (SBY with Yosys, ABC and yices), with the miter and invariants of `tests/mutant_proofs/NAME.sv` (or of the file that `PROOF=` names); a module's model in `tests/mutant_proofs/MODULE_model.sv` against its RTL; `mutant-proofs` runs the three proofs and the neighbour unit's model check, then each of the three miters on a mutant that shows at the ports and the model check on a bad model, which must fail (not in `make test`: it takes about 50 minutes on one core) |
 | `make check-flat-timing LEVEL=srr_top` | timing of the whole hierarchy and across the tile boundary from both levels' netlists and parasitics, func and shift at SS and FF, with the port budgets counted from the top's own registers |
 | `make clock-tables LEVEL=srr_top` | the clock tables of the integration notes (section Clocks) at SS, TT and FF, from the routed top and sign-off's parasitics, under `build/clock_tables/srr_top/` |
 | `make tile-placement-ir`, `make ir-pictures` | the tile's IR drop at each of its eight placements, and the drop pictures of doc/power.rst |
