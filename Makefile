@@ -264,6 +264,7 @@ MUTANT_PROOF_TIMEOUT_S ?= 1800
 BOXES_srr_top_port0_empty = srr_top_distribution srr_top_slot
 MODELS_srr_top_port0_empty = srr_top_neighbour
 BOXES_srr_top_mbist_element0_drain = srr_top_port srr_top_neighbour srr_top_arbiter srr_top_distribution
+BOXES_srr_top_slot_test_read_reset = srr_top_port srr_top_neighbour srr_top_arbiter srr_top_distribution
 mutant_name = $(basename $(notdir $(MUTANT)))
 proof_file = $(or $(PROOF),tests/mutant_proofs/$(mutant_name).sv)
 proof_name = $(basename $(notdir $(proof_file)))

@@ -33,6 +33,7 @@ proof srr_tile_recirc_entry4_reset srr_tile 0 mutant-proof MUTANT=tb/mutants/srr
 proof srr_top_neighbour_model srr_top 0 model-check MODULE=srr_top_neighbour
 proof srr_top_port0_empty srr_top 0 mutant-proof MUTANT=tb/mutants/srr_top_port0_empty.patch
 proof srr_top_mbist_element0_drain srr_top 0 mutant-proof MUTANT=tb/mutants/srr_top_mbist_element0_drain.patch
+proof srr_top_slot_test_read_reset srr_top 0 mutant-proof MUTANT=tb/mutants/srr_top_slot_test_read_reset.patch
 
 # a mutant that shows at the ports must fail the entry 4 proof, and its ports' assertions alone
 proof srr_tile_quad_gate0_always srr_tile 1 mutant-proof MUTANT=tb/mutants/srr_tile_quad_gate0_always.patch \
@@ -50,6 +51,12 @@ proof srr_top_mbist_block_never srr_top 1 mutant-proof MUTANT=tb/mutants/srr_top
   PROOF=tests/mutant_proofs/srr_top_mbist_element0_drain.sv
 PORTS_ONLY=1 proof srr_top_mbist_block_never srr_top 1 mutant-proof \
   MUTANT=tb/mutants/srr_top_mbist_block_never.patch PROOF=tests/mutant_proofs/srr_top_mbist_element0_drain.sv
+
+# and top 20's: the active bit in a slot that keeps its value through the core reset
+proof srr_top_slot_active_reset srr_top 1 mutant-proof MUTANT=tb/mutants/srr_top_slot_active_reset.patch \
+  PROOF=tests/mutant_proofs/srr_top_slot_test_read_reset.sv
+PORTS_ONLY=1 proof srr_top_slot_active_reset srr_top 1 mutant-proof \
+  MUTANT=tb/mutants/srr_top_slot_active_reset.patch PROOF=tests/mutant_proofs/srr_top_slot_test_read_reset.sv
 
 # a neighbour model whose disc valid bits come a cycle early must fail its check
 mkdir -p build/srr_top/mutant_proofs

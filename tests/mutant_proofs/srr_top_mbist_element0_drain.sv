@@ -33,6 +33,7 @@
       assert (gold.u_mbist.element == mutant.u_mbist.element);
     end
     `ALIKE(slot_test_data)
+    `SAME(slot_test_read)
   end
 
   for (genvar q = 0; q < QUEUES; q++) begin : g_test_bus

@@ -133,13 +133,13 @@ module srr_top_miter
     `BOX(u_apb) `BOX(u_config_pclk) `BOX(u_config_core) `BOX(u_tap)
   end
 
-  // registers of the top's own that neither mutant touches
+  // registers of the top's own that no mutant touches
   always_comb begin
     `SAME(u_core_reset_sync.stage1) `SAME(u_core_reset_sync.stage2)
     `SAME(u_ready_reset_sync.stage1) `SAME(u_ready_reset_sync.stage2)
     `SAME(u_pclk_reset_sync.stage1) `SAME(u_pclk_reset_sync.stage2)
     `SAME(accept_gate)
-    `SAME(slot_test_active) `SAME(slot_test_write) `SAME(slot_test_read) `SAME(test_fail)
+    `SAME(slot_test_active) `SAME(slot_test_write) `SAME(test_fail)
 
     `SAME(u_mbist.state) `SAME(u_mbist.run_previous) `SAME(u_mbist.address_count)
     `SAME(u_mbist.write_phase) `SAME(u_mbist.tail_count) `SAME(u_mbist.done) `SAME(u_mbist.fail)

@@ -19,7 +19,7 @@
     `SAME(u_neighbour.n1_valid)
     `SAME(u_arbiter.credit_return_q) `SAME(u_arbiter.credit) `SAME(u_arbiter.credit_available)
     `SAME(u_arbiter.credit_plenty) `SAME(u_arbiter.pointer)
-    `SAME(u_mbist.element) `SAME(slot_test_data)
+    `SAME(u_mbist.element) `SAME(slot_test_data) `SAME(slot_test_read)
   end
 
   for (genvar q = 0; q < QUEUES; q++) begin : g_test_bus
