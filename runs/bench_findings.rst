@@ -51,12 +51,32 @@ and 63.92 fragments a cycle at seeds 1 to 4, after it 63.55, 63.98, 63.80 and 63
 belongs to a tile whose queue has run dry while the ports wait at full queues. At uniform
 positions each queue receives on average exactly what its tile takes, so its level wanders
 without drift between empty and full, and the four rasterizer ports' oversupply only keeps the
-skid buffers full. A cycle model of the ports, arbiter, queues and tiles, written for this
-analysis and not kept in the project, read at four seeds over 80,000 cycles 62.96 to 63.76
-fragments a cycle with 128-entry queues and head-only ports, 63.02 to 63.83 with ports that pass a
-waiting head, 63.65 to 64.00 with 256 entries and 64.00 at every seed with 512. The 128-entry
-queues of the statement of work, not the ingress's order, set the shortfall; sign-off's goal
-``bench_fragments_per_cycle`` stays failed and listed as pending.
+skid buffers full.
+
+A cycle model of the ports, arbiter, queues and tiles (``scripts/queue_rate_model.py``, seconds
+to run) gives the same picture. It draws the peak workload's footprints with uniform queues, keeps
+each port's four skid slots and an input register, grants each queue by round robin and lets each
+tile send two quads a cycle. It leaves out the RTL's offer chosen a cycle ahead and the pipelines
+between the stages, and its random streams are not the bench's. Over the bench's windows (40,000
+cycles after 2,500, seeds 1 to 4; the script's defaults, with ``--slots`` and ``--depths`` for the
+other rows) it reads:
+
+================== ============================= ==========
+Queue entries      Ports                         Lowest
+================== ============================= ==========
+128                head only                     63.68
+128                passing a waiting head        63.74
+128                passing, 16 skid slots        63.79
+128                passing, 64 skid slots        63.86
+256                passing a waiting head        63.93
+512                passing a waiting head        64.00
+================== ============================= ==========
+
+Over 200,000 cycles at seeds 1 to 8 the lowest seed reads 62.73 with 128 entries and 63.55 with
+512. A queue's level is a random walk without drift, so over a long enough window any fixed depth
+runs dry, and more entries only make it rarer. With the statement of work's 128 entries the bench
+reads 63.55 at its lowest seed, and sign-off's goal ``bench_fragments_per_cycle`` stays failed and
+listed as pending.
 
 Mutants
 -------
