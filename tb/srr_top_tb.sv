@@ -716,6 +716,17 @@ module srr_top_tb;
     return place_footprint(fp, queue);
   endfunction
 
+  // full coverage, no boundary flag and flat slopes, so the footprint passes as one quad next to any neighbour
+  function automatic footprint_t passing_footprint(int queue);
+    footprint_t fp;
+    fp = {random_word(), random_word(), random_word(), random_word()};
+    fp[120] = 1'b1;
+    fp[63:0] = '1;
+    fp[95:64] = '0;
+    fp[124:121] = 4'h0;
+    return place_footprint(fp, queue);
+  endfunction
+
   // failing footprints with scattered quad bits of every count, and a few passing ones. Most take the
   // next of the tile's two-bit quad masks, so that over the run every pair of quads is picked.
   function automatic footprint_t loop_footprint(int queue);
@@ -1691,6 +1702,118 @@ module srr_top_tb;
     end
   endtask
 
+  // port 1 fills a queue whose tile has no dispatch credit, and the tile then gets one credit at a time, each
+  // of which reopens the queue for one grant. Port 0 holds a footprint for that queue too, and gets one for a
+  // free queue at an offset from each credit that is swept so that some are offered in the reopening cycle.
+  task automatic reopen_offer_phase(int queue, int free_queue, int sweep);
+    int delay[$];
+    int least;
+    int most;
+    int held;
+    int waited;
+    longint taken_before;
+    longint last;
+    longint accepted;
+    longint quads_before;
+    int saved_return;
+
+    source_on = '0;
+    drain(4000);
+    saved_return = return_pct;
+    return_pct = 100;
+    credits_held = 1'b1;
+    pulse_rst_n(0.5 * clk_period, 16);
+    wait_ready(4'hf, 400);
+    consume_on = 1'b0;
+    grant_cycle[free_queue] = cycle + 2;
+
+    // queue filled from port 1
+    taken_before = port_taken[1];
+    for (int i = 0; i < 170; i++) begin
+      directed[1].push_back(passing_footprint(queue));
+      directed_once[1].push_back(1'b0);
+    end
+    waited = 0;
+    last = cycle;
+    do begin
+      @(cycle_done);
+      waited++;
+      if (taken_cycle[1] > last)
+        last = taken_cycle[1];
+    end while (cycle - last < 100 && waited < 1000);
+    check(cycle - last >= 100 && port_taken[1] - taken_before < 170,
+          $sformatf("reopen offer: port 1 never stalled against queue %0d", queue));
+
+    // with only ports 0 and 1 asking, round robin alternates, so port 0 gets one more every other event
+    directed[0].push_back(passing_footprint(queue));
+    directed_once[0].push_back(1'b0);
+    for (int e = 0; e < 2 * sweep; e++) begin
+      if (e % 2 == 0) begin
+        directed[0].push_back(passing_footprint(queue));
+        directed_once[0].push_back(1'b0);
+      end
+      waited = 0;
+      while ((directed[0].size() > 0 || offer_live[0]) && waited < 100) begin
+        @(cycle_done);
+        waited++;
+      end
+      if (directed[0].size() > 0 || offer_live[0])
+        fatal($sformatf("reopen offer: port 0 took no footprint for queue %0d in 100 cycles", queue));
+      wait_cycles(8);
+
+      // one tile credit per event
+      credit_owed[queue] += 1;
+      wait_cycles(e / 2);
+      taken_before = port_taken[0];
+      quads_before = tile_quads[free_queue];
+      directed[0].push_back(passing_footprint(free_queue));
+      directed_once[0].push_back(1'b0);
+      waited = 0;
+      while (port_taken[0] == taken_before && waited < 100) begin
+        @(cycle_done);
+        waited++;
+      end
+      if (port_taken[0] == taken_before)
+        fatal("reopen offer: port 0 took no footprint in 100 cycles");
+      accepted = taken_cycle[0];
+      while (tile_quads[free_queue] == quads_before && waited < 200) begin
+        @(cycle_done);
+        waited++;
+      end
+      if (tile_quads[free_queue] == quads_before)
+        fatal($sformatf("reopen offer: tile %0d sent nothing in 200 cycles", free_queue));
+      delay.push_back(int'(cycle - accepted));
+      wait_cycles(30);
+    end
+
+    // a port offers its oldest footprint whose queue will have a credit, so the one behind waits a cycle at most
+    least = delay.min()[0];
+    most = delay.max()[0];
+    held = 0;
+    foreach (delay[e]) begin
+      check(delay[e] <= least + 1,
+            $sformatf("reopen offer: event %0d: footprint for queue %0d took %0d cycles port to tile, %0d at least",
+                      e, free_queue, delay[e], least));
+      if (delay[e] == least + 1)
+        held++;
+    end
+    check(held > 0, $sformatf("reopen offer: no footprint for queue %0d waited behind one for queue %0d", free_queue,
+                              queue));
+    $display("reopen offer: %0d events, footprints for queue %0d took %0d to %0d cycles to their tile, %0d of them %0d",
+             delay.size(), free_queue, least, most, held, least + 1);
+
+    for (int p = 0; p < 4; p++) begin
+      directed[p].delete();
+      directed_once[p].delete();
+    end
+    for (int t = 0; t < 8; t++)
+      if (t != queue && t != free_queue)
+        grant_cycle[t] = cycle + 2;
+    credits_held = 1'b0;
+    return_pct = saved_return;
+    drain(4000);
+  endtask
+
   // a lone footprint offered for one clk edge only, the given number of edges from the run bit update on
   // the falling edge of tck in Update-DR; it can be offered from the third edge on
   task automatic offer_at_update(int port, footprint_t fp, int arrival);
@@ -2026,6 +2149,7 @@ module srr_top_tb;
     for (int t = 0; t < 8; t++)
       check(pair_masks[t].size() == 0, $sformatf("tile %0d: %0d two-bit quad masks never sent", t, pair_masks[t].size()));
     empty_capacity_phase();
+    reopen_offer_phase(3, 6, 16);
   endtask
 
   task automatic test_config();
