@@ -1360,10 +1360,11 @@ with ``BENCH PASS`` or ``BENCH FAIL``.
      - full
      - Queues full and dispatch credits withheld, then released. Each port
        then feeds a tile with no credit, and empty footprints behind a held
-       split register take no place in the tile (section 4.3). Last, a queue
-       whose tile gets one dispatch credit at a time reopens for one grant at
-       a time while two ports hold footprints for it, and a footprint for
-       another queue behind them waits one cycle at most.
+       split register take no place in the tile (section 4.3). Last, each
+       queue in turn, with its tile given one dispatch credit at a time,
+       reopens for one grant at a time while two ports hold footprints for
+       it, and a footprint for another queue behind them waits one cycle at
+       most.
    * - Top
      - config
      - Configuration changed in mid-traffic and commits during a transfer.

@@ -2149,7 +2149,8 @@ module srr_top_tb;
     for (int t = 0; t < 8; t++)
       check(pair_masks[t].size() == 0, $sformatf("tile %0d: %0d two-bit quad masks never sent", t, pair_masks[t].size()));
     empty_capacity_phase();
-    reopen_offer_phase(3, 6, 16);
+    for (int q = 0; q < 8; q++)
+      reopen_offer_phase(q, (q + 3) % 8, 16);
   endtask
 
   task automatic test_config();
