@@ -27,15 +27,19 @@ proc master_of {pin} {
   [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]] getMaster
 }
 
-# the top's own registers by clock, early and late rising arrival
+# the top's own registers by clock, early and late arrival of the active edge; a register on the
+# falling edge counts from that edge, half a period in, as every clock has a 50% waveform
 foreach clock {clk pclk tck} {
-  foreach pin [all_registers -clock $clock -clock_pins] {
-    set master [master_of $pin]
-    if {[$master isBlock]} {
-      continue
+  set half [expr {[get_property [get_clocks $clock] period] / 2.0}]
+  foreach {edge offset} [list -rise_clock 0.0 -fall_clock $half] {
+    foreach pin [all_registers $edge $clock -clock_pins] {
+      set master [master_of $pin]
+      if {[$master isBlock]} {
+        continue
+      }
+      emit register $clock [get_full_name $pin] [expr {[get_property $pin arrival_min_rise] - $offset}] \
+        [expr {[get_property $pin arrival_max_rise] - $offset}]
     }
-    emit register $clock [get_full_name $pin] [get_property $pin arrival_min_rise] \
-      [get_property $pin arrival_max_rise]
   }
 }
 
