@@ -74,6 +74,10 @@ top-24f routed        +20.5    0        n/a       30       0     n/a        top_
 top-24g sign-off      +20.4    0        +8.8      30       n/a   n/a        top_closure.rst
 tile-15 sign-off      +137.9   0        +10.1     0        0     2111       top_signoff.rst
 top-25  sign-off      n/a      n/a      n/a       30       0     n/a        top_signoff.rst
+tile-16 sign-off      +137.9   0        +10.1     0        0     2111       top_signoff.rst
+top-26  sign-off      +20.4    0        +8.8      30       0     9067       top_signoff.rst
+top-27  sign-off      n/a      n/a      n/a       n/a      n/a   n/a        top_signoff.rst
+top-28  sign-off      n/a      n/a      n/a       n/a      n/a   n/a        top_signoff.rst
 ======= ============= ======== ======== ========= ======== ===== ========== ==================
 
 The tile's hold at placement is the ideal-clock figure on a scan input, before hold repair.
@@ -143,4 +147,8 @@ Run top-24g is sign-off's crossings, slack and power checks alone on the top-24f
 working tree, the same final DEF as release 9.0's: crossings and slack passed; power failed,
 because the bench's workload run then failed its own rate check and power needs it to pass on the
 final netlist. Runs tile-15 and top-25 are ``make signoff`` from a clean checkout of commit
-ff2b4db (release 9.0); top-25 had not ended when this record was written.
+ff2b4db (release 9.0); top-25 ended with the session that ran it, 20 checks passed and no verdict.
+Runs tile-16 and top-26 are ``make signoff`` from another clean checkout of the same commit, to its
+end: SIGNOFF PASS and SIGNOFF OPEN (the rate goal alone). Runs top-27 and top-28 are sign-off's
+bench, coverage, mutant and gate-level checks alone on commits 0acc3e8 and b64781b, with the
+release layout's netlists.

@@ -135,6 +135,18 @@ top 16: bit 0 of the MBIST march element  proof by k-induction, patch    proved 
 cleared in the drain state                ``srr_top_mbist_element0_      from reset, boxes compared at
                                           drain``, with the invariants   their pins; no longer a
                                           below                          survivor
+top 2: the constant of queue 4's          test: top ``full`` closes each caught by ``full`` on
+``credit_plenty`` compare read as 0, so   queue in turn, reopens it one  sign-off's mutated netlist
+the queue counts as open in the cycle     credit at a time while ports 0 (queue 4's phase, 17
+after its last credit is taken            and 1 hold footprints for it,  cycles against 15); the
+                                          and times a footprint for      first version, on queue 3
+                                          another queue behind them      alone, missed it (run
+                                          (Arbitration and queue         top-27)
+                                          credits)
+top 20: the core reset of the test bus's  proof by k-induction, patch    proved equivalent at the ports
+read strobe lost                          ``srr_top_slot_test_read_      from reset, boxes compared at
+                                          reset``, with the invariants   their pins; no longer a
+                                          below                          survivor
 ========================================= ============================== =================================
 
 The equivalence checker (``make mutant-equivalence``) ended with no answer on all three: exit 2,
@@ -146,8 +158,9 @@ names (the multiplexer of line 106 whose output is the element's next value); th
 proved equal to sign-off's mutated netlist.
 
 The three were then given to proofs by k-induction (``make mutant-proof LEVEL=... MUTANT=...``,
-in ``tests/mutant_proofs``; ``make mutant-proofs`` runs all three, the model check that top 4's
-proof rests on, and the failing cases below). All three are proved. SBY reads a miter of the RTL
+in ``tests/mutant_proofs``; ``make mutant-proofs`` runs these and top 20's, the model check that top 4's
+proof rests on, and the failing cases below). All three are proved. On commit 2ffd7f3, with top 20's
+proof added, ``make mutant-proofs`` ended 14 passed, 0 failed, in 47 minutes. SBY reads a miter of the RTL
 and the patched copy through Yosys (``read_slang``), with the copy's modules renamed so that both
 elaborate together.
 Both designs take the same inputs, ``rst_n`` is held low for the first two ``clk`` cycles, and
@@ -192,6 +205,10 @@ top 16  Every register outside the boxes is equal, but the march      the tiles,
         each test bus register while the test-active register         distribution stages
         beside it is set, and the expected data while the collar's
         compare register is set.
+top 20  Every register outside the boxes is equal, but the test       as top 16's
+        bus's read strobe at the top and in each slot. Each strobe
+        is equal while the active bit beside it is set; a slot uses
+        its strobe only then.
 ======= ============================================================= ==========================
 
 The tile's registers power up as anything, independently in the two designs, so entry 4's
@@ -224,6 +241,7 @@ tile 0                         pass, 6 s (10,999 registers in    pass, 376 s
                                the model)
 top 16                         pass, 77 s (6,085 registers)      pass, 208 s
 top 4                          pass, 208 s (8,429 registers)     pass, 709 s
+top 20                         pass                              pass (both steps 360 s)
 top 4, neighbour unit whole    no answer: stopped after 13 min   no answer: stopped after 20 min
                                on the first checked step         on the query of length 4, in an
                                (14,629 registers)                earlier run with the same
@@ -244,16 +262,19 @@ top 16's proof on              fail at step 5, at the accept     not run
                                assertions alone at step 5, on
                                ``accept_enable`` at the four
                                port boxes
+top 20's proof on              fail at step 1; with the ports'   not run
+``srr_top_slot_active_reset``  assertions alone at step 1
 model check on a model whose   fail at step 1                    not run
 disc valid bits come a cycle
 early
 ============================== ================================= =================================
 
-The last four rows are checks on bad inputs. Each proof's miter fails (exit 1) on a mutant that a
+The last five rows are checks on bad inputs. Each proof's miter fails (exit 1) on a mutant that a
 port shows, so the miter and its assumptions let a difference at the ports show. The mutants are
 lane 0's quad clock gate held on (tile 0's miter), a port whose ready register is set only when
 its FIFO is full (top 4's) and a march controller whose block output stays low, so that the ports
-keep taking footprints through the march (top 16's). The model check fails (exit 1) on a model
+keep taking footprints through the march (top 16's), and a slot whose active bit keeps its value
+through the core reset (top 20's). The model check fails (exit 1) on a model
 that lets the disc valid bits through a cycle early. The base case reaches two ``clk`` cycles
 after the reset, so a mutant that shows only later ends undecided (exit 2), not with a
 counterexample.
