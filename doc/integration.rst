@@ -17,13 +17,16 @@ manual gives what the chip needs to place, clock, power, constrain and test
 the macro.
 
 Figures name the run that made them (records in ``runs/``). Unless stated
-otherwise they come from run top-23, the whole sign-off run of the top as
-laid out by commit 752c33a (release 8.0, the flow of release 7.0 with the
-core clock's leaf buffers balanced by threshold voltage after routing, as
-described in section Insertion delay), which passed in both modes at SS, TT
-and FF, and from the flow's logs and the project's checks of that release
-build. The tile is that of run tile-05, whose layout runs tile-06 to tile-14
-signed off unchanged.
+otherwise they come from run top-26, the whole sign-off run of the top as
+laid out by commit ff2b4db (release 9.0, the top's RTL of that release on the
+flow of release 8.0, which balances the core clock's leaf buffers by
+threshold voltage after routing, as described in section Insertion delay),
+and from the flow's logs and the project's checks of that release build. Run
+top-26 passed 28 of sign-off's checks, timing in both modes at SS, TT and FF
+among them, and ended SIGNOFF OPEN on one goal, the peak workload's rate,
+which read 63.55 fragments a cycle against 64 (section Caveats and open
+items). The tile is that of run tile-05, whose layout runs tile-06 to tile-14
+and tile-16 signed off unchanged.
 Figures marked *layout* change whenever the top is laid out again and must
 then be taken again from its sign-off run and views. The die, the pin order
 and the bump grid have stayed the same in every layout.
@@ -119,12 +122,13 @@ Pins
 
 Every signal pin is a 0.024 x 0.084 um rectangle on M5 on the north or south
 edge of the die, on the M5 track grid (pitch 0.048 um). The figures below are
-the pin centres of the final DEF of run top-23. The centre group is placed by
+the pin centres of the final DEF of run top-26. The centre group is placed by
 the floorplan in list order at a pitch of 0.144 um outwards from ``clk``, and
 the tile and dispatch pins straight over or under the tile pins on their nets,
 so these positions stay the same from one layout to the next except where
-noted. The table reads the same for runs top-18, top-20 and top-21, and the
-pins equal those of run top-08 but for the top's own scan pins.
+noted. The table differs from that of runs top-18, top-20, top-21 and top-23
+only in the pins of the top's own ``clk`` chains, and the pins equal those of
+run top-08 but for the top's own scan pins.
 
 .. list-table::
    :header-rows: 1
@@ -154,7 +158,7 @@ pins equal those of run top-08 but for the top's own scan pins.
      - 516.444, 517.596
    * - ``scan_in[0:6]``, ``scan_out[0:6]`` (the top's own ``clk`` chains)
      - North
-     - 181.404 to 852.348, each over its chain's ends. *Layout*: these move
+     - 183.084 to 849.612, each over its chain's ends. *Layout*: these move
        with the chains at placement.
    * - ``scan_in[8+4i+k]``, ``scan_out[8+4i+k]`` (tile i's chain k)
      - North
@@ -171,7 +175,7 @@ Keep-outs
 ---------
 
 The macro uses every routing layer. Its signals and clocks route on M2 to M7
-(sign-off run top-23: no net above M7, no wire on M1 outside the cells). Over
+(sign-off run top-26: no net above M7, no wire on M1 outside the cells). Over
 the tiles only M7 is open to the top, and it carries the straps that feed
 them. M8 and M9 carry the supply mesh over the whole die (section Power). The
 abstract obstructs M1 to M9 over the die, so the chip routes nothing across
@@ -224,10 +228,10 @@ Insertion delay
 The tables give the clock arrival from each clock pin, in ps, midway between
 the early (95%) and late (105%) arrivals, as the sign-off command takes it.
 *Layout*: they were measured with the router's timer on the final database of
-run top-23 and the parasitics of its sign-off run, one corner a session.
+run top-26 and the parasitics of its sign-off run, one corner a session.
 ``make clock-tables LEVEL=srr_top`` makes them again from a build.
-The means at the registers agree within 0.11 ps with the ``clock_arrival``
-figures of run top-23's sign-off report at every corner. The tile's own tree
+The means at the registers agree within 0.06 ps with the ``clock_arrival``
+figures of run top-26's sign-off report at every corner. The tile's own tree
 is taken from its Liberty view (``min_clock_tree_path`` and
 ``max_clock_tree_path`` at the pin's rising slew), and the tile registers'
 arrival is the pin's plus the middle of the two, so it is an estimate.
@@ -240,34 +244,34 @@ arrival is the pin's plus the middle of the two, so it is an estimate.
      - SS
      - TT
      - FF
-   * - Top's registers (8,162), mean
-     - 467.2
-     - 355.9
-     - 292.8
+   * - Top's registers (8,274), mean
+     - 527.9
+     - 399.1
+     - 326.5
    * - Top's registers, range
-     - 456.8 to 474.6
-     - 345.4 to 361.7
-     - 280.4 to 298.9
+     - 507.8 to 550.4
+     - 385.1 to 416.0
+     - 315.5 to 339.7
    * - Top's registers, earliest early and latest late
-     - 423.5, 506.8
-     - 321.2, 387.0
-     - 262.1, 319.3
+     - 472.9, 585.9
+     - 359.0, 442.5
+     - 294.4, 361.1
    * - Tile clock pins
-     - 272.5 to 290.3
-     - 210.5 to 226.3
-     - 175.3 to 190.0
+     - 328.5 to 373.1
+     - 254.1 to 281.7
+     - 211.6 to 230.1
    * - Tile's own tree, from its view
-     - 159 to 192
+     - 159 to 191
      - 113 to 136
      - 86 to 105
    * - Tile registers, estimate
-     - 446 to 464
-     - 334 to 349
-     - 270 to 285
+     - 503 to 547
+     - 378 to 405
+     - 307 to 325
    * - SRAM clock pins (``wclk``, ``rclk``)
-     - 358.7 to 384.9
-     - 273.3 to 292.2
-     - 225.2 to 240.0
+     - 413.3 to 472.4
+     - 314.6 to 353.3
+     - 259.2 to 286.9
 
 .. list-table:: ``pclk`` and ``tck``
    :header-rows: 1
@@ -278,27 +282,38 @@ arrival is the pin's plus the middle of the two, so it is an estimate.
      - TT
      - FF
    * - ``pclk`` registers (166), mean and range
-     - 118.0 (114.8 to 120.4)
-     - 90.2 (86.6 to 92.6)
-     - 75.3 (70.8 to 77.6)
-   * - ``tck`` registers (50), mean and range
-     - 110.2 (108.3 to 112.6)
-     - 84.1 (82.6 to 86.0)
-     - 69.3 (67.6 to 71.2)
+     - 144.7 (141.0 to 146.2)
+     - 105.1 (102.3 to 106.9)
+     - 83.4 (80.1 to 85.7)
+   * - ``tck`` registers (48), mean and range
+     - 145.1 (142.1 to 147.8)
+     - 105.2 (104.4 to 108.0)
+     - 83.3 (82.2 to 86.8)
 
-The top's tree drives each tile's clock pin early by the tile's own insertion
-and the SRAM clock pins 52.8 to 108.4 ps ahead of the registers, for the
-SRAMs' hold (an estimate on their typical-only view), so every register of the
-macro sees about one arrival. After routing, the top's eco stage changes leaf
-buffers of the core clock to another threshold voltage of the same cell, which
-moves no wire, to bring the registers' arrivals together (the top closure
-record, section Clock leaves on the routed top). In sign-off run top-23 the
-top's registers lie within 17.8 ps of each other at SS (27.3 ps in run
-top-21). The 629 top registers on the rasterizer ports' paths stand within
-3 ps of the mean at every corner (``make clock-tables`` reads -2.4 to +2.9 ps
-at SS), and sign-off run top-23 read a port skew of 9.3 ps in func at SS over
-its 640 port registers. These and the tiles' registers behind the dispatch
-ports are the registers that face the chip.
+The top's tree drives each tile's clock pin early by the tile's own insertion,
+so that the tiles' registers are clocked with the top's, and the SRAM clock
+pins ahead of the mean of the top's registers, for the SRAMs' hold (an
+estimate on their typical-only view), by 55.6 to 114.7 ps at SS, 45.8 to 84.5
+ps at TT and 39.6 to 67.3 ps at FF. After routing, the top's eco stage changes
+leaf buffers of the core clock to another threshold voltage of the same cell,
+which moves no wire, to bring the registers' arrivals together (the top
+closure record, section Clock leaves on the routed top).
+
+In sign-off run top-26 the top's registers spread over 42.6 ps at SS (507.8 to
+550.4 ps, 90% of them within 12.1 ps) and 24.2 ps at FF. The tree's target of
+20 ps is not met. The earliest registers are the configuration shadow
+registers (``u_config_core.shadow``), and the latest are slot 0's memory test
+bus registers (``slot_test_*[0]``), ``test_fail`` and a tail of distribution
+outputs. On this layout the eco stage found the routed tree's registers spread
+over 62.5 ps. It changed 371 cells and left 120 of its 613 leaves outside its
+12 ps window, because no threshold-voltage step was left for them, and the
+flow's own timer then read 44.9 ps. Setup and hold are met at every corner in
+spite of the spread (section Port budgets). The 629 top registers on the
+rasterizer ports' paths stand -16.0 to +15.1 ps from the mean at SS, -11.0 to
++7.6 ps at TT and -8.0 to +7.0 ps at FF (``make clock-tables``), and sign-off
+run top-26 read a port skew of 16.0 ps in func at SS over its 640 port
+registers, against a limit of 44.4 ps. These and the tiles' registers behind
+the dispatch ports are the registers that face the chip.
 
 What the chip's tree balances
 -----------------------------
@@ -307,16 +322,16 @@ Every port budget counts from the mean clock arrival at the macro's registers,
 not from the clock pin (section Port budgets). The chip's tree must therefore
 reach ``clk`` early by the macro's insertion delay, so that the chip's
 registers on the rasterizer and dispatch interfaces are clocked at the same
-time as that mean (467.2 ps after the pin at SS, 355.9 at TT, 292.8 at FF on
-run top-23's layout). The chip should take the figure from the
+time as that mean (527.9 ps after the pin at SS, 399.1 at TT, 326.5 at FF on
+run top-26's layout). The chip should take the figure from the
 ``clock_tree_path`` arcs of the Liberty views and balance at each corner,
-since the macro's insertion scales by 1.60 from FF to SS and a chip tree that
+since the macro's insertion scales by 1.62 from FF to SS and a chip tree that
 scales otherwise leaves skew at the other corners. Any skew between the chip's
 registers and the macro's mean comes out of the budgets. A chip clock that
 arrives late takes it from the input budgets and from the hold margin of the
 outputs, and one that arrives early from the output budgets and from the hold
 margin of the inputs. ``pclk`` and ``tck`` are balanced the same way, against
-118.0 and 110.2 ps at SS, but their budgets of 5 ns and 2 ns leave far more
+144.7 and 145.1 ps at SS, but their budgets of 5 ns and 2 ns leave far more
 room.
 
 Port budgets
@@ -420,9 +435,9 @@ The Liberty views carry no driver, so the chip times the ports with its own
 drivers and loads, and the budgets hold as long as its slews and loads stay
 near these.
 
-In sign-off run top-23 the worst port paths were ``rast0_data[113]`` into
-``g_port[0].u_port.r1_up_y[11]`` at +24.9 ps of setup at SS and
-``u_tile7/disp_quad[60]`` to ``disp7_quad[60]`` at +135.6 ps of output setup
+In sign-off run top-26 the worst port paths were ``rast3_data[110]`` into
+``g_port[3].u_port.r1_up_y[9]`` at +20.4 ps of setup at SS and
+``u_tile0/disp_valid[1]`` to ``disp0_valid[1]`` at +84.7 ps of output setup
 at SS (*layout*).
 
 Resets
@@ -575,19 +590,20 @@ land on these points, with these rails, for the IR figures below to hold.
 
 The supply pins of the abstract include the M9 straps, 83 a rail, which the
 chip's bump pads land on. This was seen on the abstract that the release
-build of run top-23 made from its final database, and the hand-off LEF of the
+build of run top-26 made from its final database, and the hand-off LEF of the
 signed-off layout is the one to read.
 
 Current and IR drop
 -------------------
 
-The macro draws 66.3 mW at TT on the peak workload (sign-off run top-23, on
-the top bench's ``workload`` run with all four rasterizer ports saturated with
-failing 4x4-rate footprints). That is 95 mA at 0.7 V, about 4.5 mA a bump of
-each rail on average, and 118 mA at the 1.25 times peak power at which the
-drop limit is set. The power divides into 20.6 mW for the eight tiles (2.575
-mW each, run tile-14), 32 mW for the sixteen SRAMs at the specification's 2 mW
-each, and 13.7 mW for the top's own cells, 4.1 mW of it in the clock tree.
+The macro draws 70.7 mW at TT on the peak workload (sign-off run top-26, over
+the first 40,000 cycles of the top bench's ``workload`` run, with all four
+rasterizer ports saturated with failing 4x4-rate footprints). That is 101 mA
+at 0.7 V, about 4.8 mA a bump of each rail on average, and 126 mA at the 1.25
+times peak power at which the drop limit is set. The power divides into 20.6
+mW for the eight tiles (2.575 mW each, run tile-16), 32 mW for the sixteen
+SRAMs at the specification's 2 mW each, and 18.0 mW for the top's own cells,
+4.5 mW of it in the clock tree.
 
 The static IR-drop limit is 3% per rail at 1.25 times the peak-workload power,
 which is 2.4% at the simulated peak. The specification shares it out between
@@ -608,25 +624,25 @@ cells.
      - 0.6%
      - 0.146%
      - 0.159%
-     - tile-05, tile-14
+     - tile-05, tile-14, tile-16
    * - Top
      - 1.8%
-     - 1.35% (9.46 mV)
-     - 1.32% (9.25 mV)
-     - top-23
+     - 1.30% (9.13 mV)
+     - 1.36% (9.52 mV)
+     - top-26
    * - Sum
      - 2.4%
-     - 1.50%
-     - 1.48%
+     - 1.45%
+     - 1.52%
      -
 
-The top's worst points are the SRAM clock branch buffers over slots 1 and 0,
-at (193.9, 73.4) um on VDD and (63.9, 73.7) um on VSS. The analysis holds
+The top's worst points are the SRAM clock branch buffers over slots 1 and 3,
+at (193.9, 73.4) um on VDD and (397.9, 73.7) um on VSS. The analysis holds
 each bump as an ideal source at three points along each strap of its rail
 under its pad (126 points a rail), so the drop of the package and the chip's
 own distribution to the bumps is not in these figures and must be budgeted by
-the chip. The largest current in one segment of the grid was 1.51 mA on VDD
-and 1.60 mA on VSS, both on M8 (run top-23, ``ir/VDD.current.csv`` and
+the chip. The largest current in one segment of the grid was 1.54 mA on VDD
+and 1.65 mA on VSS, both on M8 (run top-26, ``ir/VDD.current.csv`` and
 ``ir/VSS.current.csv``), and no electromigration limit was checked.
 *Layout*: the power and drop figures change with every layout.
 
@@ -651,7 +667,7 @@ and the reset synchronizers and the TAP are left out of them.
    * - Top, 0 to 6
      - ``scan_in[6:0]``, ``scan_out[6:0]``
      - ``clk``
-     - 1,165 or 1,166
+     - 1,181 or 1,182
      - 0, 1, 3 and 5 (2, 4 and 6 are not)
    * - Top, 7
      - ``scan_in[7]``, ``scan_out[7]``
@@ -665,11 +681,11 @@ and the reset synchronizers and the TAP are left out of them.
      - k = 1 and 3
 
 *Layout*: the lengths and inversions of all 40 chains are those that the
-project's scan flush check read on the routed top of run top-23's release
+project's scan flush check read on the routed top of run top-26's release
 build, where it passed all 40 chains. The
 ASAP7 scan flop has only an inverted output, so a chain may invert, and the
 tester's patterns must take each chain's parity from the final netlist. The
-longest chain takes 1,166 shift cycles, 11.7 us at 10 ns.
+longest chain takes 1,182 shift cycles, 11.8 us at 10 ns.
 
 ``scan_en`` and ``test_mode`` are static nets, buffered to their flops with
 no register on the way:
@@ -775,14 +791,16 @@ cycles for done to reach the TAP. At 888 ps the 1,293 cycles take 1.15 us,
 about 115 ``tck`` cycles at 10 ns. The top bench's ``mbist``
 test shows a passing run in mid-traffic, and ``mbist_fault`` exactly the fail
 bits of SRAMs with a stuck bit, both on RTL and on the synthesized and final
-netlists in sign-off run top-23, as in runs top-13, top-14, top-18, top-20
-and top-21. The bench polls ``MBIST_STATUS`` every 20 idle ``tck`` cycles and
-prints no cycle count.
+netlists in sign-off run top-26, as in runs top-13, top-14, top-18, top-20,
+top-21 and top-23. The bench polls ``MBIST_STATUS`` every 20 idle ``tck``
+cycles and prints no cycle count.
 ``make check-mbist LEVEL=srr_top`` runs MBIST through the TAP alone on the final netlist and
 reports the ``tck`` and ``clk`` cycles from the run bit's update to the status
-capture that shows done. On the final netlist of run top-23, as in runs
-top-13, top-14, top-18, top-20 and top-21, it read 121 ``tck`` and 1,362
-``clk`` cycles.
+capture that shows done. On the final netlist of run top-26, as in runs
+top-13, top-14, top-18, top-20, top-21 and top-23, it read 121 ``tck`` and
+1,362 ``clk`` cycles. With bit 37 stuck at 1 in ``u_slot2.u_ram.u_lo`` and
+``u_slot5.u_ram.u_hi`` the same check read fail bits 0810 (hexadecimal), the
+bits of those two SRAMs and no other.
 
 Caveats and open items
 ======================
@@ -802,9 +820,9 @@ abstract and a simulation model, and no layout:
   into the chip's GDS, and with its own views every figure above that touches
   an SRAM must be taken again.
 
-What sign-off run top-23 did not cover:
+What sign-off run top-26 did not cover:
 
-* DRC ran on 208 of the die's 1,040 windows. 130,972 markers lie in 16 rules
+* DRC ran on 208 of the die's 1,040 windows. 134,597 markers lie in 17 rules
   that stock blocks break too and were not judged.
 * ASAP7 has no LVS deck. The GDS's metal and vias were traced to the cells'
   and macros' pins, no device was extracted, and the tiles were traced to
@@ -814,18 +832,30 @@ What sign-off run top-23 did not cover:
   power is left out.
 * Timing ran on the tiles' Liberty views. The project's flat timing across
   the tile boundary, which checks the tile's own budgets, passed in both
-  modes at SS and FF on the netlists and sign-off parasitics of runs top-23
-  and tile-14.
+  modes at SS and FF on the netlists and sign-off parasitics of runs top-26
+  and tile-16.
 
 Open items of the project:
 
-* Global routing of the top of run top-23, the same as that of run top-21,
-  ended with 7 overflowed tracks, 5 after the incremental route, which
-  detailed routing cleared with no violation (the top closure record,
-  section Congestion after release 6.0: the ingress's centre line as a cut).
-  The rule to route in detail only without overflow is not met.
-* Two mutants survive in the top (4 and 16) and one in the tile (0). Each is
-  proved equivalent at the ports from reset by k-induction (``make
-  mutant-proofs``), so no test can catch it.
+* The goal of at least 64 fragments a cycle on the peak workload is not met.
+  The top bench's ``workload`` run read 63.55, 63.98, 63.80 and 63.65
+  fragments a cycle at its four seeds over 40,000 cycles each, and sign-off
+  takes the lowest, so run top-26 ended SIGNOFF OPEN on this goal alone. Each
+  queue receives on average what its tile drains. With 128 entries a queue's
+  level therefore wanders and now and then runs dry while the ports wait at
+  full queues.
+* The top's register clock arrivals spread over 42.6 ps at SS and 24.2 ps at
+  FF against the tree's target of 20 ps (section Insertion delay).
+* Global routing of the top of run top-26 ended with 30 overflowed tracks,
+  26 after the incremental route, all on horizontal edges in the ingress,
+  which detailed routing cleared with no violation (the top closure record,
+  section After release 8.0: the ports' slots, the TAP's reset and global
+  route). The rule to route in detail only without overflow is not met.
+* Four mutants survive the top's benches in run top-26 (2, 4, 16 and 20) and
+  one the tile's in run tile-16 (0). The top's 4, 16 and 20 and the tile's 0
+  are proved equivalent at the ports from reset by k-induction (``make
+  mutant-proofs``), so no test can catch them. Mutant 2, a constant in queue
+  4's ``credit_plenty`` compare, is caught by the top bench's full test since
+  commit b64781b, as sign-off's function checks showed in run top-28.
 * The top's own logic is 2.6 times its planned 15,000 cells (within its
   limit), and the tile a third of its planned 23,000.

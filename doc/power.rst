@@ -11,27 +11,29 @@ itself, the bump pattern and the limits are given in the Hatchetfish-SRR
 specification, section "Power grid and IR drop".
 
 Every figure here comes from the sign-off command's ``power`` and ``ir``
-checks: the tile's from run tile-14, the top's from run top-23, and the
-placed tile's from the runs of ``make tile-placement-ir`` described in section
-Tile placements. The tile's layout is that of run tile-05, which runs tile-06
-to tile-14 signed off unchanged, and the top's is laid out with the flow of
-trial top-21a and the clock leaves balanced by threshold voltage after
-routing (release 8.0). Power
-is taken at the typical corner (TT, 0.7 V) in func mode, with the core clock
-at 888 ps, parasitics extracted from the routed layout and the activity of
-each level's ``workload`` bench run on its final netlist. Glitches are not
-counted, because the workload runs without cell delays.
+checks: the tile's from run tile-16, the top's from run top-26, and the placed
+tile's from the runs of ``make tile-placement-ir`` described in section Tile
+placements. The tile's layout is that of run tile-05, which runs tile-06 to
+tile-14 and tile-16 signed off unchanged, and the top's is release 9.0's, laid
+out with the flow of release 8.0 (that of trial top-21a with the clock leaves
+balanced by threshold voltage after routing). Power is taken at the typical
+corner (TT, 0.7 V) in func mode, with the core clock at 888 ps, parasitics
+extracted from the routed layout and the activity of each level's ``workload``
+bench run on its final netlist. Glitches are not counted, because the workload
+runs without cell delays.
 
 Power at the peak workload
 ==========================
 
 The tile's workload run feeds it failing, fully covered 4x4-rate footprints,
 so that its split loop and both dispatch lanes work every cycle. The top's
-workload run saturates all four rasterizer ports with such footprints. The
-top's bench simulates the tiles as RTL, but each tile counts with the power of
-the tile's own run. Each queue SRAM counts the specification's 2 mW, given as
-``power.macro_mw``. The SRAM's platform Liberty view carries placeholder
-internal power and leakage, so sign-off reads it through a copy without them
+workload run saturates all four rasterizer ports with such footprints, and its
+power is counted over the first of the run's four 40,000-cycle windows
+(2,302.35 to 37,822.35 ns, seed 1). The top's bench simulates the tiles as
+RTL, but each tile counts with the power of the tile's own run. Each queue
+SRAM counts the specification's 2 mW, given as ``power.macro_mw``. The SRAM's
+platform Liberty view carries placeholder internal power and leakage, so
+sign-off reads it through a copy without them
 (``scripts/sram_power_view.py``). The SRAM figures rest on that typical-only
 view and on the specification's 2 mW, and are estimates.
 
@@ -40,42 +42,42 @@ view and on the specification's 2 mW, and are estimates.
    :widths: 40 30 30
 
    * - Power (mW)
-     - ``srr_tile`` (tile-14)
-     - ``srr_top`` (top-23)
+     - ``srr_tile`` (tile-16)
+     - ``srr_top`` (top-26)
    * - Total
      - 2.575
-     - 66.35
+     - 70.70
    * - Internal
      - 1.827
-     - 7.813
+     - 10.071
    * - Switching
      - 0.744
-     - 5.812
+     - 7.910
    * - Leakage
      - 0.004
-     - 0.124
+     - 0.116
    * - Macros
      - 0
      - 52.65
    * - Clock network
      - 0.942
-     - 4.062
+     - 4.506
    * - Sequential
      - 1.335
-     - 4.199
+     - 5.370
    * - Combinational
      - 0.297
-     - 5.435
+     - 8.168
    * - Workload window
      - 1,751 ns
-     - 2,523 ns
+     - 35,520 ns
 
 The clock network, sequential, combinational and macro groups add up to each
 level's total. Internal, switching and leakage power cover the cells and, at
 the top, the SRAMs' pins, but not the power that ``power.macro_mw`` or the
 tiles' own runs add. The top's macro power is the 16 SRAMs at 2 mW (32.0 mW), the
 eight tiles at 2.575 mW (20.60 mW) and 0.05 mW of switching on the SRAMs'
-pins. The top's own cells draw 13.70 mW.
+pins. The top's own cells draw 18.04 mW.
 
 Feed model
 ==========
@@ -131,7 +133,7 @@ from the bumps to the tiles' pins and the band's cells.
      - Drop (mV)
      - Worst pin (um)
      - Limit (%)
-   * - ``srr_tile``, pins fed along their length (tile-14)
+   * - ``srr_tile``, pins fed along their length (tile-16)
      - VDD
      - 0.146
      - 1.02
@@ -155,38 +157,32 @@ from the bumps to the tiles' pins and the band's cells.
      - 1.26
      - ``clkbuf_leaf_2_clk`` (61.56, 14.58), at u_tile5
      - 0.6
-   * - ``srr_top`` (top-23)
+   * - ``srr_top`` (top-26)
      - VDD
-     - 1.352
-     - 9.46
+     - 1.305
+     - 9.13
      - ``sram_clock_1`` (193.914, 73.44)
      - 1.8
    * - 
      - VSS
-     - 1.321
-     - 9.25
-     - ``sram_clock_0`` (63.882, 73.71)
+     - 1.359
+     - 9.52
+     - ``sram_clock_3`` (397.926, 73.71)
      - 1.8
 
 The tile's worst drop is at clock-tree leaf buffers near its centre, about
 midway between its east and west ends and between two M6 straps of each rail.
 The top's worst drop is at the clock buffers that feed the SRAM pairs of slot
-1 (VDD) and slot 0 (VSS), each a large buffer switching every cycle in the gap
-between the pair's two SRAMs. In run top-20 the two delay cells ahead of slot
-3's branch buffer stood beside it at the SRAMs' upper edge, where the drop was
-already the top's worst, and the VSS drop there rose from 1.359% in run top-18
-to 1.569%. Run top-21's layout differs from top-20's only in what the new
-layer rule of long nets changed in placement and routing. Its VSS drop at slot
-3's branch buffer, at (398.25, 73.71) um, is 1.301% (``ir/VSS.voltage.csv``),
-and the worst VSS point is slot 0's branch buffer at 1.321%, 0.48 points under
-the top's share of 1.8%. The VDD drop at slot 1's branch buffer rose from
-1.299% in run top-20 to 1.352%. Run top-23's layout differs from top-21's
-only in the threshold voltage of 153 clock buffers and in the hold buffers of
-the routed repair, and its worst points and drops read as top-21's.
+1 (VDD) and slot 3 (VSS), each a large buffer switching every cycle in the gap
+between the pair's two SRAMs. Slot 3's branch buffer has the two delay cells
+of its branch beside it, near the SRAMs' upper edge. Of the other branch
+buffers, slot 0's reads the highest VSS drop, 1.323% at (63.882, 73.71) um
+(``ir/VSS.voltage.csv``). The worst VSS drop stands 0.44 points and the worst
+VDD drop 0.50 points under the top's share of 1.8%.
 
 The levels' drops add. Taking the worst of each level, wherever it lies,
-gives at most 1.352% + 0.170% = 1.52% on VDD and 1.321% + 0.180% = 1.50% on
-VSS, against the 2.4% at the simulated power (1.90% and 1.88% at 1.25 times
+gives at most 1.305% + 0.170% = 1.475% on VDD and 1.359% + 0.180% = 1.539%
+on VSS, against the 2.4% at the simulated power (1.84% and 1.92% at 1.25 times
 it, against 3%). No analysis of both levels in one solution was run.
 
 Tile placements
@@ -198,18 +194,23 @@ table as on run top-13's. Each runs the ``power`` and ``ir`` checks alone on
 the tile's layout of run tile-09 (verdict SIGNOFF PARTIAL, since the other
 checks are left out), with the tile's own workload, 2.575 mW at every
 placement. The table was not made again for the layouts of runs top-18,
-top-20, top-21 and top-23. ``make tile-feed-points`` on top-18's layout writes
-sources files identical to those of top-14's layout for all eight placements.
-Top-20's final DEF holds the same supply wires and vias and the same tile
-placements as top-18's. Top-21's layout changes only the layers of long signal
-nets, which placement sets after the grid is built. Its final DEF holds the
-supply wires and vias of its own grid stage, whose floorplan and grid steps
-are unchanged since release 6.0, and the same tile placements. Top-23's final
-DEF holds the same supply wires and vias and the same tile placements as
-top-21's. The tile's layout is the same in runs tile-09, tile-13 and tile-14,
-so the runs would read the same inputs. The worst pins are the same at every
-placement: ``clkbuf_leaf_14_clk`` (61.668, 14.31) on VDD and
-``clkbuf_leaf_2_clk`` (61.56, 14.58) on VSS, in the tile's coordinates.
+top-20, top-21, top-23 and top-26. ``make tile-feed-points`` on top-18's
+layout writes sources files identical to those of top-14's layout for all
+eight placements. Top-20's final DEF holds the same supply wires and vias and
+the same tile placements as top-18's. Top-21's layout changes only the layers
+of long signal nets, which placement sets after the grid is built. Its final
+DEF holds the supply wires and vias of its own grid stage, whose floorplan and
+grid steps are unchanged since release 6.0, and the same tile placements.
+Top-23's final DEF holds the same supply wires and vias and the same tile
+placements as top-21's, so on these layouts the runs would read the same
+inputs. Top-26's layout is built from a new netlist by the same floorplan and
+grid scripts. Its final DEF holds the same tile placements and, on each
+placement's pins, the number of M7 vias that the table gives, but its
+feed-point files were not written again and its supply wiring was not compared
+with top-23's. The tile's layout is the same in runs tile-09, tile-13, tile-14
+and tile-16. The worst pins are the same at every placement:
+``clkbuf_leaf_14_clk`` (61.668, 14.31) on VDD and ``clkbuf_leaf_2_clk``
+(61.56, 14.58) on VSS, in the tile's coordinates.
 
 .. list-table::
    :header-rows: 1
@@ -288,39 +289,39 @@ instance each.
 
 .. figure:: images/ir_srr_tile_VDD.png
 
-   VDD drop of ``srr_tile`` fed along its pins, run tile-14. Generated by
+   VDD drop of ``srr_tile`` fed along its pins, run tile-16. Generated by
    ``make ir-pictures`` (``scripts/ir_picture.py``) from the run's
    ``ir/VDD.voltage.csv``.
 
 .. figure:: images/ir_srr_tile_VSS.png
 
-   VSS drop of ``srr_tile`` fed along its pins, run tile-14. Generated by
+   VSS drop of ``srr_tile`` fed along its pins, run tile-16. Generated by
    ``make ir-pictures`` (``scripts/ir_picture.py``) from the run's
    ``ir/VSS.voltage.csv``.
 
 .. figure:: images/ir_srr_tile_placed_VDD.png
 
    VDD drop of ``srr_tile`` at placement u_tile5, fed at the top's M7 vias
-   (tile-09 layout, top-14 feed points, the same as top-23's), from the
+   (tile-09 layout, top-14 feed points), from the
    u_tile5 run of ``make tile-placement-ir``. Generated by ``make
    ir-pictures`` (``scripts/ir_picture.py``).
 
 .. figure:: images/ir_srr_tile_placed_VSS.png
 
    VSS drop of ``srr_tile`` at placement u_tile5, its worst, fed at the top's
-   M7 vias (tile-09 layout, top-14 feed points, the same as top-23's), from
+   M7 vias (tile-09 layout, top-14 feed points), from
    the u_tile5 run of ``make tile-placement-ir``. Generated by ``make
    ir-pictures`` (``scripts/ir_picture.py``).
 
 .. figure:: images/ir_srr_top_VDD.png
 
-   VDD drop of ``srr_top``, run top-23, 2 um bins. Generated by
+   VDD drop of ``srr_top``, run top-26, 2 um bins. Generated by
    ``make ir-pictures`` (``scripts/ir_picture.py``) from the run's
    ``ir/VDD.voltage.csv``.
 
 .. figure:: images/ir_srr_top_VSS.png
 
-   VSS drop of ``srr_top``, run top-23, 2 um bins. Generated by
+   VSS drop of ``srr_top``, run top-26, 2 um bins. Generated by
    ``make ir-pictures`` (``scripts/ir_picture.py``) from the run's
    ``ir/VSS.voltage.csv``.
 
@@ -334,7 +335,7 @@ and IR at each placement on 4 cores, one after another, into
 ``table.rst`` there. It fails when a placement's run fails. The pictures are
 drawn again from given sign-off folders with::
 
-   make ir-pictures TILE_RUN=tile-14 TOP_RUN=top-23 \
+   make ir-pictures TILE_RUN=tile-16 TOP_RUN=top-26 \
        TILE_SIGNOFF=<tile folder> TOP_SIGNOFF=<top folder> \
        PLACED_RUN="tile-09, top-14 feed" PLACED_SIGNOFF=<placement folder>
 
@@ -349,8 +350,9 @@ Limits of the analysis
   currents.
 - The levels are solved apart and their drops added as a bound.
 - The placed-tile runs give every placement the tile's own workload power,
-  which is also what the top counts for each tile. The top's workload keeps
-  every tile at its peak (64.0 fragments a cycle, eight a tile).
+  which is also what the top counts for each tile. Over its power window the
+  top's workload gives 63.55 fragments a cycle, just under the tiles' peak of
+  64 (eight a tile).
 - The SRAMs' power is the specification's figure on a typical-only view, so
   the top's figures are estimates.
 - The placed-tile runs are ``--only power,ir`` runs and are no sign-off.
@@ -363,17 +365,21 @@ same tile layout, feed points and SRAM power. The top's M7 straps over the
 tiles have not moved, so the table of the eight placements holds for each
 (``make tile-feed-points`` gives the same files on the layouts of top-14,
 top-16 and top-18, top-20's supply wiring is top-18's, top-21's is built by
-the same grid scripts, and top-23's is top-21's). The band's M5 straps stand
-10.8 um apart in top-18, top-20, top-21 and top-23 and stood 5.4 um apart in
-top-16. Top-18's drop is higher on both rails than that of any earlier layout,
-and top-20's VSS drop is higher still, at the delay cells beside slot 3's SRAM
-clock buffer. Top-21's VDD drop is the highest of all, and its VSS drop lies
-below top-18's. Top-23 changes the threshold voltage of 153 of top-21's clock
-buffers and reads the same drops at the same points.
+the same grid scripts, and top-23's is top-21's). Top-26 holds the same number
+of M7 vias on each placement, but its feed points were not written again
+(section Tile placements). The band's M5 straps stand 10.8 um apart in top-18,
+top-20, top-21, top-23 and top-26 and stood 5.4 um apart in top-16. Top-18's
+drop is higher on both rails than that of any earlier layout, and top-20's VSS
+drop is higher still, at the delay cells beside slot 3's SRAM clock buffer.
+Top-21's VDD drop is the highest of all, and its VSS drop lies below top-18's.
+Top-23 changes the threshold voltage of 153 of top-21's clock buffers and
+reads the same drops at the same points. Top-26, placed and routed again from
+release 9.0's netlist, reads 1.305% on VDD and 1.359% on VSS, the latter at
+slot 3's branch buffer.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 12 12 9 9 9 9 9 9 9
+   :widths: 16 12 12 9 9 9 9 9 9 9 9
 
    * - Figure
      - top-11 (layout of top-08)
@@ -385,6 +391,7 @@ buffers and reads the same drops at the same points.
      - top-20 (release 6.0)
      - top-21 (release 7.0)
      - top-23 (release 8.0)
+     - top-26 (release 9.0)
    * - Power (mW)
      - 67.24
      - 66.33
@@ -395,6 +402,7 @@ buffers and reads the same drops at the same points.
      - 66.00
      - 66.36
      - 66.35
+     - 70.70
    * - Clock network (mW)
      - 4.09
      - 3.69
@@ -405,6 +413,7 @@ buffers and reads the same drops at the same points.
      - 3.73
      - 4.07
      - 4.06
+     - 4.51
    * - VDD drop (%)
      - 0.887
      - 0.905
@@ -415,6 +424,7 @@ buffers and reads the same drops at the same points.
      - 1.299
      - 1.352
      - 1.352
+     - 1.305
    * - VSS drop (%)
      - 1.082
      - 1.003
@@ -425,3 +435,4 @@ buffers and reads the same drops at the same points.
      - 1.569
      - 1.321
      - 1.321
+     - 1.359
