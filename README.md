@@ -14,7 +14,7 @@ memory BIST.
 
 ![srr_top routed](doc/images/srr_top.png)
 
-The routed top of run top-25 (release 9.0), 1037.8 um wide and 96.0 um high: eight tiles along the
+The routed top of run top-26 (release 9.0), 1037.8 um wide and 96.0 um high: eight tiles along the
 south, each queue slot's SRAM pair above its tile (slots 3 and 4 at their tiles' outer ends, their
 inner SRAMs facing the ingress), the ingress and control at the centre between them.
 
@@ -26,8 +26,11 @@ The routed tile of run tile-05, 125.6 x 31.6 um. Both pictures are drawn from th
 ## Targets and results
 
 Release 9.0 is commit ff2b4db: a fresh clone of it with an empty `build/` ran `make signoff`
-(runs tile-15 and top-25, runs/top_signoff.rst) with the locked limits checked. The tile signed
-off with SIGNOFF PASS; the top's sign-off had passed 20 checks and failed none when this was written, with macros, ir, routing, exceptions, clocks, constrained, sdc, levels, goals and record still running (runs/top_signoff.rst); its verdict, the top's own checks and sign-off's figures for power, IR drop and clock skew are not yet on record. The top's sign-off first stopped at its start on files that an aborted earlier run had left in its folder; the folder was emptied and the rest of `make signoff` (the top's sign-off, then the own checks) runs in the same clone. The top's sign-off is expected to end SIGNOFF OPEN on one item, the goal `bench_fragments_per_cycle` (63.55 against 64), which `signoff/pending` lists. Later commits change the
+to its end (runs tile-16 and top-26, runs/top_signoff.rst) with the locked limits checked. The tile
+signed off with SIGNOFF PASS. The top ended SIGNOFF OPEN: 28 checks passed, and the one open item is
+the goal `bench_fragments_per_cycle` (63.55 against 64), which `signoff/pending` lists; the top's
+own checks all passed. Later commits add a bench phase and a mutant proof (checked by sign-off's
+function checks alone, run top-28), a rate model and the clock table's falling-edge fix, and change the
 records, the documents and this file; the layout that they build is the release's. Figures come
 from those runs unless another run is named (records in `runs/`). Timing is the sign-off
 command's on extracted parasitics, func mode, SS for setup and FF for hold, with 5% derates and
@@ -35,31 +38,31 @@ command's on extracted parasitics, func mode, SS for setup and FF for hold, with
 
 | Target | Specification | Tile | Top | Run |
 |---|---|---|---|---|
-| Core clock | 888 ps, setup at SS, hold at SS and FF | setup +137.9 ps, hold +10.1 ps | setup +20.4 ps, hold +8.8 ps | tile-15, top-24g (the release's layout; top-25's slack check also passed) |
-| Shift mode | 10 ns on every clock | setup +1.88 ns, hold +10.1 ps | setup +2.68 ns, hold +8.8 ps | tile-15, top-24g (the release's layout) |
-| Fragments a cycle, peak workload | at least 64 | 8 a tile | 63.55, missed: the lowest of four seeds over 40,000 cycles (63.55, 63.98, 63.80, 63.65; pending) | top bench `workload`, top-25 |
+| Core clock | 888 ps, setup at SS, hold at SS and FF | setup +137.9 ps, hold +10.1 ps | setup +20.4 ps, hold +8.8 ps | tile-16, top-26 |
+| Shift mode | 10 ns on every clock | setup +1.88 ns, hold +10.1 ps | setup +2.68 ns, hold +8.8 ps | tile-16, top-26 |
+| Fragments a cycle, peak workload | at least 64 | 8 a tile | 63.55, missed: the lowest of four seeds over 40,000 cycles (63.55, 63.98, 63.80, 63.65; pending) | top bench `workload`, top-26 |
 | Footprints a cycle, no splits | at least 1.0 | 1.0 | | tile bench `nosplit` |
 | Accept to first quad | at most 12 cycles | 6 | | tile bench `latency` |
-| Tile outline | 4:1 at 58%, die at most 3,970 um2 | 3.98:1 at 58.5%, 3,967.8 um2 | | tile-15 |
-| Channels between tiles | at most 10 um | | 4.3 um, floorplan as release 8.0's | top-23, own check |
-| SLVT share | at most 35% a level | 0.2% | not yet on record (release 8.0: 10.4%) | top-25, own check |
-| Static IR drop | tile 0.6%, top 1.8% | 0.159%; 0.180% at its worst placement | not yet on record (release 8.0: 1.35% VDD, 1.32% VSS at 66.3 mW) | tile-15, top-25; tile placements on top-14's feeds, `make tile-placement-ir` |
-| Slew, capacitance | Liberty's limits | met | met (electrical check passed) | tile-15, top-25 |
-| Size | planned 16,000 / 78,000 cells (twice the first synthesis) | 8,116 synthesized | 39,532 of its own synthesized | tile-15, top-25 |
-| DRC, LVS | no error beyond a stock block's | clean | clean (SRAMs as black boxes) | tile-15, top-25 |
-| Coverage, mutants | 90% lines and branches; 85% / 70% mutants | 96.2% / 97.8%; 29 of 30, 20 of 20 | coverage passed; 26 of 30, 20 of 20 (survivors 2, 4, 16 and 20) | tile-15, top-25 |
-| Scan | 4 chains a tile, 40 at the top, flushed | 4 flushed | not yet run (release 8.0: 40 flushed) | own check, top-25 |
-| MBIST | passes, and fails on a stuck bit | | not yet run on the release 9.0 netlist (release 8.0: through the TAP on the final netlist, 121 tck, 1,362 clk cycles to done; stuck bit read back) | own check, top-25; runs/mbist.rst |
-| Flat timing across the tile boundary | met at SS and FF | | not yet run (release 8.0: met in func and shift) | own check, top-25 (runs/top_signoff.rst) |
-| Clock skew, top registers | 20 ps, the tree's target | | not yet on record (release 8.0: 17.8 ps at SS, 18.5 ps at FF) | top-25 |
-| Global route | no overflow before detailed routing | 0 | 30 tracks, 26 after the incremental route (release 8.0: 7, release 7.0: 7, release 6.0: 32, release 5.0: 28, release 4.0: 29, release 3.0: 89, release 2.0: 226, release 1.0: 499) | top-25 |
-| Sign-off verdict | SIGNOFF PASS at every level | SIGNOFF PASS | not yet on record; expected SIGNOFF OPEN on the rate goal alone | tile-15, top-25 |
+| Tile outline | 4:1 at 58%, die at most 3,970 um2 | 3.98:1 at 58.5%, 3,967.8 um2 | | tile-16 |
+| Channels between tiles | at most 10 um | | 4.3 um, floorplan as release 8.0's | top-26, own check |
+| SLVT share | at most 35% a level | 0.2% | 8.6% | top-26, own check |
+| Static IR drop | tile 0.6%, top 1.8% | 0.159%; 0.180% at its worst placement | 1.30% VDD, 1.36% VSS at 70.7 mW | tile-16, top-26; tile placements on top-14's feeds, `make tile-placement-ir` |
+| Slew, capacitance | Liberty's limits | met | met (electrical check passed) | tile-16, top-26 |
+| Size | planned 16,000 / 78,000 cells (twice the first synthesis) | 8,116 synthesized | 39,508 of its own synthesized | tile-16, top-26 |
+| DRC, LVS | no error beyond a stock block's | clean | clean (SRAMs as black boxes) | tile-16, top-26 |
+| Coverage, mutants | 90% lines and branches; 85% / 70% mutants | 96.2% / 97.8%; 29 of 30, 20 of 20 | 98.4% / 98.1%; 26 of 30, 20 of 20 (survivors 2, 4, 16 and 20); 27 of 30 with the bench of commit b64781b, which catches 2 (4, 16 and 20 proved equivalent) | tile-16, top-26, top-28 |
+| Scan | 4 chains a tile, 40 at the top, flushed | 4 flushed | 40 flushed | own check, top-26 |
+| MBIST | passes, and fails on a stuck bit | | through the TAP on the final netlist, 121 tck, 1,362 clk cycles to done; stuck bit read back | own check, top-26; runs/mbist.rst |
+| Flat timing across the tile boundary | met at SS and FF | | met in func and shift | own check, top-26 (runs/top_signoff.rst) |
+| Clock skew, top registers | 20 ps, the tree's target | | 42.6 ps at SS, 24.2 ps at FF, missed (release 8.0: 17.8 ps, 18.5 ps) | top-26 |
+| Global route | no overflow before detailed routing | 0 | 30 tracks, 26 after the incremental route (release 8.0: 7, release 7.0: 7, release 6.0: 32, release 5.0: 28, release 4.0: 29, release 3.0: 89, release 2.0: 226, release 1.0: 499) | top-26 |
+| Sign-off verdict | SIGNOFF PASS at every level | SIGNOFF PASS | SIGNOFF OPEN on the rate goal alone | tile-16, top-26 |
 
 ## Status
 
 RTL freeze is declared at commit a3596e8 (specification, RTL freeze); no RTL changed since.
 
-Release 8.0 (commit 752c33a) signed off both levels in one `make signoff` from a clean checkout. Release 9.0 (commit ff2b4db) signs off the tile; the top's run had not ended when this was written. After release 1.0 the top's remaining congestion was traced to three causes
+Release 8.0 (commit 752c33a) signed off both levels in one `make signoff` from a clean checkout. Release 9.0 (commit ff2b4db) signs off the tile, and the top ends SIGNOFF OPEN on the rate goal alone. After release 1.0 the top's remaining congestion was traced to three causes
 (runs/top_closure.rst): the rasterizer pins' buffers stood beyond the ends of the port strip, the
 neighbour unit's compare chains, which the ingress's classing did not reach, spread over slot 3's
 and 4's SRAM pairs, and each queue's D1 registers spread over the whole ingress by bit, so that
@@ -163,7 +166,10 @@ with 128 entries a queue now and then runs dry, whatever order the ingress keeps
 of 64 fails and stands in `signoff/pending`. The new netlist overflows global route by 30 tracks
 (26 after the incremental route) at the flow's seed, against release 8.0's 7; the trials on the
 way (runs/top_closure.rst, top-24a to top-24f) put the ingress's margin within the spread that a
-new synthesis brings.
+new synthesis brings. Sign-off of the release (top-26) met every limit of the top, with setup at
++20.4 ps and hold at +8.8 ps, but the new layout's clock tree spreads 42.6 ps over the top's
+registers against release 8.0's 17.8 ps, and the top draws 70.7 mW at the peak workload (66.4 mW
+before).
 
 Open:
 
@@ -171,8 +177,11 @@ Open:
   against at least 64 (sign-off's goal `bench_fragments_per_cycle`, pending). A queue receives on
   average exactly what its tile drains, so its level wanders, and with the statement of work's 128
   entries a queue runs dry now and then while the ports wait at full queues; the ports' passing of
-  a waiting head did not change that. A cycle model of the queues, not kept in the project, reached
-  64.00 at every seed only with 512 entries (runs/bench_findings.rst, section Peak-workload rate).
+  a waiting head did not change that. The cycle model `scripts/queue_rate_model.py` reads 63.74 at
+  its lowest seed over the same windows with 128 entries, 63.86 with 64 skid slots a port and
+  64.00 with 512 entries, but 63.55 with 512 over 200,000 cycles: a queue's level wanders without
+  drift, so no fixed depth holds 64 in every window (runs/bench_findings.rst, section Peak-workload
+  rate). The statement of work fixes 128 entries, so this target stays missed.
 - Global route of the top ends with 30 overflowed tracks (26 after the incremental route) at the
   flow's seed, all horizontal and in the ingress, where release 8.0's netlist gave 7 (5). Netlists
   of the new RTL gave 32 to 373 tracks, and release 8.0's ingress with only the TAP and MBIST
@@ -180,12 +189,21 @@ Open:
   (runs/top_closure.rst, trials top-24a to top-24f). The earlier trials on it are those of
   releases 5.0 to 8.0 (top-17j to top-17o, top-19b to top-19i, top-21b to top-21i, top-22a to
   top-22d). Detailed routing starts with it and ends with no violation.
-- Clock skew, IR drop, the power figure and the own checks (floorplan, SLVT share, scan flush, MBIST, flat timing) of release 9.0 were not yet on record when this was written; release 8.0 read 17.8 ps of skew at SS (18.5 ps at FF) against the tree's 20 ps and 1.35% / 1.32% of IR drop against 1.8%. The core clock and shift rows come from sign-off's slack check on the same layout in a working tree (run top-24g, same final DEF).
-- Mutants 2 (a constant of the arbiter's `credit_plenty` compare, which only delays an offer by a cycle) and 20 (the core reset of `slot_test_read` lost) survive the top's benches, with no better test yet; mutants 4 and 16 are proved equivalent at the ports by `make mutant-proofs`.
-- The SRAMs' lead over the registers, the hold buffers by class, the integration notes' clock
-  tables and the power document's figures were not taken again on release 9.0's layout; they give
-  run top-23's (release 8.0: SRAMs 52.8 to 67.6 ps ahead at FF against the 50 ps aim, 6,912 hold
-  buffers).
+- Clock skew of the top's registers is 42.6 ps at SS (24.2 ps at FF) against the tree's 20 ps
+  target, where release 8.0 read 17.8 ps; setup and hold are met and port skew (16.0 ps) is within
+  sign-off's limit. The routed tree of the new netlist's placement spread 62.5 ps before the eco
+  stage's leaf balance, which took it to 44.9 ps in the flow's reading and left 120 leaves outside
+  its window with no threshold-voltage step left; the ends are the configuration shadow registers
+  (early) and slot 0's memory test bus and the test's fail flags (late). Nothing was tried on it
+  (runs/top_signoff.rst, release 9.0).
+- Mutants 2, 4, 16 and 20 survive the release's benches. 4, 16 and 20 are proved equivalent at the
+  ports by `make mutant-proofs`; mutant 2 (queue 4's `credit_plenty` constant) is caught since
+  commit b64781b by the full test's reopening phase, which sign-off's function checks confirm in
+  run top-28, after the first version of the phase, on one queue, missed it (run top-27).
+- The SRAMs lead the registers by 39.6 to 67.3 ps at FF against the 50 ps aim (release 8.0: 52.8 to
+  67.6 ps), and hold repair put in 8,949 buffers (release 8.0: 6,912), 4,581 of them on tile
+  outputs, which the wider clock tree explains in part (`make clock-tables` and
+  `scripts/hold_classes.tcl` on the release layout).
 - Flat timing picks the register that the port budgets count from by the router's own clock
   arrivals, among the top's registers as sign-off does. Where several lie within a fraction of a
   picosecond of the mean its pick can differ from sign-off's: in run top-13 func setup at SS read
@@ -198,11 +216,11 @@ Open:
   rounds for the flow's own fanout limit cost sign-off's setup there, and OpenROAD's extraction at
   the last stages was not tried.
 - Each miter of the mutant proofs was seen to fail on a mutant that shows at the ports (the tile's,
-  top 4's and top 16's), as was the model check on a bad neighbour unit model. The base case reaches
+  top 4's, top 16's and top 20's), as was the model check on a bad neighbour unit model. The base case reaches
   only the first two `clk` cycles after the reset, so a mutant that shows later ends undecided
   (exit 2) and not with a counterexample. The mutant patches are written from sign-off's text and
-  were not proved equal to sign-off's mutated netlists. `make mutant-proofs` on commit d71c13e: 11
-  passed, 0 failed, in about 50 minutes.
+  were not proved equal to sign-off's mutated netlists. `make mutant-proofs` on commit 2ffd7f3: 14
+  passed, 0 failed, in 47 minutes.
 - The queue SRAM's platform views are typical-only placeholders: the SRAM's timing and power figures
   are estimates, and sign-off reads its power through `scripts/sram_power_view.py`'s copy.
 - The tile's dispatch ports take 300 ps outside, as its slot ports do, and not a split of the top's
@@ -223,8 +241,8 @@ Open:
 | `make signoff` | both levels from a clean build to GDS, the sign-off command at each (8 cores; `RECORD=srr_top` writes that level's figures to `runs/signoff.csv`, the others are compared with it), then the project's own checks |
 | `make patch-cases LEVEL=srr_top` | the top's slew patch on two bad settings, from the routed top (not in `make test`: it needs the routed top) |
 | `make checks LEVEL=... CHECK_STAGE=placed\|routed` | floorplan and scan targets, SLVT share, scan flush, unknown outputs after reset, and at the top MBIST through the TAP with and without a stuck bit |
-| `make checks-cases` | the project's own checks on their bad inputs made from the built layouts of both levels and sign-off's exported netlists (20 cases, 20 of 20 on the release 8.0 layout in the release's clone; not in `make test`: it needs the routed levels and sign-off's folders) |
-| `make mutant-proof LEVEL=... MUTANT=tb/mutants/NAME.patch`, `make model-check LEVEL=srr_top MODULE=...`, `make mutant-proofs` | a mutant against the RTL by k-induction (SBY with Yosys, ABC and yices), with the miter and invariants of `tests/mutant_proofs/NAME.sv` (or of the file that `PROOF=` names); a module's model in `tests/mutant_proofs/MODULE_model.sv` against its RTL; `mutant-proofs` runs the three proofs and the neighbour unit's model check, then each of the three miters on a mutant that shows at the ports and the model check on a bad model, which must fail (not in `make test`: it takes about 50 minutes on one core) |
+| `make checks-cases` | the project's own checks on their bad inputs made from the built layouts of both levels and sign-off's exported netlists (20 cases, 20 of 20 on the release 9.0 layout in the release's clone; not in `make test`: it needs the routed levels and sign-off's folders) |
+| `make mutant-proof LEVEL=... MUTANT=tb/mutants/NAME.patch`, `make model-check LEVEL=srr_top MODULE=...`, `make mutant-proofs` | a mutant against the RTL by k-induction (SBY with Yosys, ABC and yices), with the miter and invariants of `tests/mutant_proofs/NAME.sv` (or of the file that `PROOF=` names); a module's model in `tests/mutant_proofs/MODULE_model.sv` against its RTL; `mutant-proofs` runs the four proofs and the neighbour unit's model check, then each of the four miters on a mutant that shows at the ports and the model check on a bad model, which must fail (not in `make test`: it takes about 50 minutes on one core) |
 | `make check-flat-timing LEVEL=srr_top` | timing of the whole hierarchy and across the tile boundary from both levels' netlists and parasitics, func and shift at SS and FF, with the port budgets counted from the top's own registers |
 | `make clock-tables LEVEL=srr_top` | the clock tables of the integration notes (section Clocks) at SS, TT and FF, from the routed top and sign-off's parasitics, under `build/clock_tables/srr_top/` |
 | `make tile-placement-ir`, `make ir-pictures` | the tile's IR drop at each of its eight placements, and the drop pictures of doc/power.rst |
