@@ -202,12 +202,12 @@ Open:
   run top-28, after the first version of the phase, on one queue, missed it (run top-27).
 - The SRAMs lead the registers by 39.6 to 67.3 ps at FF against the 50 ps aim (release 8.0: 52.8 to
   67.6 ps), and hold repair put in 8,949 buffers (release 8.0: 6,912), 4,581 of them on tile
-  outputs, which the wider clock tree explains in part (`make clock-tables` and
+  outputs, where the wider clock tree is the likely cause (`make clock-tables` and
   `scripts/hold_classes.tcl` on the release layout).
 - Flat timing picks the register that the port budgets count from by the router's own clock
   arrivals, among the top's registers as sign-off does. Where several lie within a fraction of a
   picosecond of the mean its pick can differ from sign-off's: in run top-13 func setup at SS read
-  +31.8 ps where sign-off read +37.2 ps; in runs top-14 to top-23 they agreed within 1.8 ps. Hold agrees with sign-off's within 0.2 ps.
+  +31.8 ps where sign-off read +37.2 ps; in runs top-14 to top-26 they agreed within 1.8 ps (top-26: +21.4 against +20.4 ps). Hold agrees with sign-off's within 0.2 ps.
 - The flow's timer against sign-off's (runs/timing_correlation.rst): on the top-15 layout (the
   release 4.0 layout) the flow's extraction reads the 100 worst setup ends 10.2 ps worse on average
   (-21.1 to +10.5 ps), hold within 1.5 ps, and on sign-off's parasitics within 0.2 ps at the worst
