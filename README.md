@@ -194,7 +194,9 @@ Open:
   sign-off's limit. The routed tree of the new netlist's placement spread 62.5 ps before the eco
   stage's leaf balance, which took it to 44.9 ps in the flow's reading and left 120 leaves outside
   its window with no threshold-voltage step left; the ends are the configuration shadow registers
-  (early) and slot 0's memory test bus and the test's fail flags (late). Nothing was tried on it
+  (early) and slot 0's memory test bus and the test's fail flags (late), on branches of seven and
+  nine buffers under two trunks, a gap that a threshold-voltage step a leaf cannot close. The tree
+  build or a delay cell at the early leaves would have to; nothing was tried on it
   (runs/top_signoff.rst, release 9.0).
 - Mutants 2, 4, 16 and 20 survive the release's benches. 4, 16 and 20 are proved equivalent at the
   ports by `make mutant-proofs`; mutant 2 (queue 4's `credit_plenty` constant) is caught since
