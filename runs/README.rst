@@ -78,6 +78,9 @@ tile-16 sign-off      +137.9   0        +10.1     0        0     2111       top_
 top-26  sign-off      +20.4    0        +8.8      30       0     9067       top_signoff.rst
 top-27  sign-off      n/a      n/a      n/a       n/a      n/a   n/a        top_signoff.rst
 top-28  sign-off      n/a      n/a      n/a       n/a      n/a   n/a        top_signoff.rst
+top-29a routed        n/a      n/a      n/a       30       0     n/a        top_closure.rst
+top-29b sign-off      +25.1    0        +5.7      31       0     n/a        top_closure.rst
+top-29c routed        n/a      n/a      n/a       87       0     n/a        top_closure.rst
 ======= ============= ======== ======== ========= ======== ===== ========== ==================
 
 The tile's hold at placement is the ideal-clock figure on a scan input, before hold repair.
@@ -151,4 +154,6 @@ ff2b4db (release 9.0); top-25 ended with the session that ran it, 20 checks pass
 Runs tile-16 and top-26 are ``make signoff`` from another clean checkout of the same commit, to its
 end: SIGNOFF PASS and SIGNOFF OPEN (the rate goal alone). Runs top-27 and top-28 are sign-off's
 bench, coverage, mutant and gate-level checks alone on commits 0acc3e8 and b64781b, with the
-release layout's netlists.
+release layout's netlists. Trials top-29a to top-29c lay out release 9.0's commit with one clock
+tree setting changed each; top-29b is sign-off's clocks and slack checks alone on its layout, whose
+hold column is the shift figure at FF (func +8.5 ps).

@@ -196,8 +196,12 @@ Open:
   its window with no threshold-voltage step left; the ends are the configuration shadow registers
   (early) and slot 0's memory test bus and the test's fail flags (late), on branches of seven and
   nine buffers under two trunks, a gap that a threshold-voltage step a leaf cannot close. The tree
-  build or a delay cell at the early leaves would have to; nothing was tried on it
-  (runs/top_signoff.rst, release 9.0).
+  build or a delay cell at the early leaves would have to (runs/top_signoff.rst, release 9.0).
+  Trial top-29b, the same commit with the tree builder's skew limit at 70 ps in place of 20 ps
+  (its reserve for routing had taken the whole 20), read 29.4 ps in sign-off's clocks check, setup
+  +25.1 ps and hold +5.7 ps, with 31 tracks over at global route; it is not in the flow, since a
+  new layout needs a whole sign-off of its own (runs/top_closure.rst, section After release 9.0:
+  the clock tree's spread).
 - Mutants 2, 4, 16 and 20 survive the release's benches. 4, 16 and 20 are proved equivalent at the
   ports by `make mutant-proofs`; mutant 2 (queue 4's `credit_plenty` constant) is caught since
   commit b64781b by the full test's reopening phase, which sign-off's function checks confirm in
