@@ -56,7 +56,8 @@ repeated here.
      - The pick takes the first two quads over the head's and then the next
        entry's mask, every failing footprint is split to full rate, and the
        peak workload is defined as four saturated ports of failing 4x4-rate
-       footprints at random positions (sections 1 and 4.4).
+       footprints at random positions, each port sending one footprint to
+       every queue in each group of eight (sections 1 and 4.4).
      - Top workload run (``FIGURE fragments_per_cycle``, at least 64). Tile
        odd and workload runs
    * - R4

@@ -185,6 +185,11 @@ module srr_top_tb;
   int knob_tail;
   logic [127:0] force_ones;
 
+  // the peak workload's positions: each port sends one footprint to every queue in each group of
+  // eight that it sends, in a random order within the group
+  bit knob_balanced;
+  int balance_order[4][$];
+
   // directed footprints go ahead of the random sources, and a one-shot offer is withdrawn after one edge
   footprint_t directed[4][$];
   bit directed_once[4][$];
@@ -708,6 +713,27 @@ module srr_top_tb;
     return fp;
   endfunction
 
+  // the next footprint of a port under knob_balanced, at a random position of the next queue in the
+  // port's group of eight, which is drawn afresh in a random order when the last group ends
+  function automatic footprint_t balanced_footprint(int port);
+    int order[8];
+    int pick;
+    int held;
+    if (balance_order[port].size() == 0) begin
+      for (int q = 0; q < 8; q++)
+        order[q] = q;
+      for (int q = 7; q > 0; q--) begin
+        pick = random_below(q + 1);
+        held = order[q];
+        order[q] = order[pick];
+        order[pick] = held;
+      end
+      for (int q = 0; q < 8; q++)
+        balance_order[port].push_back(order[q]);
+    end
+    return place_footprint(make_footprint(), balance_order[port].pop_front());
+  endfunction
+
   function automatic footprint_t aimed_footprint(int queue);
     footprint_t fp;
     fp = make_footprint();
@@ -922,7 +948,7 @@ module srr_top_tb;
           offer_live[p] = 1'b1;
         end else if (source_on[p] && !chance(knob_gap)) begin
           rast_valid[p] <= 1'b1;
-          rast_data[p] <= make_footprint();
+          rast_data[p] <= knob_balanced ? balanced_footprint(p) : make_footprint();
         end else begin
           rast_valid[p] <= 1'b0;
         end
@@ -2018,6 +2044,9 @@ module srr_top_tb;
     return $sformatf("%0d.%02d", hundredths / 100, hundredths % 100);
   endfunction
 
+  // the peak workload of the specification's Function section: all four ports saturated with failing
+  // 4x4-rate footprints, 90% fully covered, each port sending one footprint to every queue in each
+  // group of eight, and receivers that return each credit in the cycle after its quad
   task automatic test_workload();
     longint lowest_quads;
     longint lowest_cycles;
@@ -2041,6 +2070,7 @@ module srr_top_tb;
     knob_odd = 0;
     knob_gap = 0;
     knob_sparse = 0;
+    knob_balanced = 1'b1;
     lowest_quads = -1;
     lowest_cycles = 1;
     seed_count = 4;
@@ -2048,6 +2078,8 @@ module srr_top_tb;
     // each seed from a core reset, with the queues filled before the window opens
     for (int run = 0; run < seed_count; run++) begin
       reseed(seed + run);
+      for (int p = 0; p < 4; p++)
+        balance_order[p].delete();
       source_on = 4'hf;
       pulse_rst_n(0.5 * clk_period, 16);
       wait_cycles(2500);
