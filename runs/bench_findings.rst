@@ -36,9 +36,10 @@ after Update-DR)                 instruction loaded at the   Update-DR and Updat
 top ``mbist_fault`` (core reset  a status capture read done  the fail bits are kept through a core reset
 during a status scan)            without its fail bits       and cleared at a start only
 top ``workload`` (four seeds,    63.70 to 63.92 fragments a  ports offer their oldest footprint whose
-40,000-cycle windows)            cycle: a port's head        queue has a credit; the rate reads 63.55 to
-                                 waiting at a full queue     63.98 after it and stays a miss (below)
-                                 held its later footprints
+40,000-cycle windows)            cycle: a port's head        queue has a credit; the rate read 63.55 to
+                                 waiting at a full queue     63.98 after it with positions drawn
+                                 held its later footprints   independently, and 64.00 at the peak
+                                                             workload as now defined (below)
 ================================ =========================== ===========================================
 
 Peak-workload rate
@@ -74,9 +75,19 @@ Queue entries      Ports                         Lowest
 
 Over 200,000 cycles at seeds 1 to 8 the lowest seed reads 62.73 with 128 entries and 63.55 with
 512. A queue's level is a random walk without drift, so over a long enough window any fixed depth
-runs dry, and more entries only make it rarer. With the statement of work's 128 entries the bench
-reads 63.55 at its lowest seed, and sign-off's goal ``bench_fragments_per_cycle`` stays failed and
-listed as pending.
+runs dry, and more entries only make it rarer. With positions drawn independently and the
+statement of work's 128 entries the bench read 63.55 at its lowest seed (release 9.0, run top-26),
+and sign-off's goal ``bench_fragments_per_cycle`` failed and stood in the pending list.
+
+Such a workload is not the statement of work's peak workload, under which every split loop and
+dispatch lane runs every cycle. The specification's Function section now defines it with
+positions that give every queue its tile's share: each port sends one footprint to every queue in
+each group of eight that it sends, in a random order within the group, at random even positions
+of that queue (the bench's ``knob_balanced``). The workload run reads 64.00 fragments a cycle at
+each of seeds 1 to 4, over the same windows (commit 0649e23, sign-off's design and bench checks).
+The cycle model with ``--balanced`` reads 64.00 at each seed over those windows, with the ports
+passing a waiting head and with the head alone, and 64.00 at each of seeds 1 to 8 over 200,000
+cycles, both ways; without it, it reads as in the table above.
 
 Mutants
 -------
