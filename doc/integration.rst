@@ -783,9 +783,9 @@ From the RTL, a run takes 1,293 ``clk`` cycles from the first edge at which
 the synchronized run level is 1 to done, when the block is already empty: one
 cycle to start, four idle cycles of the drain wait, 1,280 cycles of March C-
 (10 operations on each of 128 addresses, one a cycle) and eight tail cycles
-in which the last reads' compares return. A simulation of the MBIST
-controller alone on its RTL, which the project does not keep, gave the same
-count with 640 writes and 640 reads. To that come two ``clk`` edges of the
+in which the last reads' compares return; this count is read from the
+controller's RTL, and no kept simulation counts it by itself (the check below
+counts the whole run through the TAP). To that come two ``clk`` edges of the
 run bit's synchronizer, the drain of any traffic, and two or three ``tck``
 cycles for done to reach the TAP. At 888 ps the 1,293 cycles take 1.15 us,
 about 115 ``tck`` cycles at 10 ns. The top bench's ``mbist``
