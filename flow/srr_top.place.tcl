@@ -429,6 +429,22 @@ foreach net [$block getNets] {
 puts "place: [llength $long_nets] nets longer than $long_net_length um on $long_net_layers"
 keep_nets_on_layers $long_net_layers [get_nets $long_nets]
 
+# The port buffers keep their cells through the repairs: setup repair here once took the buffer
+# off rast3_valid, whose first gates lie next to its pin, and the port met logic directly from then
+# on (trial top-29d). Only the buffers that buffer_ports put in are held.
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  if {[set net [$bterm getNet]] eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[regexp {^(input|output)\d+$} [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+      lappend port_buffers [$inst getName]
+    }
+  }
+}
+set_dont_touch [get_cells $port_buffers]
+puts "place: [llength $port_buffers] port buffers held"
+
 # repair of slew, load and fanout, which also gives scan_en its own tree, then of setup
 estimate_parasitics -placement
 repair_design

@@ -209,7 +209,12 @@ set clock_trunk_reach 150.0
 set clock_trunk_rows 6
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_max_skew 20
+# The tree builder keeps part of clock_max_skew as a reserve for what cells and routing add. At 20 ps
+# it took the whole limit as that reserve and built skew on purpose, and the routed tree spread
+# 62.5 ps (release 9.0); at 70 ps it builds a balanced tree with fewer leaves (trial top-29b).
+# The routed tree's repair after global route works to the same limit, and the eco stage's leaf
+# balance then narrows the registers' spread.
+set clock_max_skew 70
 set clock_max_slew 45
 
 # The queue SRAMs hold their inputs for 50 ps after the clock at every corner, so their clock
