@@ -81,6 +81,10 @@ top-28  sign-off      n/a      n/a      n/a       n/a      n/a   n/a        top_
 top-29a routed        n/a      n/a      n/a       30       0     n/a        top_closure.rst
 top-29b sign-off      +25.1    0        +5.7      31       0     n/a        top_closure.rst
 top-29c routed        n/a      n/a      n/a       87       0     n/a        top_closure.rst
+tile-17 sign-off      +137.9   0        +10.1     0        0     2111       top_signoff.rst
+top-29d sign-off      n/a      n/a      n/a       31       0     n/a        top_closure.rst
+top-29e routed        n/a      n/a      n/a       31       0     n/a        top_closure.rst
+top-30  sign-off      +20.4    0        +8.8      30       0     9067       top_signoff.rst
 ======= ============= ======== ======== ========= ======== ===== ========== ==================
 
 The tile's hold at placement is the ideal-clock figure on a scan input, before hold repair.
@@ -157,3 +161,9 @@ bench, coverage, mutant and gate-level checks alone on commits 0acc3e8 and b6478
 release layout's netlists. Trials top-29a to top-29c lay out release 9.0's commit with one clock
 tree setting changed each; top-29b is sign-off's clocks and slack checks alone on its layout, whose
 hold column is the shift figure at FF (func +8.5 ps).
+
+Runs tile-17 and top-30 are one ``make signoff`` from a clean checkout of commit 0649e23 (release
+10.0), release 9.0's layout with the peak workload as now defined; every layout figure is
+top-26's. Run top-29d is sign-off's checks other than lock, design, bench, coverage, mutants,
+goals and record on the top-29b layout, stopped before its last checks ended, and top-29e is the layout of commit 2d83048 (section After release
+9.0 of the closure record).

@@ -14,7 +14,7 @@ srr_tile,setup_slack_ns,0.137899
 srr_tile,synth_cells,8116
 srr_tile,timed_endpoints,15786
 srr_tile,wire_length_um,51394.9
-srr_top,bench_fragments_per_cycle,63.55
+srr_top,bench_fragments_per_cycle,64
 srr_top,bench_power_from_ns,2302.35
 srr_top,bench_power_to_ns,37822.3
 srr_top,cell_area_um2,9067.11
@@ -25,7 +25,7 @@ srr_top,exceptions,30
 srr_top,hold_slack_ns,0.008834
 srr_top,max_delays_ns,10.888
 srr_top,period_ns,0.888
-srr_top,power_mw,70.6953
+srr_top,power_mw,71.0642
 srr_top,setup_slack_ns,0.020366
 srr_top,synth_cells,39508
 srr_top,timed_endpoints,43095
