@@ -16,17 +16,20 @@ registers and protocols in the Hatchetfish-SRR interface specification. This
 manual gives what the chip needs to place, clock, power, constrain and test
 the macro.
 
-Figures name the run that made them (records in ``runs/``). Unless stated
-otherwise they come from run top-26, the whole sign-off run of the top as
-laid out by commit ff2b4db (release 9.0, the top's RTL of that release on the
-flow of release 8.0, which balances the core clock's leaf buffers by
-threshold voltage after routing, as described in section Insertion delay),
-and from the flow's logs and the project's checks of that release build. Run
-top-26 passed 28 of sign-off's checks, timing in both modes at SS, TT and FF
-among them, and ended SIGNOFF OPEN on one goal, the peak workload's rate,
-which read 63.55 fragments a cycle against 64 (section Caveats and open
-items). The tile is that of run tile-05, whose layout runs tile-06 to tile-14
-and tile-16 signed off unchanged.
+Figures name the run that made them (records in ``runs/``). The macro is
+release 10.0 (commit 0649e23), whose whole sign-off run top-30 ended SIGNOFF
+PASS with 29 checks passed, timing in both modes at SS, TT and FF among them,
+and the peak workload's rate at 64 fragments a cycle. Its layout is release
+9.0's (commit ff2b4db, the top's RTL of that release on the flow of release
+8.0, which balances the core clock's leaf buffers by threshold voltage after
+routing, as described in section Insertion delay): both final DEFs are the
+same, and runs top-26 and top-30 read the same timing, clock and layout
+figures. Unless stated otherwise, figures come from run top-26, the whole
+sign-off run of release 9.0, and from the flow's logs and the project's
+checks of that build; the power, the IR drop and the rate come from run
+top-30, whose workload run is the peak workload as the specification now
+defines it. The tile is that of run tile-05, whose layout runs tile-06 to
+tile-14, tile-16 and tile-17 signed off unchanged.
 Figures marked *layout* change whenever the top is laid out again and must
 then be taken again from its sign-off run and views. The die, the pin order
 and the bump grid have stayed the same in every layout.
@@ -596,14 +599,17 @@ signed-off layout is the one to read.
 Current and IR drop
 -------------------
 
-The macro draws 70.7 mW at TT on the peak workload (sign-off run top-26, over
-the first 40,000 cycles of the top bench's ``workload`` run, with all four
-rasterizer ports saturated with failing 4x4-rate footprints). That is 101 mA
-at 0.7 V, about 4.8 mA a bump of each rail on average, and 126 mA at the 1.25
-times peak power at which the drop limit is set. The power divides into 20.6
-mW for the eight tiles (2.575 mW each, run tile-16), 32 mW for the sixteen
-SRAMs at the specification's 2 mW each, and 18.0 mW for the top's own cells,
-4.5 mW of it in the clock tree.
+The macro draws 71.1 mW at TT on the peak workload (sign-off run top-30, over
+the first 40,000-cycle window of the top bench's ``workload`` run, with all
+four rasterizer ports saturated with failing 4x4-rate footprints, each port
+sending one footprint to every queue in each group of eight, so that every
+dispatch lane sends a quad in every cycle). That is 102 mA at 0.7 V, about
+4.8 mA a bump of each rail on average, and 127 mA at the 1.25 times peak power
+at which the drop limit is set. The power divides into 20.6 mW for the eight
+tiles (2.575 mW each, run tile-17), 32 mW for the sixteen SRAMs at the
+specification's 2 mW each, and 18.4 mW for the top's own cells, 4.5 mW of it
+in the clock tree (run top-26, with the workload's positions drawn
+independently, read 70.7 mW).
 
 The static IR-drop limit is 3% per rail at 1.25 times the peak-workload power,
 which is 2.4% at the simulated peak. The specification shares it out between
@@ -624,12 +630,12 @@ cells.
      - 0.6%
      - 0.146%
      - 0.159%
-     - tile-05, tile-14, tile-16
+     - tile-05, tile-14, tile-16, tile-17
    * - Top
      - 1.8%
-     - 1.30% (9.13 mV)
-     - 1.36% (9.52 mV)
-     - top-26
+     - 1.31% (9.14 mV)
+     - 1.36% (9.53 mV)
+     - top-30
    * - Sum
      - 2.4%
      - 1.45%
@@ -642,7 +648,7 @@ each bump as an ideal source at three points along each strap of its rail
 under its pad (126 points a rail), so the drop of the package and the chip's
 own distribution to the bumps is not in these figures and must be budgeted by
 the chip. The largest current in one segment of the grid was 1.54 mA on VDD
-and 1.65 mA on VSS, both on M8 (run top-26, ``ir/VDD.current.csv`` and
+and 1.66 mA on VSS, both on M8 (run top-30, ``ir/VDD.current.csv`` and
 ``ir/VSS.current.csv``), and no electromigration limit was checked.
 *Layout*: the power and drop figures change with every layout.
 
@@ -820,7 +826,7 @@ abstract and a simulation model, and no layout:
   into the chip's GDS, and with its own views every figure above that touches
   an SRAM must be taken again.
 
-What sign-off run top-26 did not cover:
+What sign-off runs top-26 and top-30 did not cover:
 
 * DRC ran on 208 of the die's 1,040 windows. 134,597 markers lie in 17 rules
   that stock blocks break too and were not judged.
@@ -833,29 +839,29 @@ What sign-off run top-26 did not cover:
 * Timing ran on the tiles' Liberty views. The project's flat timing across
   the tile boundary, which checks the tile's own budgets, passed in both
   modes at SS and FF on the netlists and sign-off parasitics of runs top-26
-  and tile-16.
+  and tile-16, and again in the release 10.0 run (top-30, tile-17).
 
 Open items of the project:
 
-* The goal of at least 64 fragments a cycle on the peak workload is not met.
-  The top bench's ``workload`` run read 63.55, 63.98, 63.80 and 63.65
-  fragments a cycle at its four seeds over 40,000 cycles each, and sign-off
-  takes the lowest, so run top-26 ended SIGNOFF OPEN on this goal alone. Each
-  queue receives on average what its tile drains. With 128 entries a queue's
-  level therefore wanders and now and then runs dry while the ports wait at
-  full queues.
 * The top's register clock arrivals spread over 42.6 ps at SS and 24.2 ps at
-  FF against the tree's target of 20 ps (section Insertion delay).
+  FF against the tree's target of 20 ps (section Insertion delay). The flow
+  of commit 2d83048 builds a balanced tree (trial top-29b: 29.4 ps), but its
+  layout has not been signed off.
+* In the release layout ``rast3_valid`` meets a hold buffer and no port
+  buffer: setup repair at placement removed the port's buffer. Every port
+  still meets one buffer, as sign-off's electrical check requires, but by
+  chance; the flow of commit 2d83048 holds the port buffers through the
+  repairs.
 * Global routing of the top of run top-26 ended with 30 overflowed tracks,
   26 after the incremental route, all on horizontal edges in the ingress,
   which detailed routing cleared with no violation (the top closure record,
   section After release 8.0: the ports' slots, the TAP's reset and global
   route). The rule to route in detail only without overflow is not met.
-* Four mutants survive the top's benches in run top-26 (2, 4, 16 and 20) and
-  one the tile's in run tile-16 (0). The top's 4, 16 and 20 and the tile's 0
-  are proved equivalent at the ports from reset by k-induction (``make
-  mutant-proofs``), so no test can catch them. Mutant 2, a constant in queue
-  4's ``credit_plenty`` compare, is caught by the top bench's full test since
-  commit b64781b, as sign-off's function checks showed in run top-28.
+* Three mutants survive the top's benches in run top-30 (4, 16 and 20) and
+  one the tile's in runs tile-16 and tile-17 (0). The top's 4, 16 and 20 and
+  the tile's 0 are proved equivalent at the ports from reset by k-induction
+  (``make mutant-proofs``), so no test can catch them. Mutant 2, a constant in
+  queue 4's ``credit_plenty`` compare, survived run top-26 and is caught by
+  the top bench's full test since commit b64781b (runs top-28 and top-30).
 * The top's own logic is 2.6 times its planned 15,000 cells (within its
   limit), and the tile a third of its planned 23,000.

@@ -11,10 +11,12 @@ itself, the bump pattern and the limits are given in the Hatchetfish-SRR
 specification, section "Power grid and IR drop".
 
 Every figure here comes from the sign-off command's ``power`` and ``ir``
-checks: the tile's from run tile-16, the top's from run top-26, and the placed
-tile's from the runs of ``make tile-placement-ir`` described in section Tile
-placements. The tile's layout is that of run tile-05, which runs tile-06 to
-tile-14 and tile-16 signed off unchanged, and the top's is release 9.0's, laid
+checks: the tile's from run tile-17, the top's from run top-30 (release 10.0),
+and the placed tile's from the runs of ``make tile-placement-ir`` described in
+section Tile placements; the drop pictures are run tile-16's and top-26's, on
+the same layouts. The tile's layout is that of run tile-05, which runs tile-06
+to tile-14, tile-16 and tile-17 signed off unchanged, and the top's is release
+9.0's (release 10.0 changes the top's workload run alone), laid
 out with the flow of release 8.0 (that of trial top-21a with the clock leaves
 balanced by threshold voltage after routing). Power is taken at the typical
 corner (TT, 0.7 V) in func mode, with the core clock at 888 ps, parasitics
@@ -27,9 +29,11 @@ Power at the peak workload
 
 The tile's workload run feeds it failing, fully covered 4x4-rate footprints,
 so that its split loop and both dispatch lanes work every cycle. The top's
-workload run saturates all four rasterizer ports with such footprints, and its
-power is counted over the first of the run's four 40,000-cycle windows
-(2,302.35 to 37,822.35 ns, seed 1). The top's bench simulates the tiles as
+workload run saturates all four rasterizer ports with such footprints, each
+port sending one footprint to every queue in each group of eight, so that
+every tile's split loop and both dispatch lanes also work every cycle (64
+fragments a cycle), and its power is counted over the first of the run's four
+40,000-cycle windows (2,302.35 to 37,822.35 ns, seed 1). The top's bench simulates the tiles as
 RTL, but each tile counts with the power of the tile's own run. Each queue
 SRAM counts the specification's 2 mW, given as ``power.macro_mw``. The SRAM's
 platform Liberty view carries placeholder internal power and leakage, so
@@ -42,17 +46,17 @@ view and on the specification's 2 mW, and are estimates.
    :widths: 40 30 30
 
    * - Power (mW)
-     - ``srr_tile`` (tile-16)
-     - ``srr_top`` (top-26)
+     - ``srr_tile`` (tile-17)
+     - ``srr_top`` (top-30)
    * - Total
      - 2.575
-     - 70.70
+     - 71.06
    * - Internal
      - 1.827
-     - 10.071
+     - 10.193
    * - Switching
      - 0.744
-     - 7.910
+     - 8.157
    * - Leakage
      - 0.004
      - 0.116
@@ -61,13 +65,13 @@ view and on the specification's 2 mW, and are estimates.
      - 52.65
    * - Clock network
      - 0.942
-     - 4.506
+     - 4.484
    * - Sequential
      - 1.335
-     - 5.370
+     - 5.369
    * - Combinational
      - 0.297
-     - 8.168
+     - 8.560
    * - Workload window
      - 1,751 ns
      - 35,520 ns
@@ -77,7 +81,8 @@ level's total. Internal, switching and leakage power cover the cells and, at
 the top, the SRAMs' pins, but not the power that ``power.macro_mw`` or the
 tiles' own runs add. The top's macro power is the 16 SRAMs at 2 mW (32.0 mW), the
 eight tiles at 2.575 mW (20.60 mW) and 0.05 mW of switching on the SRAMs'
-pins. The top's own cells draw 18.04 mW.
+pins. The top's own cells draw 18.41 mW (18.04 mW in run top-26, whose workload
+drew positions independently).
 
 Feed model
 ==========
@@ -133,7 +138,7 @@ from the bumps to the tiles' pins and the band's cells.
      - Drop (mV)
      - Worst pin (um)
      - Limit (%)
-   * - ``srr_tile``, pins fed along their length (tile-16)
+   * - ``srr_tile``, pins fed along their length (tile-17)
      - VDD
      - 0.146
      - 1.02
@@ -157,16 +162,16 @@ from the bumps to the tiles' pins and the band's cells.
      - 1.26
      - ``clkbuf_leaf_2_clk`` (61.56, 14.58), at u_tile5
      - 0.6
-   * - ``srr_top`` (top-26)
+   * - ``srr_top`` (top-30)
      - VDD
-     - 1.305
-     - 9.13
+     - 1.306
+     - 9.14
      - ``sram_clock_1`` (193.914, 73.44)
      - 1.8
    * - 
      - VSS
-     - 1.359
-     - 9.52
+     - 1.361
+     - 9.53
      - ``sram_clock_3`` (397.926, 73.71)
      - 1.8
 
@@ -176,13 +181,13 @@ The top's worst drop is at the clock buffers that feed the SRAM pairs of slot
 1 (VDD) and slot 3 (VSS), each a large buffer switching every cycle in the gap
 between the pair's two SRAMs. Slot 3's branch buffer has the two delay cells
 of its branch beside it, near the SRAMs' upper edge. Of the other branch
-buffers, slot 0's reads the highest VSS drop, 1.323% at (63.882, 73.71) um
-(``ir/VSS.voltage.csv``). The worst VSS drop stands 0.44 points and the worst
-VDD drop 0.50 points under the top's share of 1.8%.
+buffers, slot 0's read the highest VSS drop in run top-26, 1.323% at (63.882,
+73.71) um (``ir/VSS.voltage.csv``). The worst VSS drop stands 0.44 points and
+the worst VDD drop 0.49 points under the top's share of 1.8%.
 
 The levels' drops add. Taking the worst of each level, wherever it lies,
-gives at most 1.305% + 0.170% = 1.475% on VDD and 1.359% + 0.180% = 1.539%
-on VSS, against the 2.4% at the simulated power (1.84% and 1.92% at 1.25 times
+gives at most 1.306% + 0.170% = 1.476% on VDD and 1.361% + 0.180% = 1.541%
+on VSS, against the 2.4% at the simulated power (1.85% and 1.93% at 1.25 times
 it, against 3%). No analysis of both levels in one solution was run.
 
 Tile placements
@@ -351,8 +356,7 @@ Limits of the analysis
 - The levels are solved apart and their drops added as a bound.
 - The placed-tile runs give every placement the tile's own workload power,
   which is also what the top counts for each tile. Over its power window the
-  top's workload gives 63.55 fragments a cycle, just under the tiles' peak of
-  64 (eight a tile).
+  top's workload gives 64 fragments a cycle, the tiles' peak (eight a tile).
 - The SRAMs' power is the specification's figure on a typical-only view, so
   the top's figures are estimates.
 - The placed-tile runs are ``--only power,ir`` runs and are no sign-off.
@@ -375,7 +379,9 @@ Top-21's VDD drop is the highest of all, and its VSS drop lies below top-18's.
 Top-23 changes the threshold voltage of 153 of top-21's clock buffers and
 reads the same drops at the same points. Top-26, placed and routed again from
 release 9.0's netlist, reads 1.305% on VDD and 1.359% on VSS, the latter at
-slot 3's branch buffer.
+slot 3's branch buffer. Top-30 (release 10.0) judges top-26's layout at the
+peak workload as the specification now defines it and reads 71.06 mW, 1.306%
+and 1.361% (section Static IR drop).
 
 .. list-table::
    :header-rows: 1

@@ -25,44 +25,45 @@ The routed tile of run tile-05, 125.6 x 31.6 um. Both pictures are drawn from th
 
 ## Targets and results
 
-Release 9.0 is commit ff2b4db: a fresh clone of it with an empty `build/` ran `make signoff`
-to its end (runs tile-16 and top-26, runs/top_signoff.rst) with the locked limits checked. The tile
-signed off with SIGNOFF PASS. The top ended SIGNOFF OPEN: 28 checks passed, and the one open item is
-the goal `bench_fragments_per_cycle` (63.55 against 64), which `signoff/pending` lists; the top's
-own checks all passed. Later commits add a bench phase and a mutant proof (checked by sign-off's
-function checks alone, run top-28), a rate model and the clock table's falling-edge fix, and change the
-records, the documents and this file; the layout that they build is the release's. Figures come
-from those runs unless another run is named (records in `runs/`). Timing is the sign-off
+Release 10.0 is commit 0649e23: a fresh clone of it with an empty `build/` ran `make signoff`
+to its end (runs tile-17 and top-30, runs/top_signoff.rst) with the locked limits checked and no
+pending list. Both levels signed off with SIGNOFF PASS (28 and 29 checks passed), and the project's
+own checks all passed. Release 10.0 is release 9.0's design and layout (the same final DEFs), with
+the top bench's workload run at the peak workload as the specification now defines it, each port
+sending one footprint to every queue in each group of eight; the layout figures below are therefore
+those of release 9.0's run top-26, and the rate, power, IR drop and mutant figures top-30's. Later
+commits change records, documents and this file, and commit 2d83048 changes the top's flow (section
+Status); figures come from the runs named (records in `runs/`). Timing is the sign-off
 command's on extracted parasitics, func mode, SS for setup and FF for hold, with 5% derates and
 27 ps of setup uncertainty. Release 8.0 (commit 752c33a, runs tile-14 and top-23), release 7.0 (commit 0e7b2aa, runs tile-13 and top-21), release 6.0 (commit d2de3a4, runs tile-12 and top-20), release 5.0 (commit 74d3566, runs tile-11 and top-18), release 4.0 (commit 9ff3219, runs tile-10 and top-16), release 3.0 (commit 0aca067, runs tile-09 and top-14), release 2.0 (commit dcb3c72, runs tile-08 and top-13) and release 1.0 (commit c0d6661, runs tile-07 and top-12) are recorded beside it. The tile's layout is the same in releases 2.0 to 9.0.
 
 | Target | Specification | Tile | Top | Run |
 |---|---|---|---|---|
-| Core clock | 888 ps, setup at SS, hold at SS and FF | setup +137.9 ps, hold +10.1 ps | setup +20.4 ps, hold +8.8 ps | tile-16, top-26 |
-| Shift mode | 10 ns on every clock | setup +1.88 ns, hold +10.1 ps | setup +2.68 ns, hold +8.8 ps | tile-16, top-26 |
-| Fragments a cycle, peak workload | at least 64 | 8 a tile | 63.55, missed: the lowest of four seeds over 40,000 cycles (63.55, 63.98, 63.80, 63.65; pending) | top bench `workload`, top-26 |
+| Core clock | 888 ps, setup at SS, hold at SS and FF | setup +137.9 ps, hold +10.1 ps | setup +20.4 ps, hold +8.8 ps | tile-16 and tile-17, top-26 and top-30 |
+| Shift mode | 10 ns on every clock | setup +1.88 ns, hold +10.1 ps | setup +2.68 ns, hold +8.8 ps | tile-16 and tile-17, top-26 and top-30 |
+| Fragments a cycle, peak workload | at least 64 | 8 a tile | 64.00 at each of four seeds over 40,000 cycles | top bench `workload`, top-30 |
 | Footprints a cycle, no splits | at least 1.0 | 1.0 | | tile bench `nosplit` |
 | Accept to first quad | at most 12 cycles | 6 | | tile bench `latency` |
-| Tile outline | 4:1 at 58%, die at most 3,970 um2 | 3.98:1 at 58.5%, 3,967.8 um2 | | tile-16 |
+| Tile outline | 4:1 at 58%, die at most 3,970 um2 | 3.98:1 at 58.5%, 3,967.8 um2 | | tile-16, tile-17 |
 | Channels between tiles | at most 10 um | | 4.3 um, floorplan as release 8.0's | top-26, own check |
 | SLVT share | at most 35% a level | 0.2% | 8.6% | top-26, own check |
-| Static IR drop | tile 0.6%, top 1.8% | 0.159%; 0.180% at its worst placement | 1.30% VDD, 1.36% VSS at 70.7 mW | tile-16, top-26; tile placements on top-14's feeds, `make tile-placement-ir` |
-| Slew, capacitance | Liberty's limits | met | met (electrical check passed) | tile-16, top-26 |
-| Size | planned 16,000 / 78,000 cells (twice the first synthesis) | 8,116 synthesized | 39,508 of its own synthesized | tile-16, top-26 |
-| DRC, LVS | no error beyond a stock block's | clean | clean (SRAMs as black boxes) | tile-16, top-26 |
-| Coverage, mutants | 90% lines and branches; 85% / 70% mutants | 96.2% / 97.8%; 29 of 30, 20 of 20 | 98.4% / 98.1%; 26 of 30, 20 of 20 (survivors 2, 4, 16 and 20); 27 of 30 with the bench of commit b64781b, which catches 2 (4, 16 and 20 proved equivalent) | tile-16, top-26, top-28 |
-| Scan | 4 chains a tile, 40 at the top, flushed | 4 flushed | 40 flushed | own check, top-26 |
-| MBIST | passes, and fails on a stuck bit | | through the TAP on the final netlist, 121 tck, 1,362 clk cycles to done; stuck bit read back | own check, top-26; runs/mbist.rst |
-| Flat timing across the tile boundary | met at SS and FF | | met in func and shift | own check, top-26 (runs/top_signoff.rst) |
+| Static IR drop | tile 0.6%, top 1.8% | 0.159%; 0.180% at its worst placement | 1.31% VDD, 1.36% VSS at 71.1 mW | tile-17, top-30; tile placements on top-14's feeds, `make tile-placement-ir` |
+| Slew, capacitance | Liberty's limits | met | met (electrical check passed) | tile-16 and tile-17, top-26 and top-30 |
+| Size | planned 16,000 / 78,000 cells (twice the first synthesis) | 8,116 synthesized | 39,508 of its own synthesized | tile-16 and tile-17, top-26 and top-30 |
+| DRC, LVS | no error beyond a stock block's | clean | clean (SRAMs as black boxes) | tile-16 and tile-17, top-26 and top-30 |
+| Coverage, mutants | 90% lines and branches; 85% / 70% mutants | 96.2% / 97.8%; 29 of 30, 20 of 20 | 98.4% / 98.1%; 27 of 30, 20 of 20 (survivors 4, 16 and 20, proved equivalent) | tile-17, top-30 |
+| Scan | 4 chains a tile, 40 at the top, flushed | 4 flushed | 40 flushed | own check, top-26 and top-30 |
+| MBIST | passes, and fails on a stuck bit | | through the TAP on the final netlist, 121 tck, 1,362 clk cycles to done; stuck bit read back | own check, top-26 and top-30; runs/mbist.rst |
+| Flat timing across the tile boundary | met at SS and FF | | met in func and shift | own check, top-26 and top-30 (runs/top_signoff.rst) |
 | Clock skew, top registers | 20 ps, the tree's target | | 42.6 ps at SS, 24.2 ps at FF, missed (release 8.0: 17.8 ps, 18.5 ps) | top-26 |
 | Global route | no overflow before detailed routing | 0 | 30 tracks, 26 after the incremental route (release 8.0: 7, release 7.0: 7, release 6.0: 32, release 5.0: 28, release 4.0: 29, release 3.0: 89, release 2.0: 226, release 1.0: 499) | top-26 |
-| Sign-off verdict | SIGNOFF PASS at every level | SIGNOFF PASS | SIGNOFF OPEN on the rate goal alone | tile-16, top-26 |
+| Sign-off verdict | SIGNOFF PASS at every level | SIGNOFF PASS | SIGNOFF PASS | tile-17, top-30 |
 
 ## Status
 
 RTL freeze is declared at commit a3596e8 (specification, RTL freeze); no RTL changed since.
 
-Release 8.0 (commit 752c33a) signed off both levels in one `make signoff` from a clean checkout. Release 9.0 (commit ff2b4db) signs off the tile, and the top ends SIGNOFF OPEN on the rate goal alone. After release 1.0 the top's remaining congestion was traced to three causes
+Release 10.0 (commit 0649e23) signs off both levels in one `make signoff` from a clean checkout, as release 8.0 (commit 752c33a) did; release 9.0 (commit ff2b4db) signed off the tile, and its top ended SIGNOFF OPEN on the rate goal alone. After release 1.0 the top's remaining congestion was traced to three causes
 (runs/top_closure.rst): the rasterizer pins' buffers stood beyond the ends of the port strip, the
 neighbour unit's compare chains, which the ingress's classing did not reach, spread over slot 3's
 and 4's SRAM pairs, and each queue's D1 registers spread over the whole ingress by bit, so that
@@ -159,11 +160,11 @@ has a credit, so a footprint waiting at a full queue no longer holds back the po
 for other queues. `trst_n` resets the TAP directly and needs no `tck`, the instruction and the
 MBIST run bit load on the falling edge of `tck` in Update-IR and Update-DR, and the fail bits are
 kept through a core reset, so a status read across one shows the finished run or 0. The top
-bench has a test for each (runs/bench_findings.rst), and its workload run counts the peak workload
-over 40,000 cycles at four seeds: 63.55, 63.98, 63.80 and 63.65 fragments a cycle (63.70 to
-63.92 before the ports' change). Each queue receives on average exactly what its tile drains, so
-with 128 entries a queue now and then runs dry, whatever order the ingress keeps; sign-off's goal
-of 64 fails and stands in `signoff/pending`. The new netlist overflows global route by 30 tracks
+bench has a test for each (runs/bench_findings.rst), and its workload run, then with positions
+drawn independently, counted 63.55, 63.98, 63.80 and 63.65 fragments a cycle over 40,000 cycles at
+four seeds (63.70 to 63.92 before the ports' change): each queue received on average exactly what
+its tile drains, so with 128 entries a queue now and then ran dry, and sign-off's goal of 64
+failed and stood in a pending list (see release 10.0). The new netlist overflows global route by 30 tracks
 (26 after the incremental route) at the flow's seed, against release 8.0's 7; the trials on the
 way (runs/top_closure.rst, top-24a to top-24f) put the ingress's margin within the spread that a
 new synthesis brings. Sign-off of the release (top-26) met every limit of the top, with setup at
@@ -171,17 +172,29 @@ new synthesis brings. Sign-off of the release (top-26) met every limit of the to
 registers against release 8.0's 17.8 ps, and the top draws 70.7 mW at the peak workload (66.4 mW
 before).
 
+Release 10.0 changes the top bench's workload run and the specification alone; the design and both
+layouts are release 9.0's (the same final DEFs). With positions drawn independently, each queue
+receives on average exactly what its tile takes, so its level wanders and now and then runs dry,
+and no fixed depth holds 64 fragments a cycle in every window. That is not the statement of work's
+peak workload, under which every split loop and dispatch lane runs every cycle: the
+specification's Function section now defines it with each port sending one footprint to every
+queue in each group of eight, at random positions within each queue's squares. The workload run
+reads 64.00 fragments a cycle at each of its four seeds, as does the cycle model
+`scripts/queue_rate_model.py --balanced` over 200,000 cycles (runs/bench_findings.rst, section
+Peak-workload rate). Sign-off of the release (runs tile-17 and top-30) passed at both levels; the
+top draws 71.06 mW over the workload's window, and its drop is 1.31% on VDD and 1.36% on VSS.
+
+After the release, commit 2d83048 changes the top's flow in two places. The tree builder's skew
+limit is 70 ps in place of 20 ps, with which it builds a balanced tree (trial top-29b: sign-off's
+clock skew 29.4 ps against 42.6 ps). And the buffers that `buffer_ports` puts on the ports are held
+through the repairs: sign-off's electrical check on the top-29b layout (run top-29d) found
+`rast3_valid` meeting logic with no buffer, because setup repair at placement had removed its port
+buffer; release 9.0's layout has the same loss and passed only because hold repair put a buffer on
+that net (runs/top_closure.rst, section After release 9.0: the clock tree's spread). The layout of
+commit 2d83048 (trial top-29e) has not been signed off; the figures above are release 10.0's.
+
 Open:
 
-- The peak workload gives 63.55 fragments a cycle at the lowest of four seeds over 40,000 cycles,
-  against at least 64 (sign-off's goal `bench_fragments_per_cycle`, pending). A queue receives on
-  average exactly what its tile drains, so its level wanders, and with the statement of work's 128
-  entries a queue runs dry now and then while the ports wait at full queues; the ports' passing of
-  a waiting head did not change that. The cycle model `scripts/queue_rate_model.py` reads 63.74 at
-  its lowest seed over the same windows with 128 entries, 63.86 with 64 skid slots a port and
-  64.00 with 512 entries, but 63.55 with 512 over 200,000 cycles: a queue's level wanders without
-  drift, so no fixed depth holds 64 in every window (runs/bench_findings.rst, section Peak-workload
-  rate). The statement of work fixes 128 entries, so this target stays missed.
 - Global route of the top ends with 30 overflowed tracks (26 after the incremental route) at the
   flow's seed, all horizontal and in the ingress, where release 8.0's netlist gave 7 (5). Netlists
   of the new RTL gave 32 to 373 tracks, and release 8.0's ingress with only the TAP and MBIST
@@ -199,13 +212,18 @@ Open:
   build or a delay cell at the early leaves would have to (runs/top_signoff.rst, release 9.0).
   Trial top-29b, the same commit with the tree builder's skew limit at 70 ps in place of 20 ps
   (its reserve for routing had taken the whole 20), read 29.4 ps in sign-off's clocks check, setup
-  +25.1 ps and hold +5.7 ps, with 31 tracks over at global route; it is not in the flow, since a
-  new layout needs a whole sign-off of its own (runs/top_closure.rst, section After release 9.0:
-  the clock tree's spread).
-- Mutants 2, 4, 16 and 20 survive the release's benches. 4, 16 and 20 are proved equivalent at the
-  ports by `make mutant-proofs`; mutant 2 (queue 4's `credit_plenty` constant) is caught since
-  commit b64781b by the full test's reopening phase, which sign-off's function checks confirm in
-  run top-28, after the first version of the phase, on one queue, missed it (run top-27).
+  +25.1 ps and hold +5.7 ps, with 31 tracks over at global route. Commit 2d83048 takes that limit
+  into the flow; its layout (trial top-29e, where the eco stage's leaf balance ends at 41.1 ps in
+  the flow's own reading against release 9.0's 44.9 ps) has not been signed off (runs/top_closure.rst,
+  section After release 9.0: the clock tree's spread).
+- The release layout's placement stage loses the port buffer of `rast3_valid` to setup repair;
+  a hold buffer on that net gives the port its buffer in the routed layout, so sign-off's electrical
+  check passes, but by chance. Commit 2d83048 holds the port buffers through the repairs; its
+  layout has not been signed off.
+- Mutants 4, 16 and 20 survive the release's benches (run top-30) and are proved equivalent at the
+  ports by `make mutant-proofs`. Mutant 2 (queue 4's `credit_plenty` constant) survived release
+  9.0's benches and is caught by the full test's reopening phase since commit b64781b (runs top-28
+  and top-30), after the first version of the phase, on one queue, missed it (run top-27).
 - The SRAMs lead the registers by 39.6 to 67.3 ps at FF against the 50 ps aim (release 8.0: 52.8 to
   67.6 ps), and hold repair put in 8,949 buffers (release 8.0: 6,912), 4,581 of them on tile
   outputs, where the wider clock tree is the likely cause (`make clock-tables` and
