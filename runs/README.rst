@@ -85,6 +85,8 @@ tile-17 sign-off      +137.9   0        +10.1     0        0     2111       top_
 top-29d sign-off      n/a      n/a      n/a       31       0     n/a        top_closure.rst
 top-29e routed        n/a      n/a      n/a       31       0     n/a        top_closure.rst
 top-30  sign-off      +20.4    0        +8.8      30       0     9067       top_signoff.rst
+tile-18 sign-off      +137.9   0        +10.1     0        0     2111       top_signoff.rst
+top-31  sign-off      +25.6    0        +8.9      31       0     8904       top_signoff.rst
 ======= ============= ======== ======== ========= ======== ===== ========== ==================
 
 The tile's hold at placement is the ideal-clock figure on a scan input, before hold repair.
@@ -167,3 +169,7 @@ Runs tile-17 and top-30 are one ``make signoff`` from a clean checkout of commit
 top-26's. Run top-29d is sign-off's checks other than lock, design, bench, coverage, mutants,
 goals and record on the top-29b layout, stopped before its last checks ended, and top-29e is the layout of commit 2d83048 (section After release
 9.0 of the closure record).
+
+Runs tile-18 and top-31 are one ``make signoff`` from a clean checkout of commit 2d83048 (release
+11.0), whose top is laid out with the balanced clock tree and the held port buffers; its layout is
+top-29e's.

@@ -17,16 +17,16 @@ srr_tile,wire_length_um,51394.9
 srr_top,bench_fragments_per_cycle,64
 srr_top,bench_power_from_ns,2302.35
 srr_top,bench_power_to_ns,37822.3
-srr_top,cell_area_um2,9067.11
+srr_top,cell_area_um2,8904.33
 srr_top,core_area_um2,96427
 srr_top,die_area_um2,99638.6
-srr_top,excepted_endpoints,855
+srr_top,excepted_endpoints,857
 srr_top,exceptions,30
-srr_top,hold_slack_ns,0.008834
+srr_top,hold_slack_ns,0.008935
 srr_top,max_delays_ns,10.888
 srr_top,period_ns,0.888
-srr_top,power_mw,71.0642
-srr_top,setup_slack_ns,0.020366
+srr_top,power_mw,70.4582
+srr_top,setup_slack_ns,0.025602
 srr_top,synth_cells,39508
-srr_top,timed_endpoints,43095
-srr_top,wire_length_um,761701
+srr_top,timed_endpoints,43096
+srr_top,wire_length_um,757250
