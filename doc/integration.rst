@@ -17,19 +17,16 @@ manual gives what the chip needs to place, clock, power, constrain and test
 the macro.
 
 Figures name the run that made them (records in ``runs/``). The macro is
-release 10.0 (commit 0649e23), whose whole sign-off run top-30 ended SIGNOFF
+release 11.0 (commit 2d83048), whose whole sign-off run top-31 ended SIGNOFF
 PASS with 29 checks passed, timing in both modes at SS, TT and FF among them,
-and the peak workload's rate at 64 fragments a cycle. Its layout is release
-9.0's (commit ff2b4db, the top's RTL of that release on the flow of release
-8.0, which balances the core clock's leaf buffers by threshold voltage after
-routing, as described in section Insertion delay): both final DEFs are the
-same, and runs top-26 and top-30 read the same timing, clock and layout
-figures. Unless stated otherwise, figures come from run top-26, the whole
-sign-off run of release 9.0, and from the flow's logs and the project's
-checks of that build; the power, the IR drop and the rate come from run
-top-30, whose workload run is the peak workload as the specification now
-defines it. The tile is that of run tile-05, whose layout runs tile-06 to
-tile-14, tile-16 and tile-17 signed off unchanged.
+and the peak workload's rate at 64 fragments a cycle. Release 11.0 is the
+top's RTL of release 9.0 on the flow of release 8.0, which balances the core
+clock's leaf buffers by threshold voltage after routing (section Insertion
+delay), with two changes of release 11.0: a clock tree built without skew on
+purpose, and port buffers held through the repairs. Unless stated otherwise,
+figures come from run top-31 and from the flow's logs and the project's checks
+of that release build. The tile is that of run tile-05, whose layout runs
+tile-06 to tile-14 and tile-16 to tile-18 signed off unchanged.
 Figures marked *layout* change whenever the top is laid out again and must
 then be taken again from its sign-off run and views. The die, the pin order
 and the bump grid have stayed the same in every layout.
@@ -125,7 +122,8 @@ Pins
 
 Every signal pin is a 0.024 x 0.084 um rectangle on M5 on the north or south
 edge of the die, on the M5 track grid (pitch 0.048 um). The figures below are
-the pin centres of the final DEF of run top-26. The centre group is placed by
+the pin centres of the final DEF of run top-31, where every pin stands as in
+run top-26's. The centre group is placed by
 the floorplan in list order at a pitch of 0.144 um outwards from ``clk``, and
 the tile and dispatch pins straight over or under the tile pins on their nets,
 so these positions stay the same from one layout to the next except where
@@ -178,7 +176,7 @@ Keep-outs
 ---------
 
 The macro uses every routing layer. Its signals and clocks route on M2 to M7
-(sign-off run top-26: no net above M7, no wire on M1 outside the cells). Over
+(sign-off run top-31: no net above M7, no wire on M1 outside the cells). Over
 the tiles only M7 is open to the top, and it carries the straps that feed
 them. M8 and M9 carry the supply mesh over the whole die (section Power). The
 abstract obstructs M1 to M9 over the die, so the chip routes nothing across
@@ -231,10 +229,10 @@ Insertion delay
 The tables give the clock arrival from each clock pin, in ps, midway between
 the early (95%) and late (105%) arrivals, as the sign-off command takes it.
 *Layout*: they were measured with the router's timer on the final database of
-run top-26 and the parasitics of its sign-off run, one corner a session.
+run top-31 and the parasitics of its sign-off run, one corner a session.
 ``make clock-tables LEVEL=srr_top`` makes them again from a build.
-The means at the registers agree within 0.06 ps with the ``clock_arrival``
-figures of run top-26's sign-off report at every corner. The tile's own tree
+The means at the registers agree within 0.07 ps with the ``clock_arrival``
+figures of run top-31's sign-off report at every corner. The tile's own tree
 is taken from its Liberty view (``min_clock_tree_path`` and
 ``max_clock_tree_path`` at the pin's rising slew), and the tile registers'
 arrival is the pin's plus the middle of the two, so it is an estimate.
@@ -248,33 +246,33 @@ arrival is the pin's plus the middle of the two, so it is an estimate.
      - TT
      - FF
    * - Top's registers (8,274), mean
-     - 527.9
-     - 399.1
-     - 326.5
+     - 466.1
+     - 355.0
+     - 291.7
    * - Top's registers, range
-     - 507.8 to 550.4
-     - 385.1 to 416.0
-     - 315.5 to 339.7
+     - 450.0 to 490.4
+     - 343.7 to 373.8
+     - 282.8 to 307.0
    * - Top's registers, earliest early and latest late
-     - 472.9, 585.9
-     - 359.0, 442.5
-     - 294.4, 361.1
+     - 417.9, 523.7
+     - 319.7, 398.7
+     - 263.3, 327.1
    * - Tile clock pins
-     - 328.5 to 373.1
-     - 254.1 to 281.7
-     - 211.6 to 230.1
+     - 249.7 to 292.3
+     - 195.9 to 227.1
+     - 165.2 to 190.3
    * - Tile's own tree, from its view
-     - 159 to 191
-     - 113 to 136
-     - 86 to 105
+     - 159 to 190
+     - 113 to 134
+     - 86 to 104
    * - Tile registers, estimate
-     - 503 to 547
-     - 378 to 405
-     - 307 to 325
+     - 423 to 465
+     - 319 to 350
+     - 260 to 285
    * - SRAM clock pins (``wclk``, ``rclk``)
-     - 413.3 to 472.4
-     - 314.6 to 353.3
-     - 259.2 to 286.9
+     - 355.6 to 406.1
+     - 272.3 to 306.6
+     - 225.4 to 250.2
 
 .. list-table:: ``pclk`` and ``tck``
    :header-rows: 1
@@ -285,38 +283,38 @@ arrival is the pin's plus the middle of the two, so it is an estimate.
      - TT
      - FF
    * - ``pclk`` registers (166), mean and range
-     - 144.7 (141.0 to 146.2)
-     - 105.1 (102.3 to 106.9)
-     - 83.4 (80.1 to 85.7)
+     - 132.5 (126.6 to 137.3)
+     - 96.8 (91.2 to 101.3)
+     - 77.7 (72.5 to 81.7)
    * - ``tck`` registers (48), mean and range
-     - 145.1 (142.1 to 147.8)
-     - 105.2 (104.4 to 108.0)
-     - 83.3 (82.2 to 86.8)
+     - 109.0 (107.0 to 111.7)
+     - 80.3 (78.4 to 84.4)
+     - 64.9 (62.7 to 70.0)
 
 The top's tree drives each tile's clock pin early by the tile's own insertion,
 so that the tiles' registers are clocked with the top's, and the SRAM clock
 pins ahead of the mean of the top's registers, for the SRAMs' hold (an
-estimate on their typical-only view), by 55.6 to 114.7 ps at SS, 45.8 to 84.5
-ps at TT and 39.6 to 67.3 ps at FF. After routing, the top's eco stage changes
+estimate on their typical-only view), by 60.0 to 110.6 ps at SS, 48.4 to 82.7
+ps at TT and 41.5 to 66.3 ps at FF. After routing, the top's eco stage changes
 leaf buffers of the core clock to another threshold voltage of the same cell,
 which moves no wire, to bring the registers' arrivals together (the top
 closure record, section Clock leaves on the routed top).
 
-In sign-off run top-26 the top's registers spread over 42.6 ps at SS (507.8 to
-550.4 ps, 90% of them within 12.1 ps) and 24.2 ps at FF. The tree's target of
-20 ps is not met. The earliest registers are the configuration shadow
-registers (``u_config_core.shadow``), and the latest are slot 0's memory test
-bus registers (``slot_test_*[0]``), ``test_fail`` and a tail of distribution
-outputs. On this layout the eco stage found the routed tree's registers spread
-over 62.5 ps. It changed 371 cells and left 120 of its 613 leaves outside its
-12 ps window, because no threshold-voltage step was left for them, and the
-flow's own timer then read 44.9 ps. Setup and hold are met at every corner in
-spite of the spread (section Port budgets). The 629 top registers on the
-rasterizer ports' paths stand -16.0 to +15.1 ps from the mean at SS, -11.0 to
-+7.6 ps at TT and -8.0 to +7.0 ps at FF (``make clock-tables``), and sign-off
-run top-26 read a port skew of 16.0 ps in func at SS over its 640 port
-registers, against a limit of 44.4 ps. These and the tiles' registers behind
-the dispatch ports are the registers that face the chip.
+In sign-off run top-31 the top's registers spread over 40.5 ps at SS (450.0 to
+490.4 ps) and 24.2 ps at FF. The tree's target of 20 ps is not met. The tree
+builder's limit of 70 ps lets it build the tree without skew on purpose (at
+20 ps, in release 9.0, it took the whole limit as its reserve for routing and
+the routed tree spread 62.5 ps). On this layout the eco stage found the
+routed tree's registers spread over 59.2 ps. It changed 238 cells and left 81
+of its 445 leaves outside its 12 ps window, because no threshold-voltage step
+was left for them, and the flow's own timer then read 41.1 ps. Setup and hold
+are met at every corner in spite of the spread (section Port budgets). The
+629 top registers on the rasterizer ports' paths stand -8.1 to +5.0 ps from
+the mean at SS, -6.4 to +4.5 ps at TT and -6.4 to +4.2 ps at FF (``make
+clock-tables``), and sign-off run top-31 read a port skew of 9.9 ps in
+func at SS over its 640 port registers, against a limit of 44.4 ps. These and
+the tiles' registers behind the dispatch ports are the registers that face
+the chip.
 
 What the chip's tree balances
 -----------------------------
@@ -325,16 +323,16 @@ Every port budget counts from the mean clock arrival at the macro's registers,
 not from the clock pin (section Port budgets). The chip's tree must therefore
 reach ``clk`` early by the macro's insertion delay, so that the chip's
 registers on the rasterizer and dispatch interfaces are clocked at the same
-time as that mean (527.9 ps after the pin at SS, 399.1 at TT, 326.5 at FF on
-run top-26's layout). The chip should take the figure from the
+time as that mean (466.1 ps after the pin at SS, 355.0 at TT, 291.7 at FF on
+run top-31's layout). The chip should take the figure from the
 ``clock_tree_path`` arcs of the Liberty views and balance at each corner,
-since the macro's insertion scales by 1.62 from FF to SS and a chip tree that
+since the macro's insertion scales by 1.60 from FF to SS and a chip tree that
 scales otherwise leaves skew at the other corners. Any skew between the chip's
 registers and the macro's mean comes out of the budgets. A chip clock that
 arrives late takes it from the input budgets and from the hold margin of the
 outputs, and one that arrives early from the output budgets and from the hold
 margin of the inputs. ``pclk`` and ``tck`` are balanced the same way, against
-144.7 and 145.1 ps at SS, but their budgets of 5 ns and 2 ns leave far more
+132.5 and 109.0 ps at SS, but their budgets of 5 ns and 2 ns leave far more
 room.
 
 Port budgets
@@ -438,9 +436,9 @@ The Liberty views carry no driver, so the chip times the ports with its own
 drivers and loads, and the budgets hold as long as its slews and loads stay
 near these.
 
-In sign-off run top-26 the worst port paths were ``rast3_data[110]`` into
-``g_port[3].u_port.r1_up_y[9]`` at +20.4 ps of setup at SS and
-``u_tile0/disp_valid[1]`` to ``disp0_valid[1]`` at +84.7 ps of output setup
+In sign-off run top-31 the worst port paths were ``rast3_data[110]`` into
+``g_port[3].u_port.r1_up_y[11]`` at +25.6 ps of setup at SS and
+``u_tile3/disp_quad[208]`` to ``disp3_quad[208]`` at +82.4 ps of output setup
 at SS (*layout*).
 
 Resets
@@ -593,23 +591,22 @@ land on these points, with these rails, for the IR figures below to hold.
 
 The supply pins of the abstract include the M9 straps, 83 a rail, which the
 chip's bump pads land on. This was seen on the abstract that the release
-build of run top-26 made from its final database, and the hand-off LEF of the
+build of run top-31 made from its final database, and the hand-off LEF of the
 signed-off layout is the one to read.
 
 Current and IR drop
 -------------------
 
-The macro draws 71.1 mW at TT on the peak workload (sign-off run top-30, over
+The macro draws 70.5 mW at TT on the peak workload (sign-off run top-31, over
 the first 40,000-cycle window of the top bench's ``workload`` run, with all
 four rasterizer ports saturated with failing 4x4-rate footprints, each port
 sending one footprint to every queue in each group of eight, so that every
-dispatch lane sends a quad in every cycle). That is 102 mA at 0.7 V, about
-4.8 mA a bump of each rail on average, and 127 mA at the 1.25 times peak power
+dispatch lane sends a quad in every cycle). That is 101 mA at 0.7 V, about
+4.8 mA a bump of each rail on average, and 126 mA at the 1.25 times peak power
 at which the drop limit is set. The power divides into 20.6 mW for the eight
-tiles (2.575 mW each, run tile-17), 32 mW for the sixteen SRAMs at the
-specification's 2 mW each, and 18.4 mW for the top's own cells, 4.5 mW of it
-in the clock tree (run top-26, with the workload's positions drawn
-independently, read 70.7 mW).
+tiles (2.575 mW each, run tile-18), 32 mW for the sixteen SRAMs at the
+specification's 2 mW each, and 17.8 mW for the top's own cells, 4.0 mW of it
+in the clock tree.
 
 The static IR-drop limit is 3% per rail at 1.25 times the peak-workload power,
 which is 2.4% at the simulated peak. The specification shares it out between
@@ -630,16 +627,16 @@ cells.
      - 0.6%
      - 0.146%
      - 0.159%
-     - tile-05, tile-14, tile-16, tile-17
+     - tile-05, tile-14, tile-16 to tile-18
    * - Top
      - 1.8%
-     - 1.31% (9.14 mV)
-     - 1.36% (9.53 mV)
-     - top-30
+     - 1.30% (9.12 mV)
+     - 1.34% (9.41 mV)
+     - top-31
    * - Sum
      - 2.4%
      - 1.45%
-     - 1.52%
+     - 1.50%
      -
 
 The top's worst points are the SRAM clock branch buffers over slots 1 and 3,
@@ -647,8 +644,8 @@ at (193.9, 73.4) um on VDD and (397.9, 73.7) um on VSS. The analysis holds
 each bump as an ideal source at three points along each strap of its rail
 under its pad (126 points a rail), so the drop of the package and the chip's
 own distribution to the bumps is not in these figures and must be budgeted by
-the chip. The largest current in one segment of the grid was 1.54 mA on VDD
-and 1.66 mA on VSS, both on M8 (run top-30, ``ir/VDD.current.csv`` and
+the chip. The largest current in one segment of the grid was 1.53 mA on VDD
+and 1.65 mA on VSS, both on M8 (run top-31, ``ir/VDD.current.csv`` and
 ``ir/VSS.current.csv``), and no electromigration limit was checked.
 *Layout*: the power and drop figures change with every layout.
 
@@ -687,8 +684,8 @@ and the reset synchronizers and the TAP are left out of them.
      - k = 1 and 3
 
 *Layout*: the lengths and inversions of all 40 chains are those that the
-project's scan flush check read on the routed top of run top-26's release
-build, where it passed all 40 chains. The
+project's scan flush check read on the routed top of run top-31's release
+build, where it passed all 40 chains (the same as in run top-26's). The
 ASAP7 scan flop has only an inverted output, so a chain may invert, and the
 tester's patterns must take each chain's parity from the final netlist. The
 longest chain takes 1,182 shift cycles, 11.8 us at 10 ns.
@@ -797,13 +794,13 @@ cycles for done to reach the TAP. At 888 ps the 1,293 cycles take 1.15 us,
 about 115 ``tck`` cycles at 10 ns. The top bench's ``mbist``
 test shows a passing run in mid-traffic, and ``mbist_fault`` exactly the fail
 bits of SRAMs with a stuck bit, both on RTL and on the synthesized and final
-netlists in sign-off run top-26, as in runs top-13, top-14, top-18, top-20,
-top-21 and top-23. The bench polls ``MBIST_STATUS`` every 20 idle ``tck``
+netlists in sign-off run top-31, as in runs top-13, top-14, top-18, top-20,
+top-21, top-23, top-26 and top-30. The bench polls ``MBIST_STATUS`` every 20 idle ``tck``
 cycles and prints no cycle count.
 ``make check-mbist LEVEL=srr_top`` runs MBIST through the TAP alone on the final netlist and
 reports the ``tck`` and ``clk`` cycles from the run bit's update to the status
-capture that shows done. On the final netlist of run top-26, as in runs
-top-13, top-14, top-18, top-20, top-21 and top-23, it read 121 ``tck`` and
+capture that shows done. On the final netlist of run top-31, as in runs
+top-13, top-14, top-18, top-20, top-21, top-23 and top-26, it read 121 ``tck`` and
 1,362 ``clk`` cycles. With bit 37 stuck at 1 in ``u_slot2.u_ram.u_lo`` and
 ``u_slot5.u_ram.u_hi`` the same check read fail bits 0810 (hexadecimal), the
 bits of those two SRAMs and no other.
@@ -826,9 +823,9 @@ abstract and a simulation model, and no layout:
   into the chip's GDS, and with its own views every figure above that touches
   an SRAM must be taken again.
 
-What sign-off runs top-26 and top-30 did not cover:
+What sign-off run top-31 did not cover:
 
-* DRC ran on 208 of the die's 1,040 windows. 134,597 markers lie in 17 rules
+* DRC ran on 208 of the die's 1,040 windows. 133,863 markers lie in 17 rules
   that stock blocks break too and were not judged.
 * ASAP7 has no LVS deck. The GDS's metal and vias were traced to the cells'
   and macros' pins, no device was extracted, and the tiles were traced to
@@ -838,30 +835,25 @@ What sign-off runs top-26 and top-30 did not cover:
   power is left out.
 * Timing ran on the tiles' Liberty views. The project's flat timing across
   the tile boundary, which checks the tile's own budgets, passed in both
-  modes at SS and FF on the netlists and sign-off parasitics of runs top-26
-  and tile-16, and again in the release 10.0 run (top-30, tile-17).
+  modes at SS and FF on the netlists and sign-off parasitics of runs top-31
+  and tile-18.
 
 Open items of the project:
 
-* The top's register clock arrivals spread over 42.6 ps at SS and 24.2 ps at
-  FF against the tree's target of 20 ps (section Insertion delay). The flow
-  of commit 2d83048 builds a balanced tree (trial top-29b: 29.4 ps), but its
-  layout has not been signed off.
-* In the release layout ``rast3_valid`` meets a hold buffer and no port
-  buffer: setup repair at placement removed the port's buffer. Every port
-  still meets one buffer, as sign-off's electrical check requires, but by
-  chance; the flow of commit 2d83048 holds the port buffers through the
-  repairs.
-* Global routing of the top of run top-26 ended with 30 overflowed tracks,
-  26 after the incremental route, all on horizontal edges in the ingress,
+* The top's register clock arrivals spread over 40.5 ps at SS and 24.2 ps at
+  FF against the tree's target of 20 ps (section Insertion delay; release
+  9.0: 42.6 and 24.2 ps).
+* Global routing of the top of run top-31 ended with 31 overflowed tracks,
+  30 after the incremental route, in the ingress,
   which detailed routing cleared with no violation (the top closure record,
   section After release 8.0: the ports' slots, the TAP's reset and global
   route). The rule to route in detail only without overflow is not met.
-* Three mutants survive the top's benches in run top-30 (4, 16 and 20) and
-  one the tile's in runs tile-16 and tile-17 (0). The top's 4, 16 and 20 and
+* Three mutants survive the top's benches in runs top-30 and top-31 (4, 16
+  and 20) and one the tile's in runs tile-16 to tile-18 (0). The top's 4, 16 and 20 and
   the tile's 0 are proved equivalent at the ports from reset by k-induction
   (``make mutant-proofs``), so no test can catch them. Mutant 2, a constant in
   queue 4's ``credit_plenty`` compare, survived run top-26 and is caught by
-  the top bench's full test since commit b64781b (runs top-28 and top-30).
+  the top bench's full test since commit b64781b (runs top-28, top-30 and
+  top-31).
 * The top's own logic is 2.6 times its planned 15,000 cells (within its
   limit), and the tile a third of its planned 23,000.

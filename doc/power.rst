@@ -11,14 +11,13 @@ itself, the bump pattern and the limits are given in the Hatchetfish-SRR
 specification, section "Power grid and IR drop".
 
 Every figure here comes from the sign-off command's ``power`` and ``ir``
-checks: the tile's from run tile-17, the top's from run top-30 (release 10.0),
+checks: the tile's from run tile-18, the top's from run top-31 (release 11.0),
 and the placed tile's from the runs of ``make tile-placement-ir`` described in
-section Tile placements; the drop pictures are run tile-16's and top-26's, on
-the same layouts. The tile's layout is that of run tile-05, which runs tile-06
-to tile-14, tile-16 and tile-17 signed off unchanged, and the top's is release
-9.0's (release 10.0 changes the top's workload run alone), laid
-out with the flow of release 8.0 (that of trial top-21a with the clock leaves
-balanced by threshold voltage after routing). Power is taken at the typical
+section Tile placements. The tile's layout is that of run tile-05, which runs
+tile-06 to tile-14 and tile-16 to tile-18 signed off unchanged, and the top's
+is release 11.0's, laid out with the flow of release 8.0 (that of trial
+top-21a with the clock leaves balanced by threshold voltage after routing)
+with release 11.0's clock tree and held port buffers. Power is taken at the typical
 corner (TT, 0.7 V) in func mode, with the core clock at 888 ps, parasitics
 extracted from the routed layout and the activity of each level's ``workload``
 bench run on its final netlist. Glitches are not counted, because the workload
@@ -46,32 +45,32 @@ view and on the specification's 2 mW, and are estimates.
    :widths: 40 30 30
 
    * - Power (mW)
-     - ``srr_tile`` (tile-17)
-     - ``srr_top`` (top-30)
+     - ``srr_tile`` (tile-18)
+     - ``srr_top`` (top-31)
    * - Total
      - 2.575
-     - 71.06
+     - 70.46
    * - Internal
      - 1.827
-     - 10.193
+     - 9.676
    * - Switching
      - 0.744
-     - 8.157
+     - 8.060
    * - Leakage
      - 0.004
-     - 0.116
+     - 0.124
    * - Macros
      - 0
      - 52.65
    * - Clock network
      - 0.942
-     - 4.484
+     - 3.956
    * - Sequential
      - 1.335
-     - 5.369
+     - 5.352
    * - Combinational
      - 0.297
-     - 8.560
+     - 8.499
    * - Workload window
      - 1,751 ns
      - 35,520 ns
@@ -81,8 +80,10 @@ level's total. Internal, switching and leakage power cover the cells and, at
 the top, the SRAMs' pins, but not the power that ``power.macro_mw`` or the
 tiles' own runs add. The top's macro power is the 16 SRAMs at 2 mW (32.0 mW), the
 eight tiles at 2.575 mW (20.60 mW) and 0.05 mW of switching on the SRAMs'
-pins. The top's own cells draw 18.41 mW (18.04 mW in run top-26, whose workload
-drew positions independently).
+pins. The top's own cells draw 17.81 mW (release 10.0's layout, run top-30:
+18.41 mW; run top-26, with the workload's positions drawn independently: 18.04
+mW). Release 11.0's tree has 445 leaves in place of 613, and its clock network
+draws 3.96 mW against 4.48 mW.
 
 Feed model
 ==========
@@ -138,7 +139,7 @@ from the bumps to the tiles' pins and the band's cells.
      - Drop (mV)
      - Worst pin (um)
      - Limit (%)
-   * - ``srr_tile``, pins fed along their length (tile-17)
+   * - ``srr_tile``, pins fed along their length (tile-18)
      - VDD
      - 0.146
      - 1.02
@@ -162,16 +163,16 @@ from the bumps to the tiles' pins and the band's cells.
      - 1.26
      - ``clkbuf_leaf_2_clk`` (61.56, 14.58), at u_tile5
      - 0.6
-   * - ``srr_top`` (top-30)
+   * - ``srr_top`` (top-31)
      - VDD
-     - 1.306
-     - 9.14
+     - 1.303
+     - 9.12
      - ``sram_clock_1`` (193.914, 73.44)
      - 1.8
    * - 
      - VSS
-     - 1.361
-     - 9.53
+     - 1.344
+     - 9.41
      - ``sram_clock_3`` (397.926, 73.71)
      - 1.8
 
@@ -182,12 +183,12 @@ The top's worst drop is at the clock buffers that feed the SRAM pairs of slot
 between the pair's two SRAMs. Slot 3's branch buffer has the two delay cells
 of its branch beside it, near the SRAMs' upper edge. Of the other branch
 buffers, slot 0's read the highest VSS drop in run top-26, 1.323% at (63.882,
-73.71) um (``ir/VSS.voltage.csv``). The worst VSS drop stands 0.44 points and
-the worst VDD drop 0.49 points under the top's share of 1.8%.
+73.71) um (``ir/VSS.voltage.csv``). The worst VSS drop stands 0.46 points and
+the worst VDD drop 0.50 points under the top's share of 1.8%.
 
 The levels' drops add. Taking the worst of each level, wherever it lies,
-gives at most 1.306% + 0.170% = 1.476% on VDD and 1.361% + 0.180% = 1.541%
-on VSS, against the 2.4% at the simulated power (1.85% and 1.93% at 1.25 times
+gives at most 1.303% + 0.170% = 1.473% on VDD and 1.344% + 0.180% = 1.524%
+on VSS, against the 2.4% at the simulated power (1.84% and 1.91% at 1.25 times
 it, against 3%). No analysis of both levels in one solution was run.
 
 Tile placements
@@ -199,7 +200,7 @@ table as on run top-13's. Each runs the ``power`` and ``ir`` checks alone on
 the tile's layout of run tile-09 (verdict SIGNOFF PARTIAL, since the other
 checks are left out), with the tile's own workload, 2.575 mW at every
 placement. The table was not made again for the layouts of runs top-18,
-top-20, top-21, top-23 and top-26. ``make tile-feed-points`` on top-18's
+top-20, top-21, top-23, top-26 and top-31. ``make tile-feed-points`` on top-18's
 layout writes sources files identical to those of top-14's layout for all
 eight placements. Top-20's final DEF holds the same supply wires and vias and
 the same tile placements as top-18's. Top-21's layout changes only the layers
@@ -294,13 +295,13 @@ instance each.
 
 .. figure:: images/ir_srr_tile_VDD.png
 
-   VDD drop of ``srr_tile`` fed along its pins, run tile-16. Generated by
+   VDD drop of ``srr_tile`` fed along its pins, run tile-18. Generated by
    ``make ir-pictures`` (``scripts/ir_picture.py``) from the run's
    ``ir/VDD.voltage.csv``.
 
 .. figure:: images/ir_srr_tile_VSS.png
 
-   VSS drop of ``srr_tile`` fed along its pins, run tile-16. Generated by
+   VSS drop of ``srr_tile`` fed along its pins, run tile-18. Generated by
    ``make ir-pictures`` (``scripts/ir_picture.py``) from the run's
    ``ir/VSS.voltage.csv``.
 
@@ -320,13 +321,13 @@ instance each.
 
 .. figure:: images/ir_srr_top_VDD.png
 
-   VDD drop of ``srr_top``, run top-26, 2 um bins. Generated by
+   VDD drop of ``srr_top``, run top-31, 2 um bins. Generated by
    ``make ir-pictures`` (``scripts/ir_picture.py``) from the run's
    ``ir/VDD.voltage.csv``.
 
 .. figure:: images/ir_srr_top_VSS.png
 
-   VSS drop of ``srr_top``, run top-26, 2 um bins. Generated by
+   VSS drop of ``srr_top``, run top-31, 2 um bins. Generated by
    ``make ir-pictures`` (``scripts/ir_picture.py``) from the run's
    ``ir/VSS.voltage.csv``.
 
@@ -340,7 +341,7 @@ and IR at each placement on 4 cores, one after another, into
 ``table.rst`` there. It fails when a placement's run fails. The pictures are
 drawn again from given sign-off folders with::
 
-   make ir-pictures TILE_RUN=tile-16 TOP_RUN=top-26 \
+   make ir-pictures TILE_RUN=tile-18 TOP_RUN=top-31 \
        TILE_SIGNOFF=<tile folder> TOP_SIGNOFF=<top folder> \
        PLACED_RUN="tile-09, top-14 feed" PLACED_SIGNOFF=<placement folder>
 
@@ -381,7 +382,9 @@ reads the same drops at the same points. Top-26, placed and routed again from
 release 9.0's netlist, reads 1.305% on VDD and 1.359% on VSS, the latter at
 slot 3's branch buffer. Top-30 (release 10.0) judges top-26's layout at the
 peak workload as the specification now defines it and reads 71.06 mW, 1.306%
-and 1.361% (section Static IR drop).
+and 1.361%. Top-31 (release 11.0), laid out again with the balanced clock tree
+and the held port buffers on the same floorplan and grid scripts, reads 70.46
+mW, 1.303% and 1.344% at the same points (section Static IR drop).
 
 .. list-table::
    :header-rows: 1

@@ -1293,8 +1293,8 @@ and IR" in ``doc/`` gives each level's power breakdown and pictures of the drop.
 counts 2 mW, at one read and one write a cycle, so the SRAMs add 32 mW in the
 band. The rest of the power comes from the activity of the peak-workload
 runs. The tile's drop is 0.159% at 2.575 mW on its workload (run tile-05).
-The top's drop is 1.31% on VDD and 1.36% on VSS at 71.1 mW on the peak
-workload of section Function (run top-30, release 10.0). The
+The top's drop is 1.30% on VDD and 1.34% on VSS at 70.5 mW on the peak
+workload of section Function (run top-31, release 11.0). The
 platform's Liberty view of the SRAM carries placeholder internal power and
 leakage, which sign-off would add to the 2 mW, so sign-off reads the SRAM
 through a copy of that view without them; with them the top read 166 mW and

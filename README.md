@@ -14,7 +14,7 @@ memory BIST.
 
 ![srr_top routed](doc/images/srr_top.png)
 
-The routed top of run top-26 (release 9.0), 1037.8 um wide and 96.0 um high: eight tiles along the
+The routed top of run top-31 (release 11.0), 1037.8 um wide and 96.0 um high: eight tiles along the
 south, each queue slot's SRAM pair above its tile (slots 3 and 4 at their tiles' outer ends, their
 inner SRAMs facing the ingress), the ingress and control at the centre between them.
 
@@ -25,45 +25,45 @@ The routed tile of run tile-05, 125.6 x 31.6 um. Both pictures are drawn from th
 
 ## Targets and results
 
-Release 10.0 is commit 0649e23: a fresh clone of it with an empty `build/` ran `make signoff`
-to its end (runs tile-17 and top-30, runs/top_signoff.rst) with the locked limits checked and no
-pending list. Both levels signed off with SIGNOFF PASS (28 and 29 checks passed), and the project's
-own checks all passed. Release 10.0 is release 9.0's design and layout (the same final DEFs), with
-the top bench's workload run at the peak workload as the specification now defines it, each port
-sending one footprint to every queue in each group of eight; the layout figures below are therefore
-those of release 9.0's run top-26, and the rate, power, IR drop and mutant figures top-30's. Later
-commits change records, documents and this file, and commit 2d83048 changes the top's flow (section
-Status); figures come from the runs named (records in `runs/`). Timing is the sign-off
+Release 11.0 is commit 2d83048: a fresh clone of it with an empty `build/` ran `make signoff`
+to its end (runs tile-18 and top-31, runs/top_signoff.rst) with the locked limits checked and no
+pending list. Both levels signed off with SIGNOFF PASS, and the project's own checks all passed.
+Release 11.0 is release 10.0 with the top's flow changed in two places, a balanced clock tree and
+port buffers held through the repairs (section Status); the design, the benches and the tile's
+layout are release 10.0's. Release 10.0 (commit 0649e23, runs tile-17 and top-30) signed off release
+9.0's layout at the peak workload as the specification now defines it. Later commits change
+records, documents and this file. Figures come from runs tile-18 and top-31 unless another run is
+named (records in `runs/`). Timing is the sign-off
 command's on extracted parasitics, func mode, SS for setup and FF for hold, with 5% derates and
-27 ps of setup uncertainty. Release 8.0 (commit 752c33a, runs tile-14 and top-23), release 7.0 (commit 0e7b2aa, runs tile-13 and top-21), release 6.0 (commit d2de3a4, runs tile-12 and top-20), release 5.0 (commit 74d3566, runs tile-11 and top-18), release 4.0 (commit 9ff3219, runs tile-10 and top-16), release 3.0 (commit 0aca067, runs tile-09 and top-14), release 2.0 (commit dcb3c72, runs tile-08 and top-13) and release 1.0 (commit c0d6661, runs tile-07 and top-12) are recorded beside it. The tile's layout is the same in releases 2.0 to 9.0.
+27 ps of setup uncertainty. Release 9.0 (commit ff2b4db, runs tile-16 and top-26), release 8.0 (commit 752c33a, runs tile-14 and top-23), release 7.0 (commit 0e7b2aa, runs tile-13 and top-21), release 6.0 (commit d2de3a4, runs tile-12 and top-20), release 5.0 (commit 74d3566, runs tile-11 and top-18), release 4.0 (commit 9ff3219, runs tile-10 and top-16), release 3.0 (commit 0aca067, runs tile-09 and top-14), release 2.0 (commit dcb3c72, runs tile-08 and top-13) and release 1.0 (commit c0d6661, runs tile-07 and top-12) are recorded beside it. The tile's layout is the same in releases 2.0 to 11.0.
 
 | Target | Specification | Tile | Top | Run |
 |---|---|---|---|---|
-| Core clock | 888 ps, setup at SS, hold at SS and FF | setup +137.9 ps, hold +10.1 ps | setup +20.4 ps, hold +8.8 ps | tile-16 and tile-17, top-26 and top-30 |
-| Shift mode | 10 ns on every clock | setup +1.88 ns, hold +10.1 ps | setup +2.68 ns, hold +8.8 ps | tile-16 and tile-17, top-26 and top-30 |
-| Fragments a cycle, peak workload | at least 64 | 8 a tile | 64.00 at each of four seeds over 40,000 cycles | top bench `workload`, top-30 |
+| Core clock | 888 ps, setup at SS, hold at SS and FF | setup +137.9 ps, hold +10.1 ps | setup +25.6 ps, hold +8.9 ps | tile-18, top-31 |
+| Shift mode | 10 ns on every clock | setup +1.88 ns, hold +10.1 ps | setup +2.64 ns, hold +8.9 ps | tile-18, top-31 |
+| Fragments a cycle, peak workload | at least 64 | 8 a tile | 64.00 at each of four seeds over 40,000 cycles | top bench `workload`, top-30 and top-31 |
 | Footprints a cycle, no splits | at least 1.0 | 1.0 | | tile bench `nosplit` |
 | Accept to first quad | at most 12 cycles | 6 | | tile bench `latency` |
-| Tile outline | 4:1 at 58%, die at most 3,970 um2 | 3.98:1 at 58.5%, 3,967.8 um2 | | tile-16, tile-17 |
-| Channels between tiles | at most 10 um | | 4.3 um, floorplan as release 8.0's | top-26, own check |
-| SLVT share | at most 35% a level | 0.2% | 8.6% | top-26, own check |
-| Static IR drop | tile 0.6%, top 1.8% | 0.159%; 0.180% at its worst placement | 1.31% VDD, 1.36% VSS at 71.1 mW | tile-17, top-30; tile placements on top-14's feeds, `make tile-placement-ir` |
-| Slew, capacitance | Liberty's limits | met | met (electrical check passed) | tile-16 and tile-17, top-26 and top-30 |
-| Size | planned 16,000 / 78,000 cells (twice the first synthesis) | 8,116 synthesized | 39,508 of its own synthesized | tile-16 and tile-17, top-26 and top-30 |
-| DRC, LVS | no error beyond a stock block's | clean | clean (SRAMs as black boxes) | tile-16 and tile-17, top-26 and top-30 |
-| Coverage, mutants | 90% lines and branches; 85% / 70% mutants | 96.2% / 97.8%; 29 of 30, 20 of 20 | 98.4% / 98.1%; 27 of 30, 20 of 20 (survivors 4, 16 and 20, proved equivalent) | tile-17, top-30 |
-| Scan | 4 chains a tile, 40 at the top, flushed | 4 flushed | 40 flushed | own check, top-26 and top-30 |
-| MBIST | passes, and fails on a stuck bit | | through the TAP on the final netlist, 121 tck, 1,362 clk cycles to done; stuck bit read back | own check, top-26 and top-30; runs/mbist.rst |
-| Flat timing across the tile boundary | met at SS and FF | | met in func and shift | own check, top-26 and top-30 (runs/top_signoff.rst) |
-| Clock skew, top registers | 20 ps, the tree's target | | 42.6 ps at SS, 24.2 ps at FF, missed (release 8.0: 17.8 ps, 18.5 ps) | top-26 |
-| Global route | no overflow before detailed routing | 0 | 30 tracks, 26 after the incremental route (release 8.0: 7, release 7.0: 7, release 6.0: 32, release 5.0: 28, release 4.0: 29, release 3.0: 89, release 2.0: 226, release 1.0: 499) | top-26 |
-| Sign-off verdict | SIGNOFF PASS at every level | SIGNOFF PASS | SIGNOFF PASS | tile-17, top-30 |
+| Tile outline | 4:1 at 58%, die at most 3,970 um2 | 3.98:1 at 58.5%, 3,967.8 um2 | | tile-18 |
+| Channels between tiles | at most 10 um | | 4.3 um, floorplan as release 8.0's | top-31, own check |
+| SLVT share | at most 35% a level | 0.2% | 9.7% | top-31, own check |
+| Static IR drop | tile 0.6%, top 1.8% | 0.159%; 0.180% at its worst placement | 1.30% VDD, 1.34% VSS at 70.5 mW | tile-18, top-31; tile placements on top-14's feeds, `make tile-placement-ir` |
+| Slew, capacitance | Liberty's limits | met | met (electrical check passed) | tile-18, top-31 |
+| Size | planned 16,000 / 78,000 cells (twice the first synthesis) | 8,116 synthesized | 39,508 of its own synthesized | tile-18, top-31 |
+| DRC, LVS | no error beyond a stock block's | clean | clean (SRAMs as black boxes) | tile-18, top-31 |
+| Coverage, mutants | 90% lines and branches; 85% / 70% mutants | 96.2% / 97.8%; 29 of 30, 20 of 20 | 98.4% / 98.1%; 27 of 30, 20 of 20 (survivors 4, 16 and 20, proved equivalent) | tile-18, top-31 |
+| Scan | 4 chains a tile, 40 at the top, flushed | 4 flushed | 40 flushed | own check, top-31 |
+| MBIST | passes, and fails on a stuck bit | | through the TAP on the final netlist, 121 tck, 1,362 clk cycles to done; stuck bit read back | own check, top-31; runs/mbist.rst |
+| Flat timing across the tile boundary | met at SS and FF | | met in func and shift | own check, top-31 (runs/top_signoff.rst) |
+| Clock skew, top registers | 20 ps, the tree's target | | 40.5 ps at SS, 24.2 ps at FF, missed (release 9.0: 42.6 ps, 24.2 ps; release 8.0: 17.8 ps, 18.5 ps) | top-31 |
+| Global route | no overflow before detailed routing | 0 | 31 tracks, 30 after the incremental route (release 9.0: 30, release 8.0: 7, release 7.0: 7, release 6.0: 32, release 5.0: 28, release 4.0: 29, release 3.0: 89, release 2.0: 226, release 1.0: 499) | top-31 |
+| Sign-off verdict | SIGNOFF PASS at every level | SIGNOFF PASS | SIGNOFF PASS | tile-18, top-31 |
 
 ## Status
 
 RTL freeze is declared at commit a3596e8 (specification, RTL freeze); no RTL changed since.
 
-Release 10.0 (commit 0649e23) signs off both levels in one `make signoff` from a clean checkout, as release 8.0 (commit 752c33a) did; release 9.0 (commit ff2b4db) signed off the tile, and its top ended SIGNOFF OPEN on the rate goal alone. After release 1.0 the top's remaining congestion was traced to three causes
+Releases 11.0 (commit 2d83048) and 10.0 (commit 0649e23) sign off both levels in one `make signoff` from a clean checkout, as release 8.0 (commit 752c33a) did; release 9.0 (commit ff2b4db) signed off the tile, and its top ended SIGNOFF OPEN on the rate goal alone. After release 1.0 the top's remaining congestion was traced to three causes
 (runs/top_closure.rst): the rasterizer pins' buffers stood beyond the ends of the port strip, the
 neighbour unit's compare chains, which the ingress's classing did not reach, spread over slot 3's
 and 4's SRAM pairs, and each queue's D1 registers spread over the whole ingress by bit, so that
@@ -184,54 +184,53 @@ reads 64.00 fragments a cycle at each of its four seeds, as does the cycle model
 Peak-workload rate). Sign-off of the release (runs tile-17 and top-30) passed at both levels; the
 top draws 71.06 mW over the workload's window, and its drop is 1.31% on VDD and 1.36% on VSS.
 
-After the release, commit 2d83048 changes the top's flow in two places. The tree builder's skew
-limit is 70 ps in place of 20 ps, with which it builds a balanced tree (trial top-29b: sign-off's
-clock skew 29.4 ps against 42.6 ps). And the buffers that `buffer_ports` puts on the ports are held
-through the repairs: sign-off's electrical check on the top-29b layout (run top-29d) found
+Release 11.0 (commit 2d83048) changes the top's flow in two places. The tree builder's skew limit
+is 70 ps in place of 20 ps: at 20 ps the builder took the whole limit as its reserve for routing
+and built skew on purpose, and the routed tree spread 62.5 ps before the eco stage's leaf balance;
+at 70 ps it builds a balanced tree of 445 leaves in place of 613, which spreads 59.2 ps routed and
+41.1 ps after the leaf balance in the flow's reading (trial top-29b, with the limit alone, had
+read 29.4 ps in sign-off's clocks check). And the buffers that `buffer_ports` puts on the ports
+are held through the repairs: sign-off's electrical check on the top-29b layout (run top-29d) found
 `rast3_valid` meeting logic with no buffer, because setup repair at placement had removed its port
 buffer; release 9.0's layout has the same loss and passed only because hold repair put a buffer on
-that net (runs/top_closure.rst, section After release 9.0: the clock tree's spread). The layout of
-commit 2d83048 (trial top-29e) has not been signed off; the figures above are release 10.0's.
+that net (runs/top_closure.rst, section After release 9.0: the clock tree's spread). Sign-off of
+the release (runs tile-18 and top-31) passed at both levels: setup +25.6 ps at SS (release 10.0:
++20.4), hold +8.9 ps at FF (+8.8), clock skew 40.5 ps (42.6; trial top-29b had read 29.4 ps, so
+the held port buffers' small change to the placement's repairs moved the tree's spread by some
+10 ps), port skew 9.9 ps (16.0), mean clock arrival 466.1 ps at SS (527.9), 7,583 hold buffers
+(8,949), 70.46 mW (71.06) and 1.30% / 1.34% of drop.
 
 Open:
 
-- Global route of the top ends with 30 overflowed tracks (26 after the incremental route) at the
-  flow's seed, all horizontal and in the ingress, where release 8.0's netlist gave 7 (5). Netlists
-  of the new RTL gave 32 to 373 tracks, and release 8.0's ingress with only the TAP and MBIST
-  changed gave 121, so the ingress's margin is within the spread that a new synthesis brings
-  (runs/top_closure.rst, trials top-24a to top-24f). The earlier trials on it are those of
-  releases 5.0 to 8.0 (top-17j to top-17o, top-19b to top-19i, top-21b to top-21i, top-22a to
-  top-22d). Detailed routing starts with it and ends with no violation.
-- Clock skew of the top's registers is 42.6 ps at SS (24.2 ps at FF) against the tree's 20 ps
-  target, where release 8.0 read 17.8 ps; setup and hold are met and port skew (16.0 ps) is within
-  sign-off's limit. The routed tree of the new netlist's placement spread 62.5 ps before the eco
-  stage's leaf balance, which took it to 44.9 ps in the flow's reading and left 120 leaves outside
-  its window with no threshold-voltage step left; the ends are the configuration shadow registers
-  (early) and slot 0's memory test bus and the test's fail flags (late), on branches of seven and
-  nine buffers under two trunks, a gap that a threshold-voltage step a leaf cannot close. The tree
-  build or a delay cell at the early leaves would have to (runs/top_signoff.rst, release 9.0).
-  Trial top-29b, the same commit with the tree builder's skew limit at 70 ps in place of 20 ps
-  (its reserve for routing had taken the whole 20), read 29.4 ps in sign-off's clocks check, setup
-  +25.1 ps and hold +5.7 ps, with 31 tracks over at global route. Commit 2d83048 takes that limit
-  into the flow; its layout (trial top-29e, where the eco stage's leaf balance ends at 41.1 ps in
-  the flow's own reading against release 9.0's 44.9 ps) has not been signed off (runs/top_closure.rst,
-  section After release 9.0: the clock tree's spread).
-- The release layout's placement stage loses the port buffer of `rast3_valid` to setup repair;
-  a hold buffer on that net gives the port its buffer in the routed layout, so sign-off's electrical
-  check passes, but by chance. Commit 2d83048 holds the port buffers through the repairs; its
-  layout has not been signed off.
-- Mutants 4, 16 and 20 survive the release's benches (run top-30) and are proved equivalent at the
-  ports by `make mutant-proofs`. Mutant 2 (queue 4's `credit_plenty` constant) survived release
-  9.0's benches and is caught by the full test's reopening phase since commit b64781b (runs top-28
-  and top-30), after the first version of the phase, on one queue, missed it (run top-27).
-- The SRAMs lead the registers by 39.6 to 67.3 ps at FF against the 50 ps aim (release 8.0: 52.8 to
-  67.6 ps), and hold repair put in 8,949 buffers (release 8.0: 6,912), 4,581 of them on tile
-  outputs, where the wider clock tree is the likely cause (`make clock-tables` and
-  `scripts/hold_classes.tcl` on the release layout).
+- Global route of the top ends with 31 overflowed tracks (30 after the incremental route) at the
+  flow's seed, in the ingress, where release 8.0's netlist gave 7 (5) and release 9.0's 30 (26).
+  Netlists of release 9.0's RTL gave 32 to 373 tracks, and release 8.0's ingress with only the
+  TAP and MBIST changed gave 121, so the ingress's margin is within the spread that a new
+  synthesis brings (runs/top_closure.rst, trials top-24a to top-24f). The earlier trials on it are
+  those of releases 5.0 to 8.0 (top-17j to top-17o, top-19b to top-19i, top-21b to top-21i, top-22a
+  to top-22d). Detailed routing starts with it and ends with no violation.
+- Clock skew of the top's registers is 40.5 ps at SS (24.2 ps at FF) against the tree's 20 ps
+  target (release 9.0: 42.6 and 24.2 ps; release 8.0: 17.8 and 18.5 ps); setup and hold are met
+  and port skew (9.9 ps) is within sign-off's limit. The balanced tree of release 11.0 spread
+  59.2 ps routed, and the eco stage's leaf balance took it to 41.1 ps in the flow's reading and
+  left 81 of 445 leaves outside its 12 ps window with no threshold-voltage step left. Trial top-29b,
+  the same skew limit without the held port buffers, read 29.4 ps, so the tree's spread moves by
+  some 10 ps with a small change of the placement's repairs; the remaining spread lies between
+  branches of unequal depth under the trunks, which a threshold-voltage step a leaf cannot close
+  (runs/top_signoff.rst, release 9.0; runs/top_closure.rst, section After release 9.0: the clock
+  tree's spread).
+- Mutants 4, 16 and 20 survive the release's benches (runs top-30 and top-31) and are proved
+  equivalent at the ports by `make mutant-proofs`. Mutant 2 (queue 4's `credit_plenty` constant)
+  survived release 9.0's benches and is caught by the full test's reopening phase since commit
+  b64781b (runs top-28, top-30 and top-31), after the first version of the phase, on one queue,
+  missed it (run top-27).
+- The SRAMs lead the registers by 41.5 to 66.3 ps at FF against the 50 ps aim (release 9.0: 39.6 to
+  67.3 ps), and hold repair put in 7,583 buffers (release 9.0: 8,949; release 8.0: 6,912), 4,627 of
+  them on tile outputs (`make clock-tables` and `scripts/hold_classes.tcl` on the release layout).
 - Flat timing picks the register that the port budgets count from by the router's own clock
   arrivals, among the top's registers as sign-off does. Where several lie within a fraction of a
   picosecond of the mean its pick can differ from sign-off's: in run top-13 func setup at SS read
-  +31.8 ps where sign-off read +37.2 ps; in runs top-14 to top-26 they agreed within 1.8 ps (top-26: +21.4 against +20.4 ps). Hold agrees with sign-off's within 0.2 ps.
+  +31.8 ps where sign-off read +37.2 ps; in runs top-14 to top-26 they agreed within 1.8 ps (top-26: +21.4 against +20.4 ps; top-31: +25.7 against +25.6 ps). Hold agrees with sign-off's within 0.2 ps.
 - The flow's timer against sign-off's (runs/timing_correlation.rst): on the top-15 layout (the
   release 4.0 layout) the flow's extraction reads the 100 worst setup ends 10.2 ps worse on average
   (-21.1 to +10.5 ps), hold within 1.5 ps, and on sign-off's parasitics within 0.2 ps at the worst
