@@ -215,10 +215,10 @@ Open:
   59.2 ps routed, and the eco stage's leaf balance took it to 41.1 ps in the flow's reading and
   left 81 of 445 leaves outside its 12 ps window with no threshold-voltage step left. Trial top-29b,
   the same skew limit without the held port buffers, read 29.4 ps, so the tree's spread moves by
-  some 10 ps with a small change of the placement's repairs; the remaining spread lies between
-  branches of unequal depth under the trunks, which a threshold-voltage step a leaf cannot close
-  (runs/top_signoff.rst, release 9.0; runs/top_closure.rst, section After release 9.0: the clock
-  tree's spread).
+  some 10 ps with a small change of the placement's repairs. In release 9.0 the remaining spread
+  lay between branches of unequal depth under the trunks, which a threshold-voltage step a leaf
+  cannot close (runs/top_signoff.rst, release 9.0); release 11.0's tree was not taken apart that
+  way (runs/top_closure.rst, section After release 9.0: the clock tree's spread).
 - Mutants 4, 16 and 20 survive the release's benches (runs top-30 and top-31) and are proved
   equivalent at the ports by `make mutant-proofs`. Mutant 2 (queue 4's `credit_plenty` constant)
   survived release 9.0's benches and is caught by the full test's reopening phase since commit
@@ -264,7 +264,7 @@ Open:
 | `make signoff` | both levels from a clean build to GDS, the sign-off command at each (8 cores; `RECORD=srr_top` writes that level's figures to `runs/signoff.csv`, the others are compared with it), then the project's own checks |
 | `make patch-cases LEVEL=srr_top` | the top's slew patch on two bad settings, from the routed top (not in `make test`: it needs the routed top) |
 | `make checks LEVEL=... CHECK_STAGE=placed\|routed` | floorplan and scan targets, SLVT share, scan flush, unknown outputs after reset, and at the top MBIST through the TAP with and without a stuck bit |
-| `make checks-cases` | the project's own checks on their bad inputs made from the built layouts of both levels and sign-off's exported netlists (20 cases, 20 of 20 on the release 9.0 layout in the release's clone; not in `make test`: it needs the routed levels and sign-off's folders) |
+| `make checks-cases` | the project's own checks on their bad inputs made from the built layouts of both levels and sign-off's exported netlists (20 cases, 20 of 20 on the release 11.0 layout in the release's clone; not in `make test`: it needs the routed levels and sign-off's folders) |
 | `make mutant-proof LEVEL=... MUTANT=tb/mutants/NAME.patch`, `make model-check LEVEL=srr_top MODULE=...`, `make mutant-proofs` | a mutant against the RTL by k-induction (SBY with Yosys, ABC and yices), with the miter and invariants of `tests/mutant_proofs/NAME.sv` (or of the file that `PROOF=` names); a module's model in `tests/mutant_proofs/MODULE_model.sv` against its RTL; `mutant-proofs` runs the four proofs and the neighbour unit's model check, then each of the four miters on a mutant that shows at the ports and the model check on a bad model, which must fail (not in `make test`: it takes about 50 minutes on one core) |
 | `make check-flat-timing LEVEL=srr_top` | timing of the whole hierarchy and across the tile boundary from both levels' netlists and parasitics, func and shift at SS and FF, with the port budgets counted from the top's own registers |
 | `make clock-tables LEVEL=srr_top` | the clock tables of the integration notes (section Clocks) at SS, TT and FF, from the routed top and sign-off's parasitics, under `build/clock_tables/srr_top/` |
